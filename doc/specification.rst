@@ -1,0 +1,615 @@
+Emerita-PVM specification
+=========================
+
+Emerita-PVM measures the phase vibration seen on both line ports of a
+coherent transceiver. It forms the Stokes components of each port's
+carrier-recovered symbols, splits each component into eight octave bands,
+accumulates per-band energy and cross statistics over programmable frames,
+and correlates one band of port A against port B to find the lag of a
+disturbance. It is one flat block, ``pvm``, in ASAP7, clocked at 1.125 GHz
+(``clk_core``) with an APB4 register file on its own 200 MHz clock
+(``pclk``).
+
+The ports and registers are specified in the interface document
+(*Emerita-PVM interface*). This document gives the function, the numerics,
+the unit structure, the clocking and reset rules, and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Front end
+     - ``pvm_stokes`` (one per port)
+     - S1, S2 and S3 of both symbol pairs, summed over a 128-cycle window
+   * - Band-split bank
+     - ``pvm_bank``
+     - Six streams, seven half-band stages each, one shared adaptor pipeline
+   * - Band statistics
+     - ``pvm_stats``
+     - 96 accumulators in the 128x64 SRAM, frame close, frame buffer
+   * - Lag correlator
+     - ``pvm_corr``, ``pvm_corr_lane`` x LANES
+     - History, lanes, lag accumulators, peak search
+   * - Register file
+     - ``pvm_regs``
+     - APB4 slave on ``pclk``, interrupt, handshakes to ``clk_core``
+   * - Wrappers
+     - ``pvm_sram_sp``, ``pvm_rf_1r1w``, ``pvm_clock_gate``, ``pvm_sync``,
+       ``pvm_reset_sync``
+     - The only modules that name kit cells or macros
+
+The top module ``pvm`` holds the instances and the 128-cycle window counter.
+LANES is 8.
+
+Windows
+-------
+
+All time in the core is counted in windows of 128 ``clk_core`` cycles. The
+window counter starts with the core's first cycle out of reset and runs
+freely. The symbol pairs registered at the third rising edge of ``clk_core``
+after ``rst_core_n`` rises, and at the 127 edges after it, form window 0.
+Window n holds the pairs registered at edges 128n + 3 to 128n + 130, counted
+in the same way. The window index is a 32-bit count that wraps.
+
+Every result that the block publishes carries the index of a window, so
+software, the reference model and the testbench can align results to the
+input stream without knowing any internal latency.
+
+Front end
+---------
+
+Each 64-bit ``cr_*_data`` word carries two symbol pairs. Pair j occupies bits
+32j+31 to 32j, holding XI, XQ, YI and YQ from the low byte up, each an 8-bit
+two's complement number. With X = XI + j·XQ and Y = YI + j·YQ, each pair gives
+
+* S1 = XI² + XQ² − YI² − YQ²
+* S2 = 2 (XI·YI + XQ·YQ)
+* S3 = 2 (XI·YQ − XQ·YI)
+
+so the laser phase common to X and Y cancels. S1 lies in −32,768 to 32,768,
+S2 in −65,024 to 65,536 and S3 in −65,280 to 65,280, so every term is an
+18-bit two's complement number. A pair contributes only in a cycle
+where its port's valid is high, and contributes zero otherwise.
+
+Each component is summed over the 256 terms of a window (two pairs in each
+of 128 cycles). The sum is a 26-bit two's complement number, since
+256 · 65,536 = 2²⁴. The stream sample is bits 25 to 10 of the sum, which is
+the sum divided by 1,024 and truncated toward minus infinity. The six streams
+A.S1, A.S2, A.S3, B.S1, B.S2 and B.S3 each carry one 16-bit sample for every
+window. Stream s of window n is written x_s[n].
+
+The ``cr_*`` inputs are registered at the pins with no logic ahead of the
+flip-flops, because the carrier recovery's outputs arrive 355 ps after the
+clock edge.
+
+Band-split bank
+---------------
+
+Structure
+~~~~~~~~~
+
+Each stream passes an octave tree of seven half-band stages. Stage 1 takes
+the stream at the window rate. Stage k+1 takes the low output of stage k, so
+it runs at 1/2^k of the window rate. Band k (0 to 6) is the high output of
+stage k+1, and band 7 is the low output of stage 7.
+
+Each stage is the bireciprocal third-order lattice wave digital filter of
+Karlsson, Vesterbacka and Kulesza, *Pipelining of Digit-Serial Processing
+Elements in Recursive Digital Filters* (section 1, Fig. 1). One branch is a
+first-order allpass section, a symmetric two-port adaptor with α = 3/8 and
+one delay. The other branch is a pure delay. At a stage's output rate the
+allpass is
+
+    A(z) = (3/8 + z⁻¹) / (1 + 3/8·z⁻¹)
+
+and the stage gives low = ½[A(z²) + z⁻¹] and high = ½[A(z²) − z⁻¹] at its
+input rate, decimated by two.
+
+Adaptor port assignment
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The input enters adaptor port 2 and the delay closes port 1. With state s
+(the delayed port-1 output), input x, and α = 3/8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Value
+   * - difference
+     - d = x − s
+   * - product
+     - p = ⌊3d / 8⌋
+   * - new state (port 1 output)
+     - s' = x + p
+   * - allpass output (port 2 output)
+     - y = s + p
+
+This assignment gives A(z) as above. The other assignment (input on port 1)
+gives (−3/8 + z⁻¹) / (1 − 3/8·z⁻¹), which has no stopband.
+
+Polyphase schedule
+~~~~~~~~~~~~~~~~~~
+
+Let u[i] be the input sequence of a stage, counted from 0 since reset. For an
+odd i the stage stores u[i] as o. For an even i = 2m the stage runs the
+adaptor with x = u[2m] and forms
+
+* low[m] = ⌊(y + o) / 2⌋
+* high[m] = ⌊(y − o) / 2⌋
+
+where o holds u[2m − 1] (zero for m = 0). The state s and o are zero after
+reset. Stage 1 therefore computes in every even window, and stage k+1
+computes in windows n with n ≡ 0 (mod 2^(k+1)). Band k has one sample in
+each window n with n ≡ 0 (mod 2^(k+1)), and band 7 one in each window with
+n ≡ 0 (mod 128). Window 0 produces every band.
+
+Word format and bounds
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every word of the tree is 22-bit two's complement with 18 fraction bits
+(sign, 3 integer bits, 18 fraction bits), so the range is −8 to 8 − 2⁻¹⁸. A
+16-bit stream sample v enters stage 1 as v · 2³, so full scale is ±1.
+
+The product 3d/8 is formed exactly and truncated toward minus infinity to the
+word's LSB. The halving of the low and high outputs is truncated the same
+way. The exact product 3d is 24 bits wide. Every other node, the sums y + o
+and y − o before halving included, is held in 22 bits. The worst-case (l1) gain from the tree's input to any node is 4.08, at
+the difference node of stage 7, so no node can leave the 22-bit range and
+the tree never saturates. The reference model asserts the range at every
+node. The derivation is in *Numerics*.
+
+Band outputs
+~~~~~~~~~~~~
+
+A band sample is the stage output w rounded half up to 15 fraction bits and
+saturated to 16 bits: b = sat₁₆(⌊(w + 4) / 8⌋), with sat₁₆ limiting to
+−32,768 and 32,767.
+
+Events
+~~~~~~
+
+A band event is the three band samples (S1, S2, S3) of one port and band at
+one output time. In each window the bank first passes the undivided samples
+of the window as band 8 events (port A, then port B), then delivers band 0,
+band 1 and so on up to band 7, port A before port B in each band, for every
+band that produces a sample in that window. Every event carries the index of
+the window whose input produced it, and the bank marks the end of each
+window's events. The worst window (n ≡ 0 mod 128) carries 16 band events
+besides the two undivided ones.
+
+Time sharing
+~~~~~~~~~~~~
+
+One adaptor pipeline serves all six streams in turn, one stream per cycle,
+so each stream's adaptor loop, state read and write included, is exactly 6
+cycles. The worst window needs seven stage operations per stream, 42 cycles
+of the 128. State is kept in clock-gated flip-flops.
+
+Band statistics
+---------------
+
+Terms
+~~~~~
+
+For each band event of port p and band k (0 to 7) with samples s1, s2 and
+s3, six terms are formed: E11 = s1², E22 = s2², E33 = s3², C12 = s1·s2,
+C13 = s1·s3 and C23 = s2·s3. Each is a 32-bit signed product, sign-extended
+and added into a 64-bit two's complement accumulator. Accumulator word
+a = 48p + 6k + t, with t = 0 to 5 in the order above, lives in the 128x64
+statistics SRAM. Each term is one read and one write, 12 SRAM cycles for an
+event. Band 8 events take no part in the statistics. One 16x16 multiplier
+and one 64-bit adder serve all terms. An accumulator cannot overflow in any
+frame allowed below.
+
+Frames
+~~~~~~
+
+A frame is L consecutive windows, with L from ``STATS_CTRL.LENGTH``. Values
+0 and 1 are taken as 2. Statistics run while ``STATS_CTRL.ENABLE`` is set.
+The first frame starts with the first window whose events follow the write
+that sets the enable, and frames then follow one another without gaps. L is
+read at the start of each frame. Clearing the enable ends accumulation at
+once and discards the open frame.
+
+An event belongs to the frame that contains its window. The close of a frame
+is queued behind the events of its last window, so every event of the frame
+is accumulated before the close reads the SRAM, and no event of the next
+frame is.
+
+First-term flags
+~~~~~~~~~~~~~~~~
+
+Each accumulator word has a first-term flag, set by the core reset and at
+every frame start. A term that finds its word's flag set writes the term
+alone and clears the flag. The SRAM is therefore never cleared and its
+power-up content is never read into a result. At the close, a word whose
+flag is still set (no event of that port and band in the frame) is copied to
+the frame buffer as zero.
+
+Event queue
+~~~~~~~~~~~
+
+Events average two per window, but the worst window brings sixteen in about
+48 cycles. They wait in a 16-entry queue in front of the SRAM. An event that
+finds 16 events waiting is dropped and counted (``EVENTS_DROPPED``), and
+raises ``EVENT_DROPPED``. A frame close is never dropped. With L ≥ 2 the
+SRAM needs at most 120 of every 128 cycles, and no event is dropped.
+
+Frame buffer
+~~~~~~~~~~~~
+
+Closed frames move to a 256x64 single-port frame buffer with two slots of
+128 words. Slot s starts at word 128s and holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0 to 95
+     - Accumulator words 0 to 95 of the frame
+   * - 96 + 2p + h
+     - Event counts of port p, bands 4h to 4h+3, 16 bits each, band 4h in
+       bits 15 to 0
+   * - 100
+     - Frame number in bits 31 to 0, index of the frame's first window in
+       bits 63 to 32
+   * - 101
+     - Window count L of the frame in bits 15 to 0, zero above
+   * - 102 to 127
+     - Not written
+
+The frame number counts frame closes since the core reset, dropped frames
+included, starting at 0. An event count is the number of events of that port
+and band accumulated in the frame. The plan's two header words cannot hold
+the frame number, window count and sixteen counts at these widths, so six
+are used.
+
+Slots are filled in turn (0, 1, 0, ...). At a close the core fills the next
+slot in turn if its own record shows it free. Otherwise the frame is dropped
+and counted (``FRAMES_DROPPED``), and raises ``FRAME_DROPPED``. A dropped
+frame leaves the turn unchanged, so the next close tries the same slot and
+frames reach the slots in order. The copy
+reads the 96 SRAM words (96 cycles) and writes them with the six header
+words into the slot, then tells the ``pclk`` side, which sets the slot's
+flag in ``SLOT_STATUS`` and raises ``FRAME_READY``. The ``pclk`` side owns
+the slot flags. A release write clears the flag at once and is passed to the
+core, which marks the slot free when it arrives.
+
+Lag correlator
+--------------
+
+Source and pairs
+~~~~~~~~~~~~~~~~
+
+The source is one Stokes component (S1, S2 or S3) and one band (0 to 7), or
+the undivided stream (band 8), chosen alike for both ports by ``CORR_CFG``.
+A pair is the source sample of port A and that of port B from the same
+event window. Pairs are counted from the start of the correlation, n = 0, 1,
+..., and a[n], b[n] are the pair's samples.
+
+Correlation
+~~~~~~~~~~~
+
+For each pair the correlator forms, for every lag L from 0 to 1,023,
+
+    c[L] += a[n] · b[n − L]
+
+where b[m] = 0 for m < 0 (port B samples before the correlation started).
+The product is a 32-bit signed value, sign-extended to 40 bits. The first
+update of a correlation frame writes the product alone. A frame is P
+consecutive pairs, P from 1 to 256 (``CORR_CFG.LENGTH`` + 1), so a 40-bit
+sum cannot overflow (256 · 2³⁰ = 2³⁸).
+
+Peak
+~~~~
+
+During a frame's last update the peak search takes the magnitude |c[L]| of
+every lag (39 bits) and keeps the largest, the lowest lag winning a tie. At
+the end of the frame it publishes the lag, the magnitude and the window
+index of the frame's first pair to the ``pclk`` side and raises
+``PEAK_READY``.
+
+Control
+~~~~~~~
+
+The correlator is idle after reset. Writing ``CORR_CTRL.ENABLE`` = 1 while
+idle starts a correlation: the history is cleared in 256 cycles, and the
+first pair that arrives after the clear is pair 0 of the first frame. Pairs
+that arrive during the clear are ignored. In continuous mode
+(``CORR_CTRL.SINGLE`` = 0) frames follow one another, each starting with
+the pair after the previous frame's last, with the history kept. In
+single-frame mode one frame is run.
+
+Writing ``CORR_CTRL.ENABLE`` = 0 while a correlation runs stops it at the end
+of the frame in progress, after its last update has drained, so the
+accumulators then hold that whole frame. A single frame stops the same way.
+``CORR_STATUS.IDLE`` is set when no correlation runs and no update is in
+flight.
+
+While the correlator is not idle, an accumulator read, a write to
+``CORR_CFG`` and a write of ``CORR_CTRL`` with ENABLE = 1 end at once with
+``apb_pslverr`` and change nothing. This holds while a stop is pending too,
+so software polls ``CORR_STATUS.IDLE`` before it reads or reconfigures.
+
+Updates
+~~~~~~~
+
+An update handles one pair in 128 cycles: in cycle k the eight lanes serve
+lags 8k to 8k+7. Updates can start every 128 cycles, which meets the
+undivided stream's rate, so no source can overrun the correlator. A pair
+that arrives while the previous update still holds the history is dropped
+and counted (``CORR_DROPPED``) and raises ``CORR_DROPPED``. ``CORR_UPDATES``
+counts completed updates.
+
+History and lag accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port B's history is a 2,048-sample circular buffer in two 256x64 single-port
+SRAMs. Word w holds samples 8w to 8w+7, four in each macro. The newest
+partial word stays in a staging register. An update reads words w−1 down to
+w−128, one a cycle, and a funnel joins each word with the previous one into
+the eight samples of lags 8k to 8k+7, so lane l serves lag 8k + l in cycle
+k. When the staging word is full, word w−128 is not needed, and the freed
+cycle writes the staging word. The history SRAMs are therefore busy in every
+cycle of an update.
+
+Each lane multiplies 16x16 in two stages and adds the product into its
+40-bit field of word k of the lag accumulators. These are five 128x64 1R1W
+macros forming a 320-bit word, lane l at bits 40l+39 to 40l. Lag L is field
+L mod 8 of word ⌊L/8⌋.
+
+Register file and crossings
+---------------------------
+
+Ownership
+~~~~~~~~~
+
+Every register has one owner. The ``pclk`` side owns identification,
+interrupt status and enable, the slot flags and the captured peak. The core
+owns the statistics and correlator controls, the correlator status and the
+counters. An access to a core register, the frame buffer or the lag
+accumulators is a request to ``clk_core``, with ``apb_pready`` low until the
+core answers. No register has a copy in the other domain, so the two sides
+cannot disagree after a reset of either.
+
+Request channel
+~~~~~~~~~~~~~~~
+
+Core requests use one four-phase handshake. The ``pclk`` side holds the
+address, write data and direction stable and raises a request level. The
+core synchronizes the level, performs the access, holds the 64-bit read data
+and an error flag stable and raises an acknowledge level. The ``pclk`` side
+synchronizes the acknowledge, completes the APB transfer with the data and
+error, and lowers the request. The core lowers the acknowledge when it sees
+the request low. A new request starts only when the acknowledge is seen low.
+The core abandons a request whose level falls before it has answered, and
+raises no acknowledge for it.
+
+Events and results
+~~~~~~~~~~~~~~~~~~
+
+Core events (slot filled, peak ready, frame dropped, event dropped,
+correlator pair dropped) cross as toggles into two-stage synchronizers on
+``pclk``. The peak result crosses as held data qualified by the peak-ready
+toggle, and the ``pclk`` side loads it into a shadow register on the edge.
+Reading ``PEAK_LAG`` copies the whole shadow into the registers that
+``PEAK_MAG_LO``, ``PEAK_MAG_HI`` and ``PEAK_WINDOW`` return, so a read
+sequence never mixes two frames.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``presetn`` are active low and asynchronous at the pins.
+Each enters a two-flop synchronizer in its own domain, and every other
+flip-flop resets synchronously, because ASAP7 has no scan flip-flop with an
+asynchronous reset. Every clock gate is enabled while its domain's reset is
+asserted, so gated banks reset too. Each side sees the other side's reset
+state through a two-flop synchronizer.
+
+A core reset alone clears every unit, the statistics and correlator
+controls, the counters, the first-term flags and the correlator, and
+restarts the window count. The ``pclk`` side keeps its registers. A core
+request that is waiting when the ``pclk`` side sees the core in reset, or
+that is made while it does, ends with ``apb_pslverr``. Slot flags that were
+set stay set, and the core's record of both slots restarts free.
+
+A ``pclk`` reset alone clears the interrupt status and enable, the slot
+flags and the captured and shadow peak, and ends any transfer on the APB
+side. The core keeps running. It sees the ``pclk`` side in reset, abandons
+any request it holds, and drops any event it has not yet delivered. Slots
+that the core had filled stay marked busy in the core until the core is
+reset, so after a ``pclk`` reset alone software should also reset the core,
+or release both slots.
+
+While either side is in reset, and for two cycles after, every toggle
+receiver loads its last-seen value from its synchronizer instead of
+detecting an edge, so no stale request is served and no event or interrupt
+is replayed. No port accepts a transfer while the logic behind it is in
+reset: ``apb_pready`` stays low during ``presetn``, and the ``cr_*`` inputs
+are ignored while the core is in reset.
+
+Each reset must be held low for at least 24 ns with both clocks running:
+four ``pclk`` cycles (two to synchronize the reset into the other domain,
+one to act on it, one of margin) and four ``clk_core`` cycles for the reset
+synchronizer and the gated banks' one-cycle clear.
+
+Clocking and scan
+-----------------
+
+``clk_core`` (889 ps) clocks every unit but the ``pclk`` side of the register
+file. ``pclk`` (5 ns) is asynchronous to it. Register banks are clock gated
+through ``pvm_clock_gate``, whose test enable is ``scan_en``. The macros'
+clock pins are on the ``clk_core`` register tree. Scan is full, with seven
+chains on ``clk_core`` and one on ``pclk`` (``scan_in[7:0]``,
+``scan_out[7:0]``), and no chain ends on a synchronizer's first stage. In
+the RTL the scan outputs are tied low, and the chains are stitched in the
+layout flow.
+
+Unit interfaces
+---------------
+
+Every unit runs on ``clk_core`` with the synchronous, active-high ``reset``
+from the core's reset synchronizer, except the ``pclk`` half of
+``pvm_regs``. Pulses last one cycle. A request is held high until its valid
+pulse, and the requester lowers it in the cycle after.
+
+Window phase
+~~~~~~~~~~~~
+
+The top's counter ``window_phase`` (7 bits) is 0 in the cycle in which the
+front end's input flip-flops hold the first pair of a window, so the first
+window after reset is window 0 as defined above.
+
+Front end to bank
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``sample_valid``
+     - 1
+     - Pulse when a window's samples are ready, once per window
+   * - ``sample_s1``, ``sample_s2``, ``sample_s3``
+     - 16 each
+     - The window's stream samples, held until the next pulse
+
+Bank to statistics and correlator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``event_valid``
+     - 1
+     - An event is presented in this cycle. There is no back-pressure
+   * - ``event_port``
+     - 1
+     - 0 port A, 1 port B
+   * - ``event_band``
+     - 4
+     - 0 to 7 band, 8 undivided
+   * - ``event_s1``, ``event_s2``, ``event_s3``
+     - 16 each
+     - The event's samples
+   * - ``event_window``
+     - 32
+     - Index of the window of the events presented, held from the window's
+       first event to its ``window_done``
+   * - ``window_done``
+     - 1
+     - Pulse after the last event of a window, before the next window's
+       first event, with ``event_window`` still that window's index
+
+Statistics
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ``stats_enable``, ``stats_length``
+     - in
+     - 1, 16
+     - ``STATS_CTRL`` fields, held
+   * - ``fb_rd_req``, ``fb_rd_addr``
+     - in
+     - 1, 8
+     - Frame buffer read request and word address
+   * - ``fb_rd_valid``, ``fb_rd_data``
+     - out
+     - 1, 64
+     - Read data pulse and word
+   * - ``slot_release``
+     - in
+     - 2
+     - Pulse per slot: the release has arrived
+   * - ``slot_filled``
+     - out
+     - 2
+     - Pulse per slot: a frame has been written into it
+   * - ``frame_dropped``, ``event_dropped``
+     - out
+     - 1 each
+     - Pulses
+   * - ``frames_closed``, ``frames_dropped``, ``events_dropped``
+     - out
+     - 32 each
+     - Counters
+
+Correlator
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ``corr_start``
+     - in
+     - 1
+     - Pulse: start a correlation (written only while idle)
+   * - ``corr_stop``
+     - in
+     - 1
+     - Pulse: stop at the end of the frame in progress
+   * - ``corr_single``, ``corr_component``, ``corr_band``, ``corr_length``
+     - in
+     - 1, 2, 4, 8
+     - ``CORR_CTRL.SINGLE`` and ``CORR_CFG`` fields, held, changed only
+       while idle
+   * - ``corr_idle``
+     - out
+     - 1
+     - ``CORR_STATUS.IDLE``
+   * - ``acc_rd_req``, ``acc_rd_lag``
+     - in
+     - 1, 10
+     - Lag accumulator read request (made only while idle)
+   * - ``acc_rd_valid``, ``acc_rd_data``
+     - out
+     - 1, 40
+     - Read data pulse and sum
+   * - ``peak_valid``
+     - out
+     - 1
+     - Pulse when a frame's peak is published
+   * - ``peak_lag``, ``peak_mag``, ``peak_window``
+     - out
+     - 10, 39, 32
+     - The latest peak, held from its pulse until the next one
+   * - ``corr_dropped``
+     - out
+     - 1
+     - Pulse
+   * - ``corr_updates``, ``corr_drops``
+     - out
+     - 32 each
+     - Counters
+
+Memory wrappers
+~~~~~~~~~~~~~~~
+
+``pvm_sram_sp`` (parameters WORDS 128 or 256, BITS 64) has ``clk``, ``ce``,
+``we``, ``addr``, ``wdata`` and ``rdata``. ``rdata`` holds the word read by a
+cycle with ``ce`` high and ``we`` low from the next cycle on, until the next
+read. ``pvm_rf_1r1w`` has ``clk``, ``ren``, ``raddr``, ``rdata``, ``wen``,
+``waddr`` and ``wdata`` on one clock, with the same read timing. A read of
+the word being written in the same cycle returns the old word.

@@ -1,0 +1,72 @@
+module pvm_corr_lane (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        magnitude_enable,
+  input  logic [15:0] sample_a,
+  input  logic [15:0] sample_b,
+  input  logic        add_product,
+  input  logic        keep_sum,
+  input  logic [39:0] sum_old,
+  output logic [39:0] sum_new,
+  output logic [38:0] magnitude
+);
+
+  logic               pipe_clk;
+  logic               magnitude_clk;
+  logic signed [15:0] operand_a;
+  logic signed [15:0] operand_b;
+  logic signed [24:0] partial_low;
+  logic signed [23:0] partial_high;
+  logic signed [31:0] product;
+  logic        [39:0] product_term;
+  logic        [39:0] sum_term;
+  logic        [39:0] sum_negated;
+
+  pvm_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (enable || reset),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  pvm_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (magnitude_enable || reset),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  // operands at the lane
+  always_ff @(posedge pipe_clk) begin
+    operand_a <= sample_a;
+    operand_b <= sample_b;
+  end
+
+  // multiply, low and high byte of b in parallel, then joined
+  always_ff @(posedge pipe_clk) begin
+    partial_low <= operand_a * $signed({1'b0, operand_b[7:0]});
+    partial_high <= operand_a * $signed(operand_b[15:8]);
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    product <= (32'(partial_high) <<< 8) + 32'(partial_low);
+  end
+
+  // accumulate
+  assign product_term = add_product ? 40'(product) : 40'd0;
+  assign sum_term = keep_sum ? sum_old : 40'd0;
+
+  always_ff @(posedge pipe_clk) begin
+    sum_new <= sum_term + product_term;
+  end
+
+  // magnitude for the peak search
+  assign sum_negated = 40'd0 - sum_new;
+
+  always_ff @(posedge magnitude_clk) begin
+    magnitude <= sum_new[39] ? sum_negated[38:0] : sum_new[38:0];
+  end
+
+endmodule

@@ -1,0 +1,8 @@
+set core_period 889
+set apb_period 5000
+
+# port budgets
+set cr_input_budget 355
+set apb_budget 2500
+
+source [file join [file dirname [info script]] pvm_common.sdc]
