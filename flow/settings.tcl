@@ -50,6 +50,7 @@ set tie_low "TIELOx1_ASAP7_75t_$primary_vt L"
 set synth_buffer "BUFx2_ASAP7_75t_$primary_vt A Y"
 # SLVT is left to timing repair, because the final mix allows only a quarter of the cells
 set synth_vts {L R}
+set synth_units {pvm_stokes pvm_bank pvm_stats pvm_corr pvm_corr_lane pvm_regs_apb pvm_regs_core}
 
 # floorplan
 set site asap7sc7p5t
@@ -61,44 +62,51 @@ set die_margin 1.08
 # core from the first full synthesis at 54%, then fixed
 set core_width 0
 set core_height 0
+set max_utilization 0.70
 
 # macro row along the north core edge, west to east, as fractions of the core length
-set stats_zone_start 0.22
-set corr_zone_start 0.40
 set macro_halo 1.0
+set macro_pitch_y 0.048
 set pin_channel 10.0
 set back_gap 1.0
+set tap_distance 25
+# each macro takes the first unplaced instance of its master under its hierarchy,
+# in name order, and a zone start restarts the walk eastward
 set macro_row {
-  {stats_sram  fakeram7_128x64    *u_stats*  MY}
-  {frame_buf   fakeram_256x64     *u_stats*  R0}
-  {history_0   fakeram_256x64     *u_corr*   MY}
-  {history_1   fakeram_256x64     *u_corr*   R0}
-  {acc_0       fakeregfile_128x64 *u_corr*   MY}
-  {acc_1       fakeregfile_128x64 *u_corr*   R0}
-  {acc_2       fakeregfile_128x64 *u_corr*   MY}
-  {acc_3       fakeregfile_128x64 *u_corr*   R0}
-  {acc_4       fakeregfile_128x64 *u_corr*   R0}
+  {fakeram7_128x64    *u_stats*  MY 0.22}
+  {fakeram_256x64     *u_stats*  R0 {}}
+  {fakeram_256x64     *u_corr*   MY 0.40}
+  {fakeram_256x64     *u_corr*   R0 {}}
+  {fakeregfile_128x64 *u_corr*   MY {}}
+  {fakeregfile_128x64 *u_corr*   R0 {}}
+  {fakeregfile_128x64 *u_corr*   MY {}}
+  {fakeregfile_128x64 *u_corr*   R0 {}}
+  {fakeregfile_128x64 *u_corr*   R0 {}}
 }
 
-# pins
+# pins, as fractions of the core length
 set pin_layer_h M4
 set pin_layer_v M5
-set north_pins {cr_a_valid cr_a_data* cr_b_valid cr_b_data*}
-set north_span {0.02 0.20}
-set apb_pins {apb_* irq}
-set apb_span {0.24 0.38}
-set south_misc_pins {clk_core rst_core_n pclk presetn scan_en scan_in* scan_out*}
-set south_misc_span {0.02 0.20}
+set pin_groups {
+  top    {0.01 0.21} {cr_a_valid cr_a_data[*] cr_b_valid cr_b_data[*]}
+  bottom {0.23 0.39} {apb_* irq pclk presetn}
+  bottom {0.42 0.60} {clk_core rst_core_n scan_en scan_in[*] scan_out[*]}
+}
 
 # power grid
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m8_strap {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
+# M6 and M8 run the same way, so sparse M7 straps under the M9 ones join them
+set m7_strap {width 0.544 spacing 0.4 pitch 21.6 offset 2.0}
+set m8_strap {width 1.6 spacing 0.4 pitch 21.6 offset 5.0}
 set m9_strap {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
-set macro_m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set supply_pin_layer M9
+set grid_layers {M1 M2 M5 M6 M7 M8 M9}
+set m6_m7_cut_pitch 0.078
+set m7_m8_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
 
 # signal routing layers, M8 and M9 carry power only
 set signal_layers M2-M7
@@ -113,5 +121,14 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # placement
 set place_density 0.65
-set place_pad 1
-set tap_distance 25
+set global_place_modes {-timing_driven -routability_driven}
+if {[info exists ::env(GLOBAL_PLACE_MODES)]} {
+  set global_place_modes $::env(GLOBAL_PLACE_MODES)
+}
+set max_fanout 24
+set tie_separation 2.0
+set setup_margin 0
+set repair_tns 100
+
+# layout picture, cells coloured by unit
+set image_units {u_stokes_a u_stokes_b u_bank u_stats u_corr u_regs}

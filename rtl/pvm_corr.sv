@@ -151,6 +151,7 @@ module pvm_corr #(
   assign frame_first = frame_pairs == 8'd0;
   assign frame_last = frame_pairs == corr_length;
   assign frame_open = state == STATE_RUN && !(stop_pending && frame_first);
+  // a pair may enter in the last beat of the update before it, so updates follow every 128 cycles
   assign history_free = !issue_valid || issue_beat == 7'(LAST_BEAT);
   assign pair_accept = pair_valid && frame_open && history_free;
   assign pair_drop = pair_valid && frame_open && !history_free;
@@ -362,7 +363,7 @@ module pvm_corr #(
     );
   end
 
-  // funnel: the word before and the word just read give each lane its sample
+  // funnel from the previous word and the word just read
   logic         previous_clk;
   logic         funnel_clk;
   logic         relay_clk;
@@ -419,7 +420,9 @@ module pvm_corr #(
   );
 
   always_ff @(posedge funnel_clk) begin
-    funnel_b <= funnel_next;
+    for (int lane = 0; lane < LANES; lane++) begin
+      funnel_b[lane] <= funnel_next[lane];
+    end
     funnel_a <= align_a;
   end
 
@@ -432,7 +435,9 @@ module pvm_corr #(
   );
 
   always_ff @(posedge relay_clk) begin
-    relay_b <= funnel_b;
+    for (int lane = 0; lane < LANES; lane++) begin
+      relay_b[lane] <= funnel_b[lane];
+    end
     relay_a <= funnel_a;
   end
 
@@ -440,29 +445,35 @@ module pvm_corr #(
   logic                 read_busy;
   logic                 read_accept;
   logic                 read_issue;
+  logic                 read_capture;
   logic                 read_pass;
   logic                 read_done;
   logic [6:0]           read_word;
   logic [LANE_BITS-1:0] read_lane;
   logic                 acc_ren;
   logic [6:0]           acc_raddr;
+  logic                 capture_keep;
   logic                 product_keep;
   logic                 product_add;
   logic                 lane_enable;
   logic                 magnitude_enable;
 
+  // Word k is read four cycles after its beat is issued and written three cycles later. The next
+  // update reads it 128 cycles after this one, so no read meets a write still in flight.
   assign read_accept = acc_rd_req && !read_busy && state == STATE_IDLE;
-  assign acc_ren = (stage_valid[PARTIAL] && !stage_first[PARTIAL]) || read_issue;
-  assign acc_raddr = read_issue ? read_word : stage_beat[PARTIAL];
+  assign acc_ren = (stage_valid[OPERAND] && !stage_first[OPERAND]) || read_issue;
+  assign acc_raddr = read_issue ? read_word : stage_beat[OPERAND];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_busy <= 1'b0;
       read_issue <= 1'b0;
+      read_capture <= 1'b0;
       read_pass <= 1'b0;
       read_done <= 1'b0;
       read_word <= 7'd0;
       read_lane <= '0;
+      capture_keep <= 1'b0;
       product_keep <= 1'b0;
       product_add <= 1'b0;
       acc_rd_valid <= 1'b0;
@@ -475,15 +486,17 @@ module pvm_corr #(
         read_busy <= 1'b0;
       end
       read_issue <= read_accept;
-      read_pass <= read_issue;
+      read_capture <= read_issue;
+      read_pass <= read_capture;
       read_done <= read_pass;
-      product_keep <= acc_ren;
+      capture_keep <= acc_ren;
+      product_keep <= capture_keep;
       product_add <= stage_valid[PARTIAL];
       acc_rd_valid <= read_done;
     end
   end
 
-  assign lane_enable = stage_valid[RELAY] || stage_valid[OPERAND] || stage_valid[PARTIAL] || stage_valid[PRODUCT] || read_pass;
+  assign lane_enable = stage_valid[RELAY] || stage_valid[OPERAND] || stage_valid[PARTIAL] || stage_valid[PRODUCT] || read_capture || read_pass;
   assign magnitude_enable = stage_valid[SUM] && stage_last[SUM];
 
   // lanes and lag accumulators

@@ -17,12 +17,14 @@ module pvm_corr_lane (
   logic               magnitude_clk;
   logic signed [15:0] operand_a;
   logic signed [15:0] operand_b;
-  logic signed [24:0] partial_low;
-  logic signed [23:0] partial_high;
+  logic signed [21:0] partial_low;
+  logic signed [21:0] partial_middle;
+  logic signed [21:0] partial_high;
   logic signed [31:0] product;
+  logic        [39:0] sum_stored;
   logic        [39:0] product_term;
   logic        [39:0] sum_term;
-  logic        [39:0] sum_negated;
+  logic        [38:0] sum_negated;
 
   pvm_clock_gate u_pipe_gate (
     .clk         (clk),
@@ -44,29 +46,36 @@ module pvm_corr_lane (
     operand_b <= sample_b;
   end
 
-  // multiply, low and high byte of b in parallel, then joined
+  // Multiply by three slices of b, then join them. Two byte slices would need five Booth rows
+  // and a 25-bit carry chain in one cycle, which does not fit the stage.
   always_ff @(posedge pipe_clk) begin
-    partial_low <= operand_a * $signed({1'b0, operand_b[7:0]});
-    partial_high <= operand_a * $signed(operand_b[15:8]);
+    partial_low <= operand_a * $signed({1'b0, operand_b[4:0]});
+    partial_middle <= operand_a * $signed({1'b0, operand_b[9:5]});
+    partial_high <= operand_a * $signed(operand_b[15:10]);
   end
 
   always_ff @(posedge pipe_clk) begin
-    product <= (32'(partial_high) <<< 8) + 32'(partial_low);
+    product <= (32'(partial_high) <<< 10) + (32'(partial_middle) <<< 5) + 32'(partial_low);
+  end
+
+  // the stored sum is registered at the lane, so the add starts from a flop
+  always_ff @(posedge pipe_clk) begin
+    sum_stored <= sum_old;
   end
 
   // accumulate
   assign product_term = add_product ? 40'(product) : 40'd0;
-  assign sum_term = keep_sum ? sum_old : 40'd0;
+  assign sum_term = keep_sum ? sum_stored : 40'd0;
 
   always_ff @(posedge pipe_clk) begin
     sum_new <= sum_term + product_term;
   end
 
   // magnitude for the peak search
-  assign sum_negated = 40'd0 - sum_new;
+  assign sum_negated = 39'd0 - sum_new[38:0];
 
   always_ff @(posedge magnitude_clk) begin
-    magnitude <= sum_new[39] ? sum_negated[38:0] : sum_new[38:0];
+    magnitude <= sum_new[39] ? sum_negated : sum_new[38:0];
   end
 
 endmodule

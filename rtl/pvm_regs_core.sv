@@ -96,13 +96,6 @@ module pvm_regs_core (
     end
   end
 
-  // A request level that is already high during the quiet window is stale,
-  // so a request is served only after its level has been seen low.
-  logic armed;
-  logic live;
-
-  assign live = request_sync && !pclk_in_reset;
-
   // request sequencer
   typedef enum logic [2:0] {
     IDLE,
@@ -113,6 +106,8 @@ module pvm_regs_core (
   } state_t;
 
   state_t      state;
+  logic        live;
+  logic        armed;
   logic        start;
   logic        abandoned;
   logic [13:2] command_address;
@@ -122,8 +117,11 @@ module pvm_regs_core (
   logic        accumulator_area;
   logic [3:0]  index;
 
+  assign live = request_sync && !pclk_in_reset;
   assign start = state == IDLE && request_sync && armed && !quiet;
 
+  // A level that is already high during the quiet window is stale, so a
+  // request is served only after its level has been seen low.
   always_ff @(posedge clk) begin
     if (quiet) begin
       armed <= !request_sync;
@@ -223,7 +221,7 @@ module pvm_regs_core (
     end
   end
 
-  // sequencer
+  // access steps
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;

@@ -34,6 +34,9 @@ module pvm_stats (
   //   close: 4'b0, first window, window count
   localparam int ENTRY_BITS = 54;
   localparam int EVENT_LIMIT = 16;
+
+  // closes take entries of their own and are never refused. A close is served within about
+  // 400 cycles and closes come at least 256 cycles apart, so no more than two are ever queued
   localparam int CLOSE_LIMIT = 2;
 
   typedef enum logic [2:0] {
@@ -95,6 +98,8 @@ module pvm_stats (
     end
   end
 
+  // a disable leaves a frame reset pending for the next entry, so queued events of the
+  // discarded frame still drain into words that are reset before the next frame reads them
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_active <= 1'b0;
@@ -202,8 +207,11 @@ module pvm_stats (
       slot_turn <= 1'b0;
       fill_slot <= 1'b0;
     end else begin
-      if (queue_pop) begin
-        state <= head_abort ? STATE_CLEAR : dispatch_state;
+      if (queue_pop && head_abort) begin
+        state <= STATE_CLEAR;
+        step <= '0;
+      end else if (queue_pop) begin
+        state <= dispatch_state;
         step <= '0;
       end else if (clear_done) begin
         state <= dispatch_state;
@@ -241,7 +249,8 @@ module pvm_stats (
     item <= queue_head[51:0];
   end
 
-  // term schedule: operands in even steps, reads in odd steps, writes three cycles after the read
+  // term schedule: operands in even steps, reads in odd steps, writes three cycles after the read.
+  // a word is written 9 cycles before the next event can read it again, so there is no bypass
   logic        event_port_item;
   logic [2:0]  event_band_item;
   logic [15:0] sample [3];
@@ -296,16 +305,34 @@ module pvm_stats (
     end
   end
 
-  // multiplier, two stages
-  logic signed [15:0] operand_x;
-  logic signed [15:0] operand_y;
-  logic signed [24:0] partial_low;
-  logic signed [23:0] partial_high;
-  logic signed [31:0] product;
-  logic               operand_clk;
-  logic               partial_clk;
-  logic               product_clk;
-  logic               read_event;
+  // multiplier: radix-4 Booth rows reduced to carry-save form, then one carry-propagate add
+  logic [15:0] operand_x;
+  logic [15:0] operand_y;
+  logic [31:0] multiplicand;
+  logic [16:0] multiplier_bits;
+  logic [7:0]  booth_negative;
+  logic [31:0] booth_row [9];
+  logic [31:0] level1_sum [3];
+  logic [31:0] level1_carry [3];
+  logic [31:0] level2_sum [2];
+  logic [31:0] level2_carry [2];
+  logic [31:0] level3_sum;
+  logic [31:0] level3_carry;
+  logic [31:0] partial_sum;
+  logic [31:0] partial_carry;
+  logic [31:0] product;
+  logic        operand_clk;
+  logic        partial_clk;
+  logic        product_clk;
+  logic        read_event;
+
+  function automatic logic [31:0] compress_sum(logic [31:0] a, logic [31:0] b, logic [31:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [31:0] compress_carry(logic [31:0] a, logic [31:0] b, logic [31:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   pvm_clock_gate u_operand_gate (
     .clk        (clk),
@@ -331,6 +358,41 @@ module pvm_stats (
     endcase
   end
 
+  assign multiplicand = {{16{operand_x[15]}}, operand_x};
+  assign multiplier_bits = {operand_y, 1'b0};
+
+  // a negative digit inverts its row, and the missing +1 goes into the last row
+  for (genvar i = 0; i < 8; i++) begin : g_booth
+    logic [2:0]  digit;
+    logic        single;
+    logic        double;
+    logic [31:0] magnitude;
+
+    assign digit = multiplier_bits[2*i+2:2*i];
+    assign single = digit[1] ^ digit[0];
+    assign double = digit == 3'b100 || digit == 3'b011;
+    assign magnitude = ({32{single}} & multiplicand) | ({32{double}} & {multiplicand[30:0], 1'b0});
+    assign booth_negative[i] = digit[2];
+    assign booth_row[i] = (magnitude ^ {32{digit[2]}}) << (2 * i);
+  end
+
+  assign booth_row[8] = {16'b0,
+                         1'b0, booth_negative[7], 1'b0, booth_negative[6], 1'b0, booth_negative[5], 1'b0, booth_negative[4],
+                         1'b0, booth_negative[3], 1'b0, booth_negative[2], 1'b0, booth_negative[1], 1'b0, booth_negative[0]};
+
+  // nine rows to two in four levels of 3:2 compressors
+  for (genvar i = 0; i < 3; i++) begin : g_level1
+    assign level1_sum[i] = compress_sum(booth_row[3*i], booth_row[3*i+1], booth_row[3*i+2]);
+    assign level1_carry[i] = compress_carry(booth_row[3*i], booth_row[3*i+1], booth_row[3*i+2]);
+  end
+
+  assign level2_sum[0] = compress_sum(level1_sum[0], level1_carry[0], level1_sum[1]);
+  assign level2_carry[0] = compress_carry(level1_sum[0], level1_carry[0], level1_sum[1]);
+  assign level2_sum[1] = compress_sum(level1_carry[1], level1_sum[2], level1_carry[2]);
+  assign level2_carry[1] = compress_carry(level1_carry[1], level1_sum[2], level1_carry[2]);
+  assign level3_sum = compress_sum(level2_sum[0], level2_carry[0], level2_sum[1]);
+  assign level3_carry = compress_carry(level2_sum[0], level2_carry[0], level2_sum[1]);
+
   pvm_clock_gate u_partial_gate (
     .clk        (clk),
     .enable     (reset || event_read),
@@ -339,8 +401,8 @@ module pvm_stats (
   );
 
   always_ff @(posedge partial_clk) begin
-    partial_low <= operand_x * $signed({1'b0, operand_y[7:0]});
-    partial_high <= operand_x * $signed(operand_y[15:8]);
+    partial_sum <= compress_sum(level3_sum, level3_carry, level2_carry[1]);
+    partial_carry <= compress_carry(level3_sum, level3_carry, level2_carry[1]);
   end
 
   pvm_clock_gate u_product_gate (
@@ -351,7 +413,7 @@ module pvm_stats (
   );
 
   always_ff @(posedge product_clk) begin
-    product <= {partial_high, 8'b0} + {{7{partial_low[24]}}, partial_low};
+    product <= partial_sum + partial_carry;
   end
 
   // read stage
@@ -577,28 +639,38 @@ module pvm_stats (
 
   // counters and pulses
   logic event_drop;
+  logic frame_closed_pulse;
 
   assign event_drop = band_event && !event_push;
+
+  // counters count the registered pulses, to keep the event bus and the engine decode off their carry chains
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_closed_pulse <= 1'b0;
+      frame_dropped <= 1'b0;
+      event_dropped <= 1'b0;
+    end else begin
+      frame_closed_pulse <= frame_closed;
+      frame_dropped <= frame_closed && state == STATE_DROP;
+      event_dropped <= event_drop;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       frames_closed <= '0;
       frames_dropped <= '0;
       events_dropped <= '0;
-      frame_dropped <= 1'b0;
-      event_dropped <= 1'b0;
     end else begin
-      if (frame_closed) begin
+      if (frame_closed_pulse) begin
         frames_closed <= frames_closed + 1'b1;
       end
-      if (frame_closed && state == STATE_DROP) begin
+      if (frame_dropped) begin
         frames_dropped <= frames_dropped + 1'b1;
       end
-      if (event_drop) begin
+      if (event_dropped) begin
         events_dropped <= events_dropped + 1'b1;
       end
-      frame_dropped <= frame_closed && state == STATE_DROP;
-      event_dropped <= event_drop;
     end
   end
 

@@ -20,43 +20,98 @@ module pvm_stokes (
     pair_data <= cr_data;
   end
 
-  // products
-  logic signed [7:0]  xi [2];
-  logic signed [7:0]  xq [2];
-  logic signed [7:0]  yi [2];
-  logic signed [7:0]  yq [2];
-  logic signed [15:0] xi_xi [2];
-  logic signed [15:0] xq_xq [2];
-  logic signed [15:0] yi_yi [2];
-  logic signed [15:0] yq_yq [2];
-  logic signed [15:0] xi_yi [2];
-  logic signed [15:0] xq_yq [2];
-  logic signed [15:0] xi_yq [2];
-  logic signed [15:0] xq_yi [2];
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
+  // half products
+  // Each 8x8 product is formed from an 8x4 product of each multiplier nibble,
+  // added one stage later, so that no stage holds a whole multiplier.
+  // Products 0 to 7 are XI XI, XQ XQ, YI YI, YQ YQ, XI YI, XQ YQ, XI YQ, XQ YI.
+  logic signed [7:0]  multiplicand [2][8];
+  logic signed [7:0]  multiplier [2][8];
+  logic signed [11:0] partial_low [2][8];
+  logic signed [11:0] partial_high [2][8];
+  logic               partial_valid;
+  logic               partial_first;
+  logic               partial_last;
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-    assign xi[pair] = pair_data[32*pair +: 8];
-    assign xq[pair] = pair_data[32*pair+8 +: 8];
-    assign yi[pair] = pair_data[32*pair+16 +: 8];
-    assign yq[pair] = pair_data[32*pair+24 +: 8];
+    logic signed [7:0] xi;
+    logic signed [7:0] xq;
+    logic signed [7:0] yi;
+    logic signed [7:0] yq;
 
-    always_ff @(posedge clk) begin
-      xi_xi[pair] <= xi[pair] * xi[pair];
-      xq_xq[pair] <= xq[pair] * xq[pair];
-      yi_yi[pair] <= yi[pair] * yi[pair];
-      yq_yq[pair] <= yq[pair] * yq[pair];
-      xi_yi[pair] <= xi[pair] * yi[pair];
-      xq_yq[pair] <= xq[pair] * yq[pair];
-      xi_yq[pair] <= xi[pair] * yq[pair];
-      xq_yi[pair] <= xq[pair] * yi[pair];
+    assign xi = pair_data[32*pair +: 8];
+    assign xq = pair_data[32*pair+8 +: 8];
+    assign yi = pair_data[32*pair+16 +: 8];
+    assign yq = pair_data[32*pair+24 +: 8];
+
+    assign multiplicand[pair][0] = xi;
+    assign multiplicand[pair][1] = xq;
+    assign multiplicand[pair][2] = yi;
+    assign multiplicand[pair][3] = yq;
+    assign multiplicand[pair][4] = xi;
+    assign multiplicand[pair][5] = xq;
+    assign multiplicand[pair][6] = xi;
+    assign multiplicand[pair][7] = xq;
+
+    assign multiplier[pair][0] = xi;
+    assign multiplier[pair][1] = xq;
+    assign multiplier[pair][2] = yi;
+    assign multiplier[pair][3] = yq;
+    assign multiplier[pair][4] = yi;
+    assign multiplier[pair][5] = yq;
+    assign multiplier[pair][6] = yq;
+    assign multiplier[pair][7] = yi;
+
+    for (genvar product = 0; product < 8; product++) begin : g_product
+      logic signed [4:0] nibble_low;
+      logic signed [3:0] nibble_high;
+
+      assign nibble_low = {1'b0, multiplier[pair][product][3:0]};
+      assign nibble_high = multiplier[pair][product][7:4];
+
+      always_ff @(posedge clk) begin
+        partial_low[pair][product] <= multiplicand[pair][product] * nibble_low;
+        partial_high[pair][product] <= multiplicand[pair][product] * nibble_high;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    product_valid <= pair_valid;
+    partial_valid <= pair_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      partial_first <= 1'b0;
+      partial_last <= 1'b0;
+    end else begin
+      partial_first <= window_phase == 7'd0;
+      partial_last <= window_phase == 7'd127;
+    end
+  end
+
+  // components of each pair
+  logic signed [16:0] full_product [2][8];
+  logic signed [17:0] pair_s1 [2];
+  logic signed [17:0] pair_s2 [2];
+  logic signed [17:0] pair_s3 [2];
+  logic               pair_sum_valid;
+  logic               product_first;
+  logic               product_last;
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair_sum
+    for (genvar product = 0; product < 8; product++) begin : g_full
+      assign full_product[pair][product] = (17'(partial_high[pair][product]) <<< 4) + 17'(partial_low[pair][product]);
+    end
+
+    always_ff @(posedge clk) begin
+      pair_s1[pair] <= 18'(full_product[pair][0]) + 18'(full_product[pair][1]) - 18'(full_product[pair][2]) - 18'(full_product[pair][3]);
+      pair_s2[pair] <= 18'(full_product[pair][4]) + 18'(full_product[pair][5]);
+      pair_s3[pair] <= 18'(full_product[pair][6]) - 18'(full_product[pair][7]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_sum_valid <= partial_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -64,31 +119,23 @@ module pvm_stokes (
       product_first <= 1'b0;
       product_last <= 1'b0;
     end else begin
-      product_first <= window_phase == 7'd0;
-      product_last <= window_phase == 7'd127;
+      product_first <= partial_first;
+      product_last <= partial_last;
     end
   end
 
   // both pairs of a cycle
-  logic signed [18:0] pair_s1;
-  logic signed [18:0] pair_s2;
-  logic signed [18:0] pair_s3;
   logic signed [18:0] cycle_s1;
   logic signed [18:0] cycle_s2;
   logic signed [18:0] cycle_s3;
   logic               cycle_first;
   logic               cycle_last;
 
-  assign pair_s1 = 19'(xi_xi[0]) + 19'(xq_xq[0]) - 19'(yi_yi[0]) - 19'(yq_yq[0])
-                 + 19'(xi_xi[1]) + 19'(xq_xq[1]) - 19'(yi_yi[1]) - 19'(yq_yq[1]);
-  assign pair_s2 = 19'(xi_yi[0]) + 19'(xq_yq[0]) + 19'(xi_yi[1]) + 19'(xq_yq[1]);
-  assign pair_s3 = 19'(xi_yq[0]) - 19'(xq_yi[0]) + 19'(xi_yq[1]) - 19'(xq_yi[1]);
-
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      cycle_s1 <= pair_s1;
-      cycle_s2 <= pair_s2 <<< 1;
-      cycle_s3 <= pair_s3 <<< 1;
+    if (pair_sum_valid) begin
+      cycle_s1 <= 19'(pair_s1[0]) + 19'(pair_s1[1]);
+      cycle_s2 <= (19'(pair_s2[0]) + 19'(pair_s2[1])) <<< 1;
+      cycle_s3 <= (19'(pair_s3[0]) + 19'(pair_s3[1])) <<< 1;
     end else begin
       cycle_s1 <= '0;
       cycle_s2 <= '0;
@@ -107,22 +154,48 @@ module pvm_stokes (
   end
 
   // window sums
-  logic signed [25:0] sum_s1;
-  logic signed [25:0] sum_s2;
-  logic signed [25:0] sum_s3;
-  logic signed [25:0] next_s1;
-  logic signed [25:0] next_s2;
-  logic signed [25:0] next_s3;
+  // The upper 13 bits of each sum add the carry of the lower 13 bits one
+  // cycle later, to keep the accumulate carry chain short.
+  logic signed [18:0] cycle_term [3];
+  logic               high_first;
+  logic               high_last;
   logic               started;
+  logic [15:0]        window_sample [3];
 
-  assign next_s1 = (cycle_first ? 26'sd0 : sum_s1) + 26'(cycle_s1);
-  assign next_s2 = (cycle_first ? 26'sd0 : sum_s2) + 26'(cycle_s2);
-  assign next_s3 = (cycle_first ? 26'sd0 : sum_s3) + 26'(cycle_s3);
+  assign cycle_term[0] = cycle_s1;
+  assign cycle_term[1] = cycle_s2;
+  assign cycle_term[2] = cycle_s3;
 
   always_ff @(posedge clk) begin
-    sum_s1 <= next_s1;
-    sum_s2 <= next_s2;
-    sum_s3 <= next_s3;
+    if (reset) begin
+      high_first <= 1'b0;
+      high_last <= 1'b0;
+    end else begin
+      high_first <= cycle_first;
+      high_last <= cycle_last;
+    end
+  end
+
+  for (genvar component = 0; component < 3; component++) begin : g_sum
+    logic [13:0] low_next;
+    logic [12:0] low_sum;
+    logic [2:0]  low_bits;
+    logic        low_carry;
+    logic [12:0] high_term;
+    logic [12:0] high_next;
+    logic [12:0] high_sum;
+
+    assign low_next = (cycle_first ? 14'd0 : {1'b0, low_sum}) + {1'b0, cycle_term[component][12:0]};
+    assign high_next = (high_first ? 13'd0 : high_sum) + high_term + {12'd0, low_carry};
+    assign window_sample[component] = {high_next, low_bits};
+
+    always_ff @(posedge clk) begin
+      low_sum <= low_next[12:0];
+      low_bits <= low_next[12:10];
+      low_carry <= low_next[13];
+      high_term <= 13'(cycle_term[component] >>> 13);
+      high_sum <= high_next;
+    end
   end
 
   // The sums are only meaningful once a window has been started after reset,
@@ -139,7 +212,7 @@ module pvm_stokes (
   logic publish;
   logic sample_clock;
 
-  assign publish = cycle_last && started;
+  assign publish = high_last && started;
 
   pvm_clock_gate u_sample_gate (
     .clk         (clk),
@@ -154,9 +227,9 @@ module pvm_stokes (
       sample_s2 <= '0;
       sample_s3 <= '0;
     end else begin
-      sample_s1 <= next_s1[25:10];
-      sample_s2 <= next_s2[25:10];
-      sample_s3 <= next_s3[25:10];
+      sample_s1 <= window_sample[0];
+      sample_s2 <= window_sample[1];
+      sample_s3 <= window_sample[2];
     end
   end
 

@@ -77,16 +77,16 @@ set_max_delay [expr {$core_period + $apb_budget}] -ignore_clock_latency -from [g
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 
-# The first stage of every pvm_sync samples a foreign level at any time, so it
-# has no hold requirement against the sending clock.
-set_false_path -hold -to [get_cells {u_regs.u_apb.u_*_sync.stage1* u_regs.u_core.u_*_sync.stage1*}]
+# The first stage of every pvm_sync samples a foreign level at any time, so its
+# data pin has no hold requirement. The scan pins keep theirs.
+set_false_path -hold -to [get_pins {u_regs.u_apb.u_*_sync.stage1*/D u_regs.u_core.u_*_sync.stage1*/D}]
 
 # Request address, write data and direction stay stable from before the
 # request level rises until the acknowledge is seen, so their capture has no
 # hold requirement against pclk.
-set_false_path -hold -from [get_clocks pclk] -to [get_cells {u_regs.u_core.command_address* u_regs.u_core.command_wdata* u_regs.u_core.command_write*}]
+set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_regs.u_core.command_address*/D u_regs.u_core.command_wdata*/D u_regs.u_core.command_write*/D}]
 
 # The answer and the peak result stay stable from before their acknowledge or
 # peak toggle until the pclk side has taken them, so their capture has no hold
 # requirement against clk_core.
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells {u_regs.u_apb.rdata_q* u_regs.u_apb.error_q* u_regs.u_apb.shadow_*}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_regs.u_apb.rdata_q*/D u_regs.u_apb.error_q*/D u_regs.u_apb.shadow_*/D}]

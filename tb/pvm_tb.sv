@@ -6,6 +6,8 @@ module pvm_tb;
 
   localparam real PCLK_PERIOD    = 5.0;
   localparam real PCLK_PHASE     = 2.3;
+  localparam real CORE_START     = 1.0;
+  localparam int  EDGE_MARGIN_PS = 30;
   localparam real RESET_MINIMUM  = 24.0;
   localparam int  APB_WAIT_LIMIT = 400;
 
@@ -18,7 +20,6 @@ module pvm_tb;
   real     core_period = 0.889;
   real     core_high   = 0.445;
   real     core_low    = 0.444;
-  realtime last_core_rise = 0;
 
   // ports of the design
   logic        cr_a_valid  = 0;
@@ -94,7 +95,7 @@ module pvm_tb;
     end
     core_high = real'($rtoi(core_period * 500.0)) / 1000.0;
     core_low = core_period - core_high;
-    #(1.0);
+    #(CORE_START);
     forever begin
       clk_core = 1;
       #(core_high);
@@ -111,10 +112,6 @@ module pvm_tb;
       pclk = 0;
       #(PCLK_PERIOD / 2.0);
     end
-  end
-
-  always @(posedge clk_core) begin
-    last_core_rise = $realtime;
   end
 
   // stimulus, cycle 0 registered at the third rising edge after rst_core_n rises
@@ -147,52 +144,58 @@ module pvm_tb;
         b_lo = draw_b();
         b_hi = draw_b();
         v = draw_b();
-        cr_a_data <= {a_hi, a_lo};
-        cr_b_data <= {b_hi, b_lo};
-        cr_a_valid <= stim_valid == 0 || v[1:0] != 0;
-        cr_b_valid <= stim_valid == 0 || v[3:2] != 0;
+        cr_a_data = {a_hi, a_lo};
+        cr_b_data = {b_hi, b_lo};
+        cr_a_valid = stim_valid == 0 || v[1:0] != 0;
+        cr_b_valid = stim_valid == 0 || v[3:2] != 0;
       end
       1: begin
         b_lo = draw_b();
         b_hi = draw_b();
         v = draw_b();
-        cr_b_data <= {b_hi, b_lo};
-        cr_b_valid <= stim_valid == 0 || v[3:2] != 0;
+        cr_b_data = {b_hi, b_lo};
+        cr_b_valid = stim_valid == 0 || v[3:2] != 0;
         if (cycle >= WINDOW_CYCLES * stim_delay) begin
           a_lo = draw_a();
           a_hi = draw_a();
           v = draw_a();
-          cr_a_data <= {a_hi, a_lo};
-          cr_a_valid <= stim_valid == 0 || v[3:2] != 0;
+          cr_a_data = {a_hi, a_lo};
+          cr_a_valid = stim_valid == 0 || v[3:2] != 0;
         end else begin
-          cr_a_data <= '0;
-          cr_a_valid <= 0;
+          cr_a_data = '0;
+          cr_a_valid = 0;
         end
       end
       default: begin
         word = square_word(cycle, stim_period);
-        cr_a_data <= {word, word};
-        cr_b_data <= {word, word};
-        cr_a_valid <= 1;
-        cr_b_valid <= 1;
+        cr_a_data = {word, word};
+        cr_b_data = {word, word};
+        cr_a_valid = 1;
+        cr_b_valid = 1;
       end
     endcase
   endtask
 
+  // Every input of the design is written by a module-level process, the data inputs on the
+  // falling edge of their clock and the resets on an event away from all edges. Verilator 5.046
+  // did not reevaluate the design's logic after inputs written from class methods.
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      core_edges <= 0;
-      generator_a = stim_seed;
-      generator_b = stim_seed;
-      cr_a_valid <= 0;
-      cr_b_valid <= 0;
-      cr_a_data <= '0;
-      cr_b_data <= '0;
-    end else begin
-      core_edges <= core_edges + 1;
-      if (core_edges >= 1) begin
-        drive_cycle(core_edges - 1);
+    core_edges = rst_core_n ? core_edges + 1 : 0;
+  end
+
+  // the values of cycle c are set up after edge c+2 and registered at edge c+3
+  always @(negedge clk_core) begin
+    if (!rst_core_n || core_edges < 2) begin
+      if (!rst_core_n) begin
+        generator_a = stim_seed;
+        generator_b = stim_seed;
       end
+      cr_a_valid = 0;
+      cr_b_valid = 0;
+      cr_a_data = '0;
+      cr_b_data = '0;
+    end else begin
+      drive_cycle(core_edges - 2);
     end
   end
 
@@ -216,73 +219,6 @@ module pvm_tb;
     repeat (cycles) begin
       @(posedge clk_core);
     end
-  endtask
-
-  // resets
-  int pclk_resets = 0;
-  int core_resets = 0;
-
-  function automatic bit near_core_edge();
-    realtime since;
-    since = $realtime - last_core_rise;
-    return since < 0.02 || since > core_period - 0.02;
-  endfunction
-
-  function automatic bit near_pclk_edge();
-    real phase;
-    phase = $realtime - PCLK_PHASE;
-    phase = phase - PCLK_PERIOD * $floor(phase / PCLK_PERIOD);
-    return phase < 0.05 || phase > PCLK_PERIOD - 0.05;
-  endfunction
-
-  task automatic assert_core_reset();
-    if (near_core_edge()) begin
-      #(0.05);
-    end
-    rst_core_n = 0;
-    core_resets++;
-    stats_forget();
-  endtask
-
-  // the window count starts from the rising edges after the release, so it falls between edges
-  task automatic release_core_reset();
-    realtime since;
-    since = $realtime - last_core_rise;
-    if (since < 0.25 * core_period || since > 0.6 * core_period) begin
-      @(posedge clk_core);
-      #(0.4 * core_period);
-    end
-    rst_core_n = 1;
-  endtask
-
-  task automatic core_reset_pulse(real length);
-    assert_core_reset();
-    #(length);
-    release_core_reset();
-  endtask
-
-  task automatic assert_pclk_reset();
-    if (near_pclk_edge()) begin
-      #(0.1);
-    end
-    presetn = 0;
-    pclk_resets++;
-    apb_psel <= 0;
-    apb_penable <= 0;
-    int_enable_shadow = '0;
-  endtask
-
-  task automatic release_pclk_reset();
-    if (near_pclk_edge()) begin
-      #(0.2);
-    end
-    presetn = 1;
-  endtask
-
-  task automatic pclk_reset_pulse(real length);
-    assert_pclk_reset();
-    #(length);
-    release_pclk_reset();
   endtask
 
   // port monitors
@@ -319,211 +255,155 @@ module pvm_tb;
     end
   end
 
-  // APB master
-  int prot_next = 0;
+  // APB master outputs, put on the ports at the falling edge of pclk
+  logic        psel_next    = 0;
+  logic        penable_next = 0;
+  logic        pwrite_next  = 0;
+  logic [13:0] paddr_next   = '0;
+  logic [31:0] pwdata_next  = '0;
+  logic [3:0]  pstrb_next   = '0;
+  logic [2:0]  pprot_next   = '0;
 
-  function automatic string reg_name(logic [13:0] address);
-    case (address & 14'h3FFC)
-      ID:             return "ID";
-      INT_STATUS:     return "INT_STATUS";
-      INT_ENABLE:     return "INT_ENABLE";
-      SLOT_STATUS:    return "SLOT_STATUS";
-      SLOT_RELEASE:   return "SLOT_RELEASE";
-      PEAK_LAG:       return "PEAK_LAG";
-      PEAK_MAG_LO:    return "PEAK_MAG_LO";
-      PEAK_MAG_HI:    return "PEAK_MAG_HI";
-      PEAK_WINDOW:    return "PEAK_WINDOW";
-      STATS_CTRL:     return "STATS_CTRL";
-      CORR_CTRL:      return "CORR_CTRL";
-      CORR_CFG:       return "CORR_CFG";
-      CORR_STATUS:    return "CORR_STATUS";
-      FRAMES_CLOSED:  return "FRAMES_CLOSED";
-      FRAMES_DROPPED: return "FRAMES_DROPPED";
-      EVENTS_DROPPED: return "EVENTS_DROPPED";
-      CORR_UPDATES:   return "CORR_UPDATES";
-      CORR_DROPPED:   return "CORR_DROPPED";
-      default:        return $sformatf("address 0x%04h", address);
-    endcase
+  always @(negedge pclk) begin
+    apb_psel = psel_next;
+    apb_penable = penable_next;
+    apb_pwrite = pwrite_next;
+    apb_paddr = paddr_next;
+    apb_pwdata = pwdata_next;
+    apb_pstrb = pstrb_next;
+    apb_pprot = pprot_next;
+  end
+
+  // resets
+  int pclk_resets = 0;
+  int core_resets = 0;
+
+  // clock phases in whole picoseconds
+  function automatic longint phase_ps(real start, real period);
+    longint now;
+    longint cycle;
+    now = longint'($realtime * 1000.0) - longint'(start * 1000.0);
+    cycle = longint'(period * 1000.0);
+    return ((now % cycle) + cycle) % cycle;
   endfunction
 
-  // one transfer from the current time: setup now, access from the next rising edge
-  task automatic apb_transfer(input bit write, input logic [13:0] address, input logic [31:0] data_in,
-                              input logic [3:0] strobe, output logic [31:0] data_out, output bit error,
-                              output bit aborted, output int waits);
-    int epoch;
+  function automatic bit near_edge();
+    longint core;
+    longint core_rise;
+    longint pclk_half;
+    core = phase_ps(CORE_START, core_period);
+    core_rise = longint'(core_high * 1000.0);
+    pclk_half = phase_ps(PCLK_PHASE, PCLK_PERIOD / 2.0);
+    return core < EDGE_MARGIN_PS || core > longint'(core_period * 1000.0) - EDGE_MARGIN_PS
+           || (core > core_rise - EDGE_MARGIN_PS && core < core_rise + EDGE_MARGIN_PS)
+           || pclk_half < EDGE_MARGIN_PS || pclk_half > longint'(PCLK_PERIOD * 500.0) - EDGE_MARGIN_PS;
+  endfunction
 
-    epoch = pclk_resets;
-    data_out = '0;
-    error = 0;
-    aborted = 0;
-    waits = 0;
-    apb_paddr <= address;
-    apb_pwrite <= write;
-    apb_pwdata <= write ? data_in : ~{address, 18'h2A5A5};
-    apb_pstrb <= write ? strobe : 4'h0;
-    apb_pprot <= 3'(prot_next);
-    prot_next++;
-    apb_psel <= 1;
-    apb_penable <= 0;
-    @(posedge pclk);
-    if (pclk_resets != epoch) begin
-      aborted = 1;
-      return;
+  task automatic avoid_edges();
+    while (near_edge()) begin
+      #(0.01);
     end
-    apb_penable <= 1;
+  endtask
+
+  logic rst_core_next = 0;
+  logic presetn_next  = 0;
+  event reset_change;
+
+  always @(reset_change) begin
+    rst_core_n = rst_core_next;
+    presetn = presetn_next;
+    if (!presetn) begin
+      apb_psel = 0;
+      apb_penable = 0;
+    end
+  end
+
+  task automatic assert_core_reset();
+    avoid_edges();
+    rst_core_next = 0;
+    -> reset_change;
+    core_resets++;
+    stats_forget();
+  endtask
+
+  // released in the high phase of clk_core, so the edge count is never in doubt
+  task automatic release_core_reset();
+    longint core;
     forever begin
-      @(posedge pclk);
-      if (pclk_resets != epoch) begin
-        aborted = 1;
-        return;
-      end
-      if (apb_pready) begin
+      core = phase_ps(CORE_START, core_period);
+      if (core > longint'(core_period * 250.0) && core < longint'(core_period * 450.0) && !near_edge()) begin
         break;
       end
-      waits++;
-      if (waits >= APB_WAIT_LIMIT) begin
-        fail($sformatf("%s of %s did not end in %0d pclk cycles", write ? "write" : "read", reg_name(address), waits));
-        apb_psel <= 0;
-        apb_penable <= 0;
-        aborted = 1;
-        return;
-      end
+      #(0.01);
     end
-    data_out = apb_prdata;
-    error = apb_pslverr;
-    apb_psel <= 0;
-    apb_penable <= 0;
-    if (!write && error && data_out != 0) begin
-      fail($sformatf("read of %s ended with an error and data %h", reg_name(address), data_out));
-    end
-    if (write && !error && (address & 14'h3FFC) == INT_ENABLE) begin
-      int_enable_shadow = data_in[4:0];
+    rst_core_next = 1;
+    -> reset_change;
+  endtask
+
+  task automatic core_reset_pulse(real length);
+    assert_core_reset();
+    #(length);
+    release_core_reset();
+  endtask
+
+  task automatic assert_pclk_reset();
+    avoid_edges();
+    presetn_next = 0;
+    -> reset_change;
+    pclk_resets++;
+    psel_next = 0;
+    penable_next = 0;
+    int_enable_shadow = '0;
+  endtask
+
+  task automatic release_pclk_reset();
+    avoid_edges();
+    presetn_next = 1;
+    -> reset_change;
+  endtask
+
+  // a setup that is not in time for this falling edge waits for the next cycle
+  task automatic apb_setup_point();
+    if (phase_ps(PCLK_PHASE, PCLK_PERIOD) > longint'(PCLK_PERIOD * 500.0) - 100) begin
+      @(posedge pclk);
     end
   endtask
 
-  task automatic reg_read(input logic [13:0] address, output logic [31:0] data);
-    bit error;
-    bit aborted;
-    int waits;
-    apb_transfer(0, address, '0, 4'h0, data, error, aborted, waits);
-    if (aborted) begin
-      fail($sformatf("read of %s was cut short", reg_name(address)));
-    end else if (error) begin
-      fail($sformatf("read of %s ended with apb_pslverr", reg_name(address)));
-    end
+  task automatic pclk_reset_pulse(real length);
+    assert_pclk_reset();
+    #(length);
+    release_pclk_reset();
   endtask
 
-  task automatic reg_write(input logic [13:0] address, input logic [31:0] data);
-    logic [31:0] ignored;
-    bit error;
-    bit aborted;
-    int waits;
-    apb_transfer(1, address, data, 4'hF, ignored, error, aborted, waits);
-    if (aborted) begin
-      fail($sformatf("write of %s was cut short", reg_name(address)));
-    end else if (error) begin
-      fail($sformatf("write of %h to %s ended with apb_pslverr", data, reg_name(address)));
-    end
-  endtask
-
-  task automatic expect_reg(input logic [13:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
-    logic [31:0] data;
-    reg_read(address, data);
-    if ((data & mask) != (expected & mask)) begin
-      fail($sformatf("%s reads %h, expected %h (mask %h)", reg_name(address), data, expected, mask));
-    end
-  endtask
-
-  task automatic expect_read_error(input logic [13:0] address);
-    logic [31:0] data;
-    bit error;
-    bit aborted;
-    int waits;
-    apb_transfer(0, address, '0, 4'h0, data, error, aborted, waits);
-    if (!error || aborted) begin
-      fail($sformatf("read of %s ended without apb_pslverr", reg_name(address)));
-    end
-  endtask
-
-  task automatic expect_write_error(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
-    logic [31:0] ignored;
-    bit error;
-    bit aborted;
-    int waits;
-    apb_transfer(1, address, data, strobe, ignored, error, aborted, waits);
-    if (!error || aborted) begin
-      fail($sformatf("write of %h to %s with strobes %b ended without apb_pslverr", data, reg_name(address), strobe));
-    end
-  endtask
-
-  // a core access right after a core reset may still find the core in reset
-  task automatic reg_write_retry(input logic [13:0] address, input logic [31:0] data);
-    logic [31:0] ignored;
-    bit error;
-    bit aborted;
-    int waits;
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      apb_transfer(1, address, data, 4'hF, ignored, error, aborted, waits);
-      if (!error && !aborted) begin
-        return;
-      end
-    end
-    fail($sformatf("write of %s still ends with apb_pslverr after eight attempts", reg_name(address)));
-  endtask
-
-  task automatic reg_read_retry(input logic [13:0] address, output logic [31:0] data);
-    bit error;
-    bit aborted;
-    int waits;
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      apb_transfer(0, address, '0, 4'h0, data, error, aborted, waits);
-      if (!error && !aborted) begin
-        return;
-      end
-    end
-    fail($sformatf("read of %s still ends with apb_pslverr after eight attempts", reg_name(address)));
-  endtask
-
-  task automatic read_word(input logic [13:0] address, output logic [63:0] word);
-    logic [31:0] low;
-    logic [31:0] high;
-    reg_read(address, low);
-    reg_read(address + 14'd4, high);
-    word = {high, low};
-  endtask
-
-  int core_waits = 0;
-
-  task automatic measure_core_latency();
-    logic [31:0] data;
-    bit error;
-    bit aborted;
-    int waits;
-    core_waits = 0;
-    for (int i = 0; i < 6; i++) begin
-      apb_transfer(0, CORR_CFG, '0, 4'h0, data, error, aborted, waits);
-      if (error || aborted) begin
-        fail("CORR_CFG read failed while measuring the core latency");
-      end
-      core_waits = waits > core_waits ? waits : core_waits;
-    end
-    $display("core register read: %0d pclk wait cycles", core_waits);
-  endtask
+  // APB master state
+  int          prot_step           = 0;
+  int          core_waits          = 0;
 
   // statistics bookkeeping
-  int next_slot            = 0;
-  int stats_session        = 0;
-  int stats_length_now     = 2;
-  int stats_length_before  = 2;
-  int stats_first_low      = 0;
-  int stats_first_high     = 0;
-  int frame_session        = -1;
-  int frame_number         = -1;
-  int frame_first          = 0;
-  int frame_length         = 0;
-  int frames_checked       = 0;
-  int frames_at_burst      = 0;
+  int          next_slot           = 0;
+  int          stats_session       = 0;
+  int          stats_length_now    = 2;
+  int          stats_length_before = 2;
+  int          stats_first_low     = 0;
+  int          stats_first_high    = 0;
+  int          frame_session       = -1;
+  int          frame_number        = -1;
+  int          frame_first         = 0;
+  int          frame_length        = 0;
+  int          frames_checked      = 0;
+  int          frames_at_burst     = 0;
   logic [63:0] slot_words [2][FRAME_WORDS];
+
+  // correlator bookkeeping
+  int          corr_length_now     = 256;
+  int          corr_band_now       = UNDIVIDED;
+  int          corr_part_now       = 0;
+  int          corr_issue_window   = 0;
+  int          corr_done_window    = 0;
+  int          peaks_checked       = 0;
+
+  // bench decisions use their own generator, since gate-level runs reseed $urandom
+  logic [31:0] bench_state         = 32'h1F2E3D4C;
 
   function automatic void stats_forget();
     next_slot = 0;
@@ -531,368 +411,1550 @@ module pvm_tb;
     frame_number = -1;
   endfunction
 
-  function automatic int clamp_length(int length);
-    return length < 2 ? 2 : length;
-  endfunction
+  // The procedures are class methods. Verilator copies a module task into every caller, and
+  // as module tasks they compiled to a 50 MB C++ file.
+  class procedures;
 
-  task automatic stats_enable(int length);
-    int issued;
-    issued = window_now();
-    reg_write(STATS_CTRL, {length[15:0], 16'h0001});
-    stats_session++;
-    stats_length_now = clamp_length(length);
-    stats_length_before = stats_length_now;
-    stats_first_low = issued - 2;
-    stats_first_high = window_now() + 2;
-  endtask
+    // APB master
 
-  task automatic stats_change_length(int length);
-    reg_write(STATS_CTRL, {length[15:0], 16'h0001});
-    stats_length_before = stats_length_now;
-    stats_length_now = clamp_length(length);
-  endtask
+    function automatic string reg_name(logic [13:0] address);
+      case (address & 14'h3FFC)
+        ID:             return "ID";
+        INT_STATUS:     return "INT_STATUS";
+        INT_ENABLE:     return "INT_ENABLE";
+        SLOT_STATUS:    return "SLOT_STATUS";
+        SLOT_RELEASE:   return "SLOT_RELEASE";
+        PEAK_LAG:       return "PEAK_LAG";
+        PEAK_MAG_LO:    return "PEAK_MAG_LO";
+        PEAK_MAG_HI:    return "PEAK_MAG_HI";
+        PEAK_WINDOW:    return "PEAK_WINDOW";
+        STATS_CTRL:     return "STATS_CTRL";
+        CORR_CTRL:      return "CORR_CTRL";
+        CORR_CFG:       return "CORR_CFG";
+        CORR_STATUS:    return "CORR_STATUS";
+        FRAMES_CLOSED:  return "FRAMES_CLOSED";
+        FRAMES_DROPPED: return "FRAMES_DROPPED";
+        EVENTS_DROPPED: return "EVENTS_DROPPED";
+        CORR_UPDATES:   return "CORR_UPDATES";
+        CORR_DROPPED:   return "CORR_DROPPED";
+        default:        return $sformatf("address 0x%04h", address);
+      endcase
+    endfunction
 
-  task automatic stats_disable();
-    reg_write(STATS_CTRL, {stats_length_now[15:0], 16'h0000});
-  endtask
+    // one transfer from the current time: setup now, access from the next rising edge
+    task automatic apb_transfer(input bit write, input logic [13:0] address, input logic [31:0] data_in,
+                                input logic [3:0] strobe, output logic [31:0] data_out, output bit error,
+                                output bit aborted, output int waits);
+      int         epoch;
+      logic [4:0] enable_before;
+      string      kind;
 
-  function automatic logic [13:0] frame_address(int slot, int word);
-    return FRAME_BUFFER + 14'(8 * (128 * slot + word));
-  endfunction
-
-  // read a slot and compare it with the frame that its header names
-  task automatic check_slot(input int slot, input bit session_start, input int expected_number);
-    logic [63:0] word;
-    int          number;
-    int          first;
-    int          length;
-    int          wrong;
-    string       complaint;
-
-    read_word(frame_address(slot, 100), word);
-    slot_words[slot][100] = word;
-    number = int'(word[31:0]);
-    first = int'(word[63:32]);
-    read_word(frame_address(slot, 101), word);
-    slot_words[slot][101] = word;
-    length = int'(word[15:0]);
-    if (word[63:16] != 0) begin
-      fail($sformatf("slot %0d word 101 is %h, with bits above the window count", slot, word));
-    end
-    if (length != stats_length_now && length != stats_length_before) begin
-      fail($sformatf("slot %0d holds a frame of %0d windows, expected %0d", slot, length, stats_length_now));
-      return;
-    end
-    if (expected_number >= 0 && number != expected_number) begin
-      fail($sformatf("slot %0d holds frame number %0d, expected %0d", slot, number, expected_number));
-    end
-    if (frame_number >= 0 && number <= frame_number) begin
-      fail($sformatf("slot %0d holds frame %0d after frame %0d was read", slot, number, frame_number));
-    end
-    if (frame_number >= 0 && frame_session == stats_session) begin
-      if (length == frame_length && stats_length_now == stats_length_before
-          && first != frame_first + (number - frame_number) * length) begin
-        fail($sformatf("frame %0d starts at window %0d, frame %0d at %0d, with %0d windows a frame",
-                       number, first, frame_number, frame_first, length));
+      epoch = pclk_resets;
+      kind = "read";
+      if (write) begin
+        kind = "write";
       end
-      if (first < frame_first + frame_length) begin
-        fail($sformatf("frame %0d starts at window %0d inside frame %0d", number, first, frame_number));
+      data_out = '0;
+      error = 0;
+      aborted = 0;
+      waits = 0;
+      apb_setup_point();
+      if (pclk_resets != epoch) begin
+        aborted = 1;
+        return;
       end
-    end
-    if (session_start && (first < stats_first_low || first > stats_first_high)) begin
-      fail($sformatf("first frame after the enable starts at window %0d, expected %0d to %0d",
-                     first, stats_first_low, stats_first_high));
-    end
+      paddr_next = address;
+      pwrite_next = write;
+      pwdata_next = write ? data_in : ~{address, 18'h2A5A5};
+      pstrb_next = write ? strobe : 4'h0;
+      pprot_next = 3'(prot_step);
+      prot_step++;
+      psel_next = 1;
+      penable_next = 0;
+      enable_before = int_enable_shadow;
+      if (write && (address & 14'h3FFC) == INT_ENABLE) begin
+        int_enable_shadow |= data_in[4:0];
+      end
+      @(negedge pclk);
+      @(posedge pclk);
+      if (pclk_resets != epoch) begin
+        aborted = 1;
+        return;
+      end
+      penable_next = 1;
 
-    complaint = expect_frame(number, first, length);
-    if (complaint != "") begin
-      fail(complaint);
-      return;
-    end
-    wrong = 0;
-    for (int i = 0; i < 100; i++) begin
-      read_word(frame_address(slot, i), word);
-      slot_words[slot][i] = word;
-      if (word != frame_expected[i]) begin
-        if (wrong < 3) begin
-          fail($sformatf("frame %0d (windows %0d to %0d) word %0d, %s: %h, expected %h",
-                         number, first, first + length - 1, i, frame_word_name(i), word, frame_expected[i]));
+      // outputs are sampled at the rising edge, before the design's own updates
+      forever begin
+        @(posedge pclk);
+        if (pclk_resets != epoch) begin
+          aborted = 1;
+          return;
         end
-        wrong++;
+        if (apb_pready) begin
+          break;
+        end
+        waits++;
+        if (waits >= APB_WAIT_LIMIT) begin
+          fail($sformatf("%s of %s did not end in %0d pclk cycles", kind, reg_name(address), waits));
+          psel_next = 0;
+          penable_next = 0;
+          aborted = 1;
+          return;
+        end
       end
-    end
-    if (wrong == 0) begin
-      $display("frame %0d of windows %0d to %0d from slot %0d matches", number, first, first + length - 1, slot);
-    end
-    if (first % 128 == 0 || (first + length - 1) % 128 == 0 || (first / 128) != ((first + length - 1) / 128)) begin
-      frames_at_burst++;
-    end
-    frames_checked++;
-    frame_session = stats_session;
-    frame_number = number;
-    frame_first = first;
-    frame_length = length;
-  endtask
+      if (address < 14'h040 && waits != 0 && pclk_out_of_reset > 6) begin
+        fail($sformatf("%s of %s took %0d wait cycles", kind, reg_name(address), waits));
+      end
+      data_out = apb_prdata;
+      error = apb_pslverr;
+      psel_next = 0;
+      penable_next = 0;
+      if (!write && error && data_out != 0) begin
+        fail($sformatf("read of %s ended with an error and data %h", reg_name(address), data_out));
+      end
+      if (write && (address & 14'h3FFC) == INT_ENABLE) begin
+        int_enable_shadow = error ? enable_before : data_in[4:0];
+      end
+    endtask
 
-  // the release clears the flag at once, so the status read in the next cycle must show it clear
-  task automatic release_slot(int slot);
-    logic [31:0] status;
-    reg_write(SLOT_RELEASE, 32'(1 << slot));
-    reg_read(SLOT_STATUS, status);
-    if (status[slot]) begin
-      fail($sformatf("SLOT_STATUS is %h in the first cycle after slot %0d was released", status, slot));
-    end
-  endtask
+    task automatic reg_read(input logic [13:0] address, output logic [31:0] data);
+      bit error;
+      bit aborted;
+      int waits;
+      apb_transfer(0, address, '0, 4'h0, data, error, aborted, waits);
+      if (aborted) begin
+        fail($sformatf("read of %s was cut short", reg_name(address)));
+      end else if (error) begin
+        fail($sformatf("read of %s ended with apb_pslverr", reg_name(address)));
+      end
+    endtask
 
-  task automatic wait_frame(input int timeout_windows, output int slot);
-    logic [31:0] status;
-    int deadline;
-    deadline = window_now() + timeout_windows;
-    slot = -1;
-    forever begin
+    task automatic reg_write(input logic [13:0] address, input logic [31:0] data);
+      logic [31:0] ignored;
+      bit error;
+      bit aborted;
+      int waits;
+      apb_transfer(1, address, data, 4'hF, ignored, error, aborted, waits);
+      if (aborted) begin
+        fail($sformatf("write of %s was cut short", reg_name(address)));
+      end else if (error) begin
+        fail($sformatf("write of %h to %s ended with apb_pslverr", data, reg_name(address)));
+      end
+    endtask
+
+    task automatic expect_reg(input logic [13:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+      logic [31:0] data;
+      reg_read(address, data);
+      if ((data & mask) != (expected & mask)) begin
+        fail($sformatf("%s reads %h, expected %h (mask %h)", reg_name(address), data, expected, mask));
+      end
+    endtask
+
+    task automatic expect_read_error(input logic [13:0] address);
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      int waits;
+      apb_transfer(0, address, '0, 4'h0, data, error, aborted, waits);
+      if (!error || aborted) begin
+        fail($sformatf("read of %s ended without apb_pslverr", reg_name(address)));
+      end
+    endtask
+
+    task automatic expect_write_error(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+      logic [31:0] ignored;
+      bit error;
+      bit aborted;
+      int waits;
+      apb_transfer(1, address, data, strobe, ignored, error, aborted, waits);
+      if (!error || aborted) begin
+        fail($sformatf("write of %h to %s with strobes %b ended without apb_pslverr", data, reg_name(address), strobe));
+      end
+    endtask
+
+    // a core access right after a core reset may still find the core in reset
+    task automatic reg_write_retry(input logic [13:0] address, input logic [31:0] data);
+      logic [31:0] ignored;
+      bit error;
+      bit aborted;
+      int waits;
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        apb_transfer(1, address, data, 4'hF, ignored, error, aborted, waits);
+        if (!error && !aborted) begin
+          return;
+        end
+      end
+      fail($sformatf("write of %s still ends with apb_pslverr after eight attempts", reg_name(address)));
+    endtask
+
+    task automatic reg_read_retry(input logic [13:0] address, output logic [31:0] data);
+      bit error;
+      bit aborted;
+      int waits;
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        apb_transfer(0, address, '0, 4'h0, data, error, aborted, waits);
+        if (!error && !aborted) begin
+          return;
+        end
+      end
+      fail($sformatf("read of %s still ends with apb_pslverr after eight attempts", reg_name(address)));
+    endtask
+
+    task automatic read_word(input logic [13:0] address, output logic [63:0] word);
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_read(address, low);
+      reg_read(address + 14'd4, high);
+      word = {high, low};
+    endtask
+
+    task automatic measure_core_latency();
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      int waits;
+      core_waits = 0;
+      for (int i = 0; i < 6; i++) begin
+        apb_transfer(0, CORR_CFG, '0, 4'h0, data, error, aborted, waits);
+        if (error || aborted) begin
+          fail("CORR_CFG read failed while measuring the core latency");
+        end
+        core_waits = waits > core_waits ? waits : core_waits;
+      end
+      $display("core register read: %0d pclk wait cycles", core_waits);
+    endtask
+
+    function automatic int clamp_length(int length);
+      return length < 2 ? 2 : length;
+    endfunction
+
+    task automatic stats_enable(int length);
+      int issued;
+      issued = window_now();
+      reg_write(STATS_CTRL, {length[15:0], 16'h0001});
+      stats_session++;
+      stats_length_now = clamp_length(length);
+      stats_length_before = stats_length_now;
+      stats_first_low = issued - 2;
+      stats_first_high = window_now() + 2;
+    endtask
+
+    task automatic stats_change_length(int length);
+      reg_write(STATS_CTRL, {length[15:0], 16'h0001});
+      stats_length_before = stats_length_now;
+      stats_length_now = clamp_length(length);
+    endtask
+
+    task automatic stats_disable();
+      reg_write(STATS_CTRL, {stats_length_now[15:0], 16'h0000});
+    endtask
+
+    function automatic logic [13:0] frame_address(int slot, int word);
+      return FRAME_BUFFER + 14'(8 * (128 * slot + word));
+    endfunction
+
+    // read a slot and compare it with the frame that its header names
+    task automatic check_slot(input int slot, input bit session_start, input int expected_number);
+      logic [63:0] word;
+      int          number;
+      int          first;
+      int          length;
+      int          wrong;
+      string       complaint;
+
+      read_word(frame_address(slot, 100), word);
+      slot_words[slot][100] = word;
+      number = int'(word[31:0]);
+      first = int'(word[63:32]);
+      read_word(frame_address(slot, 101), word);
+      slot_words[slot][101] = word;
+      length = int'(word[15:0]);
+      if (word[63:16] != 0) begin
+        fail($sformatf("slot %0d word 101 is %h, with bits above the window count", slot, word));
+      end
+      if (length != stats_length_now && length != stats_length_before) begin
+        fail($sformatf("slot %0d holds a frame of %0d windows, expected %0d", slot, length, stats_length_now));
+        return;
+      end
+      if (expected_number >= 0 && number != expected_number) begin
+        fail($sformatf("slot %0d holds frame number %0d, expected %0d", slot, number, expected_number));
+      end
+      if (frame_number >= 0 && number <= frame_number) begin
+        fail($sformatf("slot %0d holds frame %0d after frame %0d was read", slot, number, frame_number));
+      end
+      if (frame_number >= 0 && frame_session == stats_session) begin
+        if (number == frame_number + 1 && first != frame_first + frame_length) begin
+          fail($sformatf("frame %0d starts at window %0d, frame %0d ended at window %0d",
+                         number, first, frame_number, frame_first + frame_length - 1));
+        end
+        if (length == frame_length && stats_length_now == stats_length_before
+            && first != frame_first + (number - frame_number) * length) begin
+          fail($sformatf("frame %0d starts at window %0d, frame %0d at %0d, with %0d windows a frame",
+                         number, first, frame_number, frame_first, length));
+        end
+        if (first < frame_first + frame_length) begin
+          fail($sformatf("frame %0d starts at window %0d inside frame %0d", number, first, frame_number));
+        end
+      end
+      if (session_start && (first < stats_first_low || first > stats_first_high)) begin
+        fail($sformatf("first frame after the enable starts at window %0d, expected %0d to %0d",
+                       first, stats_first_low, stats_first_high));
+      end
+
+      complaint = expect_frame(number, first, length);
+      if (complaint != "") begin
+        fail(complaint);
+        return;
+      end
+      wrong = 0;
+      for (int i = 0; i < 100; i++) begin
+        read_word(frame_address(slot, i), word);
+        slot_words[slot][i] = word;
+        if (word != frame_expected[i]) begin
+          if (wrong < 3) begin
+            fail($sformatf("frame %0d (windows %0d to %0d) word %0d, %s: %h, expected %h",
+                           number, first, first + length - 1, i, frame_word_name(i), word, frame_expected[i]));
+          end
+          wrong++;
+        end
+      end
+      if (wrong == 0) begin
+        $display("frame %0d of windows %0d to %0d from slot %0d matches", number, first, first + length - 1, slot);
+      end
+      if (first % 128 == 0 || (first + length - 1) % 128 == 0 || (first / 128) != ((first + length - 1) / 128)) begin
+        frames_at_burst++;
+      end
+      frames_checked++;
+      frame_session = stats_session;
+      frame_number = number;
+      frame_first = first;
+      frame_length = length;
+    endtask
+
+    // the release clears the flag at once, so the status read in the next cycle must show it clear
+    task automatic release_slot(int slot);
+      logic [31:0] status;
+      reg_write(SLOT_RELEASE, 32'(1 << slot));
       reg_read(SLOT_STATUS, status);
-      if (status[next_slot]) begin
-        slot = next_slot;
+      if (status[slot]) begin
+        fail($sformatf("SLOT_STATUS is %h in the first cycle after slot %0d was released", status, slot));
+      end
+    endtask
+
+    task automatic wait_frame(input int timeout_windows, output int slot);
+      logic [31:0] status;
+      int deadline;
+      deadline = window_now() + timeout_windows;
+      slot = -1;
+      forever begin
+        reg_read(SLOT_STATUS, status);
+        if (status[next_slot]) begin
+          slot = next_slot;
+          return;
+        end
+        if (status[1 - next_slot]) begin
+          fail($sformatf("slot %0d was filled ahead of slot %0d", 1 - next_slot, next_slot));
+          slot = 1 - next_slot;
+          next_slot = slot;
+          return;
+        end
+        if (window_now() > deadline) begin
+          fail($sformatf("no frame reached slot %0d within %0d windows", next_slot, timeout_windows));
+          return;
+        end
+        wait_pclk(4);
+      end
+    endtask
+
+    task automatic read_next_frame(input int timeout_windows, input bit session_start = 0, input int expected_number = -1);
+      int slot;
+      wait_frame(timeout_windows, slot);
+      if (slot < 0) begin
         return;
       end
-      if (status[1 - next_slot]) begin
-        fail($sformatf("slot %0d was filled ahead of slot %0d", 1 - next_slot, next_slot));
-        slot = 1 - next_slot;
-        next_slot = slot;
+      check_slot(slot, session_start, expected_number);
+      release_slot(slot);
+      next_slot = 1 - slot;
+    endtask
+
+    // free the slots that hold frames, oldest first, without reading them
+    task automatic discard_frames();
+      logic [31:0] status;
+      for (int i = 0; i < 2; i++) begin
+        reg_read(SLOT_STATUS, status);
+        if (!status[next_slot]) begin
+          return;
+        end
+        release_slot(next_slot);
+        next_slot = 1 - next_slot;
+      end
+    endtask
+
+    task automatic corr_configure(int band, int component, int length);
+      reg_write(CORR_CFG, {8'h00, 8'(length - 1), 8'h00, 4'(band), 2'b00, 2'(component)});
+      corr_band_now = band;
+      corr_part_now = component;
+      corr_length_now = length;
+    endtask
+
+    task automatic corr_begin(bit single);
+      reg_write(INT_STATUS, 32'h02);
+      corr_issue_window = window_now();
+      reg_write(CORR_CTRL, {30'd0, single, 1'b1});
+      corr_done_window = window_now();
+    endtask
+
+    task automatic read_peak(output int lag, output longint magnitude, output int window, output bit published);
+      logic [31:0] data;
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_read(PEAK_LAG, data);
+      published = data[31];
+      lag = int'(data[9:0]);
+      if (data[30:10] != 0) begin
+        fail($sformatf("PEAK_LAG reads %h, with bits set between 30 and 10", data));
+      end
+      reg_read(PEAK_MAG_LO, low);
+      reg_read(PEAK_MAG_HI, high);
+      if (high[31:7] != 0) begin
+        fail($sformatf("PEAK_MAG_HI reads %h, with bits set above 6", high));
+      end
+      reg_read(PEAK_WINDOW, data);
+      window = int'(data);
+      magnitude = longint'({high[6:0], low});
+    endtask
+
+    task automatic check_peak(int lag, longint magnitude, int window);
+      string complaint;
+      complaint = expect_correlation(window, corr_length_now);
+      if (complaint != "") begin
+        fail(complaint);
         return;
       end
-      if (window_now() > deadline) begin
-        fail($sformatf("no frame reached slot %0d within %0d windows", next_slot, timeout_windows));
+      if (lag != peak_lag_expected || magnitude != peak_magnitude_expected) begin
+        fail($sformatf("peak of the frame at window %0d is lag %0d magnitude %0d, expected lag %0d magnitude %0d",
+                       window, lag, magnitude, peak_lag_expected, peak_magnitude_expected));
         return;
       end
-      wait_pclk(4);
-    end
-  endtask
+      peaks_checked++;
+    endtask
 
-  task automatic read_next_frame(input int timeout_windows, input bit session_start = 0, input int expected_number = -1);
-    int slot;
-    wait_frame(timeout_windows, slot);
-    if (slot < 0) begin
-      return;
-    end
-    check_slot(slot, session_start, expected_number);
-    release_slot(slot);
-    next_slot = 1 - slot;
-  endtask
+    // wait for the first peak of a correlation, which gives its first pair
+    task automatic corr_first_peak(output int start);
+      logic [31:0] status;
+      int          lag;
+      longint      magnitude;
+      int          window;
+      bit          published;
+      int          deadline;
+      int          step;
+      string       complaint;
 
-  // free the slots that hold frames, oldest first, without reading them
-  task automatic discard_frames();
-    logic [31:0] status;
-    for (int i = 0; i < 2; i++) begin
-      reg_read(SLOT_STATUS, status);
-      if (!status[next_slot]) begin
-        return;
-      end
-      release_slot(next_slot);
-      next_slot = 1 - next_slot;
-    end
-  endtask
-
-  // correlator bookkeeping
-  int corr_length_now   = 256;
-  int corr_band_now     = UNDIVIDED;
-  int corr_part_now     = 0;
-  int corr_issue_window = 0;
-  int corr_done_window  = 0;
-  int peaks_checked     = 0;
-
-  task automatic corr_configure(int band, int component, int length);
-    reg_write(CORR_CFG, {8'h00, 8'(length - 1), 8'h00, 4'(band), 2'b00, 2'(component)});
-    corr_band_now = band;
-    corr_part_now = component;
-    corr_length_now = length;
-  endtask
-
-  task automatic corr_begin(bit single);
-    corr_issue_window = window_now();
-    reg_write(CORR_CTRL, {30'd0, single, 1'b1});
-    corr_done_window = window_now();
-  endtask
-
-  task automatic read_peak(output int lag, output longint magnitude, output int window, output bit published);
-    logic [31:0] data;
-    logic [31:0] low;
-    logic [31:0] high;
-    reg_read(PEAK_LAG, data);
-    published = data[31];
-    lag = int'(data[9:0]);
-    if (data[30:10] != 0) begin
-      fail($sformatf("PEAK_LAG reads %h, with bits set between 30 and 10", data));
-    end
-    reg_read(PEAK_MAG_LO, low);
-    reg_read(PEAK_MAG_HI, high);
-    if (high[31:7] != 0) begin
-      fail($sformatf("PEAK_MAG_HI reads %h, with bits set above 6", high));
-    end
-    reg_read(PEAK_WINDOW, data);
-    window = int'(data);
-    magnitude = longint'({high[6:0], low});
-  endtask
-
-  task automatic check_peak(int lag, longint magnitude, int window);
-    string complaint;
-    complaint = expect_correlation(window, corr_length_now);
-    if (complaint != "") begin
-      fail(complaint);
-      return;
-    end
-    if (lag != peak_lag_expected || magnitude != peak_magnitude_expected) begin
-      fail($sformatf("peak of the frame at window %0d is lag %0d magnitude %0d, expected lag %0d magnitude %0d",
-                     window, lag, magnitude, peak_lag_expected, peak_magnitude_expected));
-      return;
-    end
-    peaks_checked++;
-  endtask
-
-  // wait for the first peak of a correlation, which gives its first pair
-  task automatic corr_first_peak(input int old_window, input bit old_published, output int start);
-    int     lag;
-    longint magnitude;
-    int     window;
-    bit     published;
-    int     deadline;
-    int     step;
-    string  complaint;
-
-    step = band_step(corr_band_now > UNDIVIDED ? UNDIVIDED : corr_band_now);
-    deadline = window_now() + 8 + step * (corr_length_now + 2);
-    start = -1;
-    forever begin
+      step = band_step(corr_band_now > UNDIVIDED ? UNDIVIDED : corr_band_now);
+      deadline = window_now() + 8 + step * (corr_length_now + 2);
+      start = -1;
+      do begin
+        reg_read(INT_STATUS, status);
+        if (window_now() > deadline) begin
+          fail("the correlator published no peak");
+          return;
+        end
+      end while (!status[1]);
       read_peak(lag, magnitude, window, published);
-      if (published && (!old_published || window != old_window)) begin
-        break;
+      if (window < corr_issue_window || window > corr_done_window + 4 + step) begin
+        fail($sformatf("first pair in window %0d, but the enable was written in windows %0d to %0d",
+                       window, corr_issue_window, corr_done_window));
       end
-      if (window_now() > deadline) begin
-        fail("the correlator published no peak");
+      complaint = set_correlation(corr_band_now, corr_part_now, window);
+      if (complaint != "") begin
+        fail(complaint);
         return;
       end
-    end
-    if (window < corr_issue_window || window > corr_done_window + 4 + step) begin
-      fail($sformatf("first pair in window %0d, but the enable was written in windows %0d to %0d",
-                     window, corr_issue_window, corr_done_window));
-    end
-    complaint = set_correlation(corr_band_now, corr_part_now, window);
-    if (complaint != "") begin
-      fail(complaint);
-      return;
-    end
-    start = window;
-    check_peak(lag, magnitude, window);
-  endtask
+      start = window;
+      check_peak(lag, magnitude, window);
+    endtask
 
-  task automatic corr_wait_idle(int timeout_windows);
-    logic [31:0] status;
-    int deadline;
-    deadline = window_now() + timeout_windows;
-    forever begin
-      reg_read(CORR_STATUS, status);
-      if (status[0]) begin
-        return;
-      end
-      if (window_now() > deadline) begin
-        fail($sformatf("CORR_STATUS.IDLE not set within %0d windows", timeout_windows));
-        return;
-      end
-      wait_pclk(20);
-    end
-  endtask
-
-  task automatic corr_stop_and_wait();
-    reg_write(CORR_CTRL, 32'd0);
-    corr_wait_idle(8 + band_step(corr_band_now > UNDIVIDED ? UNDIVIDED : corr_band_now) * (corr_length_now + 2));
-  endtask
-
-  // compare the lag sums with the frame last passed to check_peak
-  task automatic check_lag_sums(bit all_lags);
-    logic [31:0] low;
-    logic [31:0] high;
-    longint      expected;
-    int          lag;
-    int          wrong;
-    wrong = 0;
-    for (int k = 0; k < (all_lags ? LAGS : LAGS / 8); k++) begin
-      lag = all_lags ? k : 8 * k + k % 8;
-      reg_read(LAG_SUMS + 14'(8 * lag), low);
-      reg_read(LAG_SUMS + 14'(8 * lag + 4), high);
-      expected = lag_expected[lag];
-      if (low != expected[31:0] || high != 32'(expected >>> 32)) begin
-        if (wrong < 3) begin
-          fail($sformatf("lag %0d reads %h_%h, expected %h_%h", lag, high, low, 32'(expected >>> 32), expected[31:0]));
+    task automatic corr_wait_idle(int timeout_windows);
+      logic [31:0] status;
+      int deadline;
+      deadline = window_now() + timeout_windows;
+      forever begin
+        reg_read(CORR_STATUS, status);
+        if (status[0]) begin
+          return;
         end
-        wrong++;
+        if (window_now() > deadline) begin
+          fail($sformatf("CORR_STATUS.IDLE not set within %0d windows", timeout_windows));
+          return;
+        end
+        wait_pclk(20);
       end
-    end
-    $display("%0d lag sums compared, %0d differ", all_lags ? LAGS : LAGS / 8, wrong);
-  endtask
+    endtask
 
-  task automatic expect_quiet_counters();
-    expect_reg(EVENTS_DROPPED, 32'd0);
-    expect_reg(CORR_DROPPED, 32'd0);
-    expect_reg(INT_STATUS, 32'd0, 32'h18);
-  endtask
+    task automatic corr_stop_and_wait();
+      reg_write(CORR_CTRL, 32'd0);
+      corr_wait_idle(8 + band_step(corr_band_now > UNDIVIDED ? UNDIVIDED : corr_band_now) * (corr_length_now + 2));
+    endtask
 
-  // start of every run: both resets from time zero
-  task automatic start_test(string name, real watchdog_ns);
-    string complaint;
-    complaint = load_case(name);
-    if (complaint != "") begin
-      fail(complaint);
-      finish_run();
-    end
-    $display("test %s on case %s: %0d windows, %0d events", test_name, name, window_total, event_total);
-    fork
-      begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog: the run took over %0.0f ns", watchdog_ns));
+    // compare the lag sums with the frame last passed to check_peak
+    task automatic check_lag_sums(bit all_lags);
+      logic [31:0] low;
+      logic [31:0] high;
+      longint      expected;
+      int          lag;
+      int          wrong;
+      wrong = 0;
+      for (int k = 0; k < (all_lags ? LAGS : LAGS / 8); k++) begin
+        lag = all_lags ? k : 8 * k + k % 8;
+        reg_read(LAG_SUMS + 14'(8 * lag), low);
+        reg_read(LAG_SUMS + 14'(8 * lag + 4), high);
+        expected = lag_expected[lag];
+        if (low != expected[31:0] || high != 32'(expected >>> 32)) begin
+          if (wrong < 3) begin
+            fail($sformatf("lag %0d reads %h_%h, expected %h_%h", lag, high, low, 32'(expected >>> 32), expected[31:0]));
+          end
+          wrong++;
+        end
+      end
+      $display("%0d lag sums compared, %0d differ", all_lags ? LAGS : LAGS / 8, wrong);
+    endtask
+
+    task automatic expect_quiet_counters();
+      expect_reg(EVENTS_DROPPED, 32'd0);
+      expect_reg(CORR_DROPPED, 32'd0);
+      expect_reg(INT_STATUS, 32'd0, 32'h18);
+    endtask
+
+    // start of every run: both resets from time zero
+    task automatic start_test(string name, real watchdog_ns);
+      string complaint;
+      complaint = load_case(name);
+      if (complaint != "") begin
+        fail(complaint);
         finish_run();
       end
-    join_none
-    rst_core_n = 0;
-    presetn = 0;
-    #(30.0);
-    release_pclk_reset();
-    release_core_reset();
-    wait_pclk(4);
-    monitors_on = 1;
-  endtask
+      $display("test %s on case %s: %0d windows, %0d events", test_name, name, window_total, event_total);
+      fork
+        begin
+          #(watchdog_ns);
+          fail($sformatf("watchdog: the run took over %0.0f ns", watchdog_ns));
+          finish_run();
+        end
+      join_none
+      rst_core_next = 0;
+      presetn_next = 0;
+      -> reset_change;
+      #(30.0);
+      release_pclk_reset();
+      release_core_reset();
+      wait_pclk(4);
+      monitors_on = 1;
+    endtask
 
-  task automatic switch_case(string name);
-    string complaint;
-    assert_core_reset();
-    complaint = load_case(name);
-    if (complaint != "") begin
-      fail(complaint);
-      finish_run();
-    end
-    $display("case %s: %0d windows, %0d events", name, window_total, event_total);
-    #(RESET_MINIMUM);
-    release_core_reset();
-    reg_write_retry(SLOT_RELEASE, 32'h3);
-  endtask
+    task automatic switch_case(string name);
+      logic [31:0] data;
+      string       complaint;
+      assert_core_reset();
+      complaint = load_case(name);
+      if (complaint != "") begin
+        fail(complaint);
+        finish_run();
+      end
+      $display("case %s: %0d windows, %0d events", name, window_total, event_total);
+      #(RESET_MINIMUM);
+      release_core_reset();
+      reg_write(SLOT_RELEASE, 32'h3);
+      reg_read_retry(STATS_CTRL, data);
+    endtask
 
-  `include "pvm_tb_tests.svh"
+    function automatic int bench_random(int range);
+      bench_state = xorshift(bench_state);
+      return int'(bench_state % 32'(range));
+    endfunction
+
+    task automatic expect_reset_values(bit pclk_side, bit core_side);
+      if (pclk_side) begin
+        expect_reg(ID, ID_VALUE);
+        expect_reg(INT_STATUS, 32'd0);
+        expect_reg(INT_ENABLE, 32'd0);
+        expect_reg(SLOT_STATUS, 32'd0);
+        expect_reg(SLOT_RELEASE, 32'd0);
+        expect_reg(PEAK_LAG, 32'd0);
+        expect_reg(PEAK_MAG_LO, 32'd0);
+        expect_reg(PEAK_MAG_HI, 32'd0);
+        expect_reg(PEAK_WINDOW, 32'd0);
+      end
+      if (core_side) begin
+        expect_reg(STATS_CTRL, STATS_CTRL_RESET);
+        expect_reg(CORR_CTRL, 32'd0);
+        expect_reg(CORR_CFG, CORR_CFG_RESET);
+        expect_reg(CORR_STATUS, 32'd1);
+        expect_reg(FRAMES_CLOSED, 32'd0);
+        expect_reg(FRAMES_DROPPED, 32'd0);
+        expect_reg(EVENTS_DROPPED, 32'd0);
+        expect_reg(CORR_UPDATES, 32'd0);
+        expect_reg(CORR_DROPPED, 32'd0);
+      end
+    endtask
+
+    // the bookkeeping of stats_enable, for an enable written by other means
+    function automatic void stats_enabled(int length, int issued);
+      stats_session++;
+      stats_length_now = clamp_length(length);
+      stats_length_before = stats_length_now;
+      stats_first_low = issued - 2;
+      stats_first_high = window_now() + 2;
+    endfunction
+
+    task automatic expect_irq(bit level);
+      wait_pclk(2);
+      if (irq !== level) begin
+        fail($sformatf("irq is %b, expected %b", irq, level));
+      end
+    endtask
+
+    task automatic expect_lag_read_error(int lag);
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      int waits;
+      apb_transfer(0, LAG_SUMS + 14'(8 * lag), '0, 4'h0, data, error, aborted, waits);
+      if (!error || aborted) begin
+        fail($sformatf("lag %0d read while the correlator is busy ended without apb_pslverr", lag));
+      end else if (waits > core_waits + 2) begin
+        fail($sformatf("lag read while busy took %0d wait cycles, a core read takes %0d", waits, core_waits));
+      end
+    endtask
+
+    // single frame: the only peak gives the first pair
+    task automatic corr_single_result(int timeout_windows, bit all_lags);
+      int     lag;
+      longint magnitude;
+      int     window;
+      bit     published;
+      string  complaint;
+      corr_wait_idle(timeout_windows);
+      read_peak(lag, magnitude, window, published);
+      if (!published) begin
+        fail("no peak was published by the single frame");
+        return;
+      end
+      if (window < corr_issue_window || window > corr_done_window + 4 + band_step(corr_band_now)) begin
+        fail($sformatf("first pair in window %0d, but the enable was written in windows %0d to %0d",
+                       window, corr_issue_window, corr_done_window));
+      end
+      complaint = set_correlation(corr_band_now, corr_part_now, window);
+      if (complaint != "") begin
+        fail(complaint);
+        return;
+      end
+      check_peak(lag, magnitude, window);
+      check_lag_sums(all_lags);
+    endtask
+
+    // register map, errors, write-one-to-clear and the interrupt
+    task automatic test_regs();
+      logic [13:0] unmapped [11] = '{14'h024, 14'h030, 14'h03C, 14'h064, 14'h080, 14'h0FC, 14'h100, 14'h800, 14'hFFC, 14'h1800, 14'h1FFC};
+      logic [13:0] read_only [16] = '{ID, SLOT_STATUS, PEAK_LAG, PEAK_MAG_LO, PEAK_MAG_HI, PEAK_WINDOW, CORR_STATUS,
+                                     FRAMES_CLOSED, FRAMES_DROPPED, EVENTS_DROPPED, CORR_UPDATES, CORR_DROPPED,
+                                     14'h1000, 14'h17FC, 14'h2000, 14'h3FFC};
+      logic [31:0] closed;
+      logic [31:0] dropped;
+      int          slot;
+
+      start_test("random_short", 60000.0);
+      measure_core_latency();
+
+      // reset values, byte lanes of the address ignored
+      expect_reset_values(1, 1);
+      expect_reg(ID + 14'd1, ID_VALUE);
+      expect_reg(ID + 14'd2, ID_VALUE);
+      expect_reg(ID + 14'd3, ID_VALUE);
+      expect_reg(CORR_CFG + 14'd3, CORR_CFG_RESET);
+
+      // errors change nothing
+      foreach (unmapped[i]) begin
+        expect_read_error(unmapped[i]);
+        expect_write_error(unmapped[i], 32'hFFFF_FFFF);
+      end
+      foreach (read_only[i]) begin
+        expect_write_error(read_only[i], 32'h5A5A_5A5A);
+      end
+      expect_write_error(INT_ENABLE, 32'h1F, 4'b1110);
+      expect_write_error(INT_ENABLE, 32'h1F, 4'b0111);
+      expect_write_error(INT_ENABLE, 32'h1F, 4'b0000);
+      expect_write_error(STATS_CTRL, 32'h0005_0001, 4'b1011);
+      expect_write_error(STATS_CTRL, 32'h0005_0001, 4'b1110);
+      expect_write_error(CORR_CTRL, 32'h1, 4'b0001);
+      expect_write_error(CORR_CFG, 32'h0007_0021, 4'b0111);
+      expect_write_error(SLOT_RELEASE, 32'h3, 4'b1110);
+      expect_write_error(INT_STATUS, 32'h1F, 4'b1101);
+      expect_reset_values(1, 1);
+
+      // read-write fields, reserved bits read zero
+      reg_write(INT_ENABLE, 32'hFFFF_FFFF);
+      expect_reg(INT_ENABLE, 32'h1F);
+      reg_write(INT_ENABLE, 32'h0A);
+      expect_reg(INT_ENABLE, 32'h0A);
+      reg_write(INT_ENABLE, 32'h0);
+      reg_write(STATS_CTRL, 32'hFFFF_FFFE);
+      expect_reg(STATS_CTRL, 32'hFFFF_0000);
+      reg_write(STATS_CTRL, 32'h1234_0000);
+      expect_reg(STATS_CTRL, 32'h1234_0000);
+      reg_write(STATS_CTRL, STATS_CTRL_RESET);
+      reg_write(CORR_CTRL, 32'h2);
+      expect_reg(CORR_CTRL, 32'h2);
+      expect_reg(CORR_STATUS, 32'h1);
+      reg_write(CORR_CTRL, 32'h0);
+      reg_write(CORR_CFG, 32'hFF07_FF2D);
+      expect_reg(CORR_CFG, 32'h0007_0021);
+      reg_write(CORR_CFG, 32'h0031_0062);
+      expect_reg(CORR_CFG, 32'h0031_0062);
+      reg_write(CORR_CFG, CORR_CFG_RESET);
+      expect_reg(FRAMES_CLOSED, 32'd0);
+      expect_reg(CORR_UPDATES, 32'd0);
+
+      // frames fill both slots, then drop
+      stats_enable(0);
+      wait_frame(8, slot);
+      expect_reg(INT_STATUS, 32'h01, 32'h01);
+      if (irq) begin
+        fail("irq is high with INT_ENABLE zero");
+      end
+      check_slot(0, 1, 0);
+      stats_disable();
+      wait_window(window_now() + 4);
+      reg_read(FRAMES_CLOSED, closed);
+      reg_read(FRAMES_DROPPED, dropped);
+      if (closed < 3 || closed - dropped != 2) begin
+        fail($sformatf("FRAMES_CLOSED %0d and FRAMES_DROPPED %0d, expected two frames kept", closed, dropped));
+      end
+      wait_window(window_now() + 4);
+      expect_reg(FRAMES_CLOSED, closed);
+      expect_reg(SLOT_STATUS, 32'h3);
+      expect_reg(INT_STATUS, 32'h05);
+
+      // write one to clear, and the interrupt level
+      reg_write(INT_ENABLE, 32'h01);
+      expect_irq(1);
+      reg_write(INT_STATUS, 32'h04);
+      expect_reg(INT_STATUS, 32'h01);
+      expect_irq(1);
+      reg_write(INT_ENABLE, 32'h04);
+      expect_irq(0);
+      reg_write(INT_ENABLE, 32'h01);
+      expect_irq(1);
+      reg_write(INT_STATUS, 32'h01);
+      expect_reg(INT_STATUS, 32'h00);
+      expect_irq(0);
+      reg_write(INT_STATUS, 32'h1F);
+      expect_reg(INT_STATUS, 32'h00);
+
+      // slot release, also of a slot that holds no frame
+      release_slot(0);
+      expect_reg(SLOT_STATUS, 32'h2);
+      reg_write(SLOT_RELEASE, 32'h1);
+      expect_reg(SLOT_STATUS, 32'h2);
+      release_slot(1);
+      expect_reg(SLOT_STATUS, 32'h0);
+      expect_reg(INT_STATUS, 32'h00);
+
+      // a peak is captured only by the PEAK_LAG read
+      reg_write(INT_ENABLE, 32'h1A);
+      expect_irq(0);
+      corr_configure(UNDIVIDED, 0, 8);
+      corr_begin(1);
+      corr_wait_idle(20);
+      expect_reg(INT_STATUS, 32'h02);
+      expect_irq(1);
+      expect_reg(PEAK_MAG_LO, 32'd0);
+      expect_reg(PEAK_MAG_HI, 32'd0);
+      expect_reg(PEAK_WINDOW, 32'd0);
+      corr_single_result(4, 0);
+      expect_reg(CORR_UPDATES, 32'd8);
+      reg_write(INT_STATUS, 32'h02);
+      expect_irq(0);
+      wait_window(window_now() + 4);
+      expect_reg(CORR_UPDATES, 32'd8);
+      expect_reg(CORR_STATUS, 32'h1);
+      reg_write(INT_ENABLE, 32'h0);
+      expect_quiet_counters();
+    endtask
+
+    // two-window frames, the close on the worst window in both alignments
+    task automatic read_frames_at(int burst);
+      int first_of_two;
+      int last_of_two;
+      int release_window;
+
+      if (window_now() > burst - 3) begin
+        fail($sformatf("the run reached window %0d before the burst at %0d", window_now(), burst));
+        return;
+      end
+
+      // free both slots in a window in which no frame closes
+      release_window = (burst - 1 - frame_first) % 2 == 0 ? burst : burst - 1;
+      wait_window(release_window);
+      discard_frames();
+      read_next_frame(8);
+      first_of_two = frame_first;
+      read_next_frame(8);
+      last_of_two = frame_first + frame_length - 1;
+      if (burst < first_of_two || burst > last_of_two) begin
+        fail($sformatf("frames of windows %0d to %0d were kept, not the burst at window %0d", first_of_two, last_of_two, burst));
+      end
+    endtask
+
+    task automatic stats_realign(int parity);
+      logic [63:0] word;
+      int          slot;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        stats_disable();
+        wait_window(window_now() + 1 + attempt % 2);
+        discard_frames();
+        stats_enable(1);
+        wait_frame(8, slot);
+        read_word(frame_address(slot, 100), word);
+        if (word[32] == parity[0]) begin
+          check_slot(slot, 1, -1);
+          release_slot(slot);
+          next_slot = 1 - slot;
+          return;
+        end
+      end
+      fail($sformatf("no enable gave frames starting on windows of parity %0d", parity));
+    endtask
+
+    task automatic test_stats_min();
+      start_test("stats_min", 150000.0);
+      stats_enable(1);
+      read_next_frame(8, 1, 0);
+      read_frames_at(128);
+      stats_realign(1 - frame_first % 2);
+      read_frames_at(512);
+      expect_quiet_counters();
+      $display("%0d frames compared, %0d around a worst window", frames_checked, frames_at_burst);
+    endtask
+
+    // frames of 3, 128 and 1000 windows
+    task automatic test_stats_long();
+      int offset;
+      int target;
+      int issued;
+      int changed;
+
+      start_test("stats_long", 400000.0);
+      stats_enable(3);
+      issued = stats_first_high - 2;
+      read_next_frame(8, 1, 0);
+      offset = frame_first - issued;
+      read_next_frame(100);
+      stats_disable();
+
+      // frames of 128 windows that close behind each worst window
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        target = 128 * ((window_now() + offset + 8) / 128 + 1) + 1 - offset;
+        discard_frames();
+        wait_window(target);
+        stats_enable(128);
+        read_next_frame(140, 1);
+        if (frame_first % 128 == 1) begin
+          break;
+        end
+        $display("frames start at window %0d, realigning", frame_first);
+        offset = offset + 1 - frame_first % 128;
+        stats_disable();
+      end
+      if (frame_first % 128 != 1) begin
+        fail("frames could not be aligned to end on the worst windows");
+      end
+      read_next_frame(140);
+      wait_window(frame_first + 128 + 40);
+
+      // a length written during a frame applies from the next one
+      issued = window_now();
+      stats_change_length(1000);
+      changed = window_now();
+      for (int i = 0; i < 3 && frame_length != 1000; i++) begin
+        read_next_frame(1040);
+        if (frame_first + 2 <= issued && frame_length != 128) begin
+          fail($sformatf("frame of window %0d, begun before the length change, has %0d windows", frame_first, frame_length));
+        end
+        if (frame_first >= changed + 2 && frame_length != 1000) begin
+          fail($sformatf("frame of window %0d, begun after the length change, has %0d windows", frame_first, frame_length));
+        end
+      end
+      if (frame_length != 1000) begin
+        fail("no frame of 1000 windows followed the length change");
+      end
+      stats_disable();
+      expect_quiet_counters();
+      $display("%0d frames compared, %0d around a worst window", frames_checked, frames_at_burst);
+    endtask
+
+    // delayed copy on port A, one frame of 256 pairs, every lag compared
+    task automatic test_corr_delay();
+      start_test("delay37", 250000.0);
+      wait_window(3);
+      corr_configure(UNDIVIDED, 0, 256);
+      corr_begin(1);
+      corr_single_result(266, 1);
+      if (peak_lag_expected != stim_delay) begin
+        fail($sformatf("case %s peaks at lag %0d, not at its delay %0d", case_name, peak_lag_expected, stim_delay));
+      end
+      expect_reg(CORR_UPDATES, 32'd256);
+      expect_reg(INT_STATUS, 32'h02, 32'h02);
+      wait_window(window_now() + 4);
+      expect_reg(CORR_UPDATES, 32'd256);
+      expect_quiet_counters();
+    endtask
+
+    // peak registers read back to back, in several orders, while frames complete
+    task automatic read_peak_ordered(input int order, output int lag, output longint magnitude, output int window);
+      logic [31:0] data;
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_read(PEAK_LAG, data);
+      lag = int'(data[9:0]);
+      case (order % 4)
+        0: begin
+          reg_read(PEAK_MAG_LO, low);
+          reg_read(PEAK_MAG_HI, high);
+          reg_read(PEAK_WINDOW, data);
+        end
+        1: begin
+          reg_read(PEAK_WINDOW, data);
+          reg_read(PEAK_MAG_HI, high);
+          reg_read(PEAK_MAG_LO, low);
+        end
+        2: begin
+          reg_read(PEAK_WINDOW, data);
+          wait_pclk(3);
+          reg_read(PEAK_MAG_LO, low);
+          wait_pclk(5);
+          reg_read(PEAK_MAG_HI, high);
+        end
+        default: begin
+          reg_read(PEAK_MAG_HI, high);
+          wait_pclk(9);
+          reg_read(PEAK_MAG_LO, low);
+          reg_read(PEAK_WINDOW, data);
+        end
+      endcase
+      window = int'(data);
+      magnitude = longint'({high[6:0], low});
+    endtask
+
+    task automatic peak_session(int band, int component, int length, int windows);
+      int          lag;
+      longint      magnitude;
+      int          window;
+      bit          published;
+      int          start;
+      int          last;
+      int          stop_window;
+      int          distinct;
+      logic [31:0] updates;
+
+      reg_read(CORR_UPDATES, updates);
+      corr_configure(band, component, length);
+      corr_begin(0);
+      corr_first_peak(start);
+      last = start;
+      distinct = 1;
+      stop_window = window_now() + windows;
+      for (int i = 0; window_now() < stop_window; i++) begin
+        read_peak_ordered(i, lag, magnitude, window);
+        if (window != last) begin
+          if (window < last) begin
+            fail($sformatf("peak of window %0d read after that of window %0d", window, last));
+          end
+          check_peak(lag, magnitude, window);
+          last = window;
+          distinct++;
+        end
+        wait_pclk(i % 5);
+      end
+      corr_stop_and_wait();
+      read_peak(lag, magnitude, window, published);
+      check_peak(lag, magnitude, window);
+      expect_reg(CORR_UPDATES, updates + 32'((window - start) / band_step(band) + length));
+      $display("band %0d component %0d, %0d pairs a frame: %0d peaks compared", band, component, length, distinct);
+    endtask
+
+    task automatic test_corr_band();
+      start_test("resets", 300000.0);
+      wait_window(2);
+      peak_session(0, 1, 1, 200);
+      peak_session(UNDIVIDED, 0, 1, 150);
+
+      // port A starts in window 300, after which the band-1 peak sits at lag 75
+      switch_case("delay_band");
+      peak_session(1, 2, 32, 560);
+      if (peak_lag_expected != 75) begin
+        fail($sformatf("case %s peaks at lag %0d in band 1, not at 75", case_name, peak_lag_expected));
+      end
+      expect_quiet_counters();
+    endtask
+
+    // stop in every part of a two-update frame, then compare the completed frame
+    task automatic stop_sweep(int offset, bit all_lags);
+      int          lag;
+      longint      magnitude;
+      int          window;
+      bit          published;
+      int          start;
+      int          issued;
+      int          taken;
+      logic [31:0] updates;
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+      int          waits;
+
+      reg_read(CORR_UPDATES, updates);
+      corr_begin(0);
+      corr_first_peak(start);
+      wait_pclk(offset);
+      issued = window_now();
+      reg_write(CORR_CTRL, 32'd0);
+      taken = window_now();
+
+      // a lag read ends at once, with an error unless the frame has just ended
+      apb_transfer(0, LAG_SUMS + 14'(8 * offset), '0, 4'h0, data, error, aborted, waits);
+      if (waits > core_waits + 2) begin
+        fail($sformatf("lag read during a pending stop took %0d wait cycles", waits));
+      end
+      corr_wait_idle(8);
+      read_peak(lag, magnitude, window, published);
+      if (window + corr_length_now < issued - 1 || window > taken + 1) begin
+        fail($sformatf("the stop written in windows %0d to %0d ended the frame of window %0d", issued, taken, window));
+      end
+      check_peak(lag, magnitude, window);
+      expect_reg(CORR_UPDATES, updates + 32'(window - start + corr_length_now));
+      if (!error && !aborted && data != lag_expected[offset][31:0]) begin
+        fail($sformatf("lag %0d read as the stop took effect is %h, expected %h", offset, data, lag_expected[offset][31:0]));
+      end
+      check_lag_sums(all_lags);
+    endtask
+
+    task automatic test_corr_stop();
+      int          lag;
+      longint      magnitude;
+      int          window;
+      bit          published;
+      int          start;
+      logic [31:0] updates;
+
+      start_test("stats_long", 350000.0);
+      measure_core_latency();
+      wait_window(3);
+
+      // lag reads while running
+      corr_configure(UNDIVIDED, 1, 2);
+      corr_begin(0);
+      for (int i = 0; i < 4; i++) begin
+        expect_lag_read_error(100 * i + 7);
+        wait_pclk(7);
+      end
+      corr_stop_and_wait();
+
+      // writes while a stop is pending end with an error and change nothing
+      corr_configure(UNDIVIDED, 2, 64);
+      reg_read(CORR_UPDATES, updates);
+      corr_begin(0);
+      corr_first_peak(start);
+      wait_window(window_now() + 8);
+      reg_write(CORR_CTRL, 32'd0);
+      expect_lag_read_error(513);
+      expect_write_error(CORR_CFG, 32'h0004_0031);
+      expect_write_error(CORR_CTRL, 32'h1);
+      expect_write_error(CORR_CTRL, 32'h3);
+      expect_reg(CORR_CFG, 32'h003F_0082);
+      expect_reg(CORR_STATUS, 32'h0);
+      reg_write(CORR_CTRL, 32'd0);
+      corr_wait_idle(72);
+      read_peak(lag, magnitude, window, published);
+      if (window != start + 64) begin
+        fail($sformatf("the stop ended the frame of window %0d, expected %0d", window, start + 64));
+      end
+      check_peak(lag, magnitude, window);
+      expect_reg(CORR_UPDATES, updates + 32'd128);
+      check_lag_sums(0);
+      reg_write(CORR_CFG, 32'h0004_0031);
+      expect_reg(CORR_CFG, 32'h0004_0031);
+
+      // a disable during the history clear ends the correlation without a frame
+      reg_write(INT_STATUS, 32'h1F);
+      read_peak(lag, magnitude, window, published);
+      reg_read(CORR_UPDATES, updates);
+      corr_begin(0);
+      reg_write(CORR_CTRL, 32'd0);
+      corr_wait_idle(8);
+      wait_window(window_now() + 6);
+      expect_reg(CORR_UPDATES, updates);
+      read_peak(lag, magnitude, start, published);
+      if (start != window) begin
+        fail($sformatf("a peak of window %0d was published by a correlation stopped during its clear", start));
+      end
+      expect_reg(INT_STATUS, 32'h0, 32'h02);
+
+      // two-update frames stopped at every offset
+      corr_configure(UNDIVIDED, 1, 2);
+      for (int i = 0; i < 8; i++) begin
+        stop_sweep(6 * i, i == 3);
+      end
+      expect_quiet_counters();
+    endtask
+
+    // core reset in each cycle of a pending transfer
+    task automatic reset_core_round(int phase, real length, int next_length);
+      logic [63:0] known;
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [13:0] address;
+      bit          error;
+      bit          aborted;
+      int          waits;
+      bit          done;
+      int          slot;
+      int          issued;
+      int          start;
+
+      // traffic: peaks every four windows, frames until both slots are full
+      corr_configure(UNDIVIDED, phase % 3, 4);
+      corr_begin(0);
+      corr_first_peak(start);
+      wait_frame(8, slot);
+      check_slot(slot, 1, 0);
+      do begin
+        reg_read(SLOT_STATUS, status);
+      end while (status != 3 && window_now() < 200);
+
+      if (phase % 2 == 0) begin
+        address = frame_address(0, (7 * phase) % 100);
+        known = slot_words[0][(7 * phase) % 100];
+      end else begin
+        address = STATS_CTRL;
+        known = {32'h0, 32'h0002_0001};
+      end
+      done = 0;
+      fork
+        begin
+          apb_transfer(0, address, '0, 4'h0, data, error, aborted, waits);
+          done = 1;
+        end
+        begin
+          wait_pclk(phase);
+          #(0.37 * (phase % 13));
+          assert_core_reset();
+          #(length);
+          if (!done) begin
+            fail($sformatf("the %s read was still pending when the core reset ended", reg_name(address)));
+            wait (done);
+          end
+          release_core_reset();
+          issued = window_now();
+          reg_write_retry(STATS_CTRL, {16'(next_length), 16'h0001});
+          stats_enabled(next_length, issued);
+        end
+      join
+      if (aborted) begin
+        fail("the pending read was cut short");
+      end else if (!error && data != known[31:0]) begin
+        fail($sformatf("the %s read pending at the core reset returned %h, expected %h or an error",
+                       reg_name(address), data, known[31:0]));
+      end
+
+      // state after the reset
+      expect_reg(SLOT_STATUS, 32'h3);
+      release_slot(0);
+      release_slot(1);
+      expect_reg(STATS_CTRL, {16'(next_length), 16'h0001});
+      expect_reg(CORR_CFG, CORR_CFG_RESET);
+      expect_reg(CORR_CTRL, 32'd0);
+      expect_reg(CORR_STATUS, 32'd1);
+      expect_reg(CORR_UPDATES, 32'd0);
+      expect_reg(FRAMES_DROPPED, 32'd0);
+      expect_reg(PEAK_LAG, 32'h8000_0000, 32'h8000_0000);
+      reg_write(INT_STATUS, 32'h1F);
+    endtask
+
+    task automatic test_reset_core();
+      int rounds;
+      int at_zero;
+      int slot;
+      start_test("resets", 250000.0);
+      measure_core_latency();
+      stats_enable(2);
+      rounds = core_waits + 4 > 14 ? 14 : core_waits + 4;
+      at_zero = 0;
+      for (int phase = 0; phase < rounds; phase++) begin
+        reset_core_round(phase, phase == 2 ? 1000.0 : RESET_MINIMUM, phase == rounds - 1 ? 130 : 2);
+        if (frame_first == 0) begin
+          at_zero++;
+        end
+      end
+
+      // the first frame after the last reset spans every band's second output
+      corr_configure(UNDIVIDED, 0, 16);
+      corr_begin(1);
+      wait_frame(150, slot);
+      check_slot(slot, 1, 0);
+      release_slot(slot);
+      corr_single_result(20, 0);
+      expect_quiet_counters();
+      $display("%0d core resets, %0d first frames began at window 0", rounds, at_zero);
+      if (at_zero == 0) begin
+        fail("no first frame after a core reset began at window 0");
+      end
+    endtask
+
+    // presetn after an odd number of every event: nothing is replayed
+    task automatic replay_check();
+      logic [31:0] closed;
+      logic [31:0] dropped;
+      logic [31:0] data;
+      int          deadline;
+
+      stats_enable(4);
+      do begin
+        reg_read(FRAMES_CLOSED, closed);
+      end while (closed < 3 && window_now() < 100);
+      stats_disable();
+      wait_window(window_now() + 6);
+      reg_read(FRAMES_DROPPED, dropped);
+      if (dropped % 2 == 0) begin
+        reg_write(STATS_CTRL, {16'd4, 16'h0001});
+        reg_read(FRAMES_DROPPED, data);
+        while (data == dropped && window_now() < 200) begin
+          reg_read(FRAMES_DROPPED, data);
+        end
+        stats_disable();
+        wait_window(window_now() + 6);
+        reg_read(FRAMES_DROPPED, dropped);
+      end
+      reg_read(FRAMES_CLOSED, closed);
+      if (closed - dropped != 2 || dropped % 2 == 0) begin
+        fail($sformatf("%0d frames closed and %0d dropped before the pclk reset, expected two kept and an odd drop count",
+                       closed, dropped));
+      end
+      corr_configure(UNDIVIDED, 0, 1);
+      corr_begin(1);
+      corr_wait_idle(8);
+      expect_reg(SLOT_STATUS, 32'h3);
+      expect_reg(INT_STATUS, 32'h07);
+      reg_write(INT_ENABLE, 32'h1F);
+      expect_irq(1);
+
+      wait_pclk(3);
+      #(1.3);
+      pclk_reset_pulse(RESET_MINIMUM);
+      expect_reg(INT_STATUS, 32'h0);
+      expect_reset_values(1, 0);
+      expect_reg(STATS_CTRL, {16'd4, 16'h0000});
+      expect_reg(FRAMES_CLOSED, closed);
+      reg_write(INT_ENABLE, 32'h1F);
+      deadline = window_now() + 20;
+      while (window_now() < deadline) begin
+        reg_read(INT_STATUS, data);
+        if (data != 0) begin
+          fail($sformatf("INT_STATUS is %h after the pclk reset with no new event", data));
+          break;
+        end
+        reg_read(SLOT_STATUS, data);
+        if (data != 0) begin
+          fail($sformatf("SLOT_STATUS is %h after the pclk reset with no new frame", data));
+          break;
+        end
+        if (irq) begin
+          fail("irq is high after the pclk reset with no new event");
+          break;
+        end
+        wait_pclk(6);
+      end
+
+      // the core keeps both slots until its own reset, then events arrive again
+      core_reset_pulse(RESET_MINIMUM);
+      reg_read_retry(STATS_CTRL, data);
+      if (data != STATS_CTRL_RESET) begin
+        fail($sformatf("STATS_CTRL reads %h after the core reset", data));
+      end
+      stats_enable(2);
+      read_next_frame(8, 1, 0);
+      expect_reg(INT_STATUS, 32'h01, 32'h01);
+      expect_irq(1);
+      stats_disable();
+      reg_write(INT_ENABLE, 32'h0);
+    endtask
+
+    // presetn while a frame-buffer read waits behind a frame move, then a read of another word
+    task automatic move_read_round(int round);
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [31:0] after;
+      logic [13:0] address;
+      bit          error;
+      bit          aborted;
+      int          waits;
+      bit          done;
+      bit          pulled;
+      int          slot;
+      int          word;
+      int          start;
+
+      core_reset_pulse(RESET_MINIMUM);
+      reg_write(SLOT_RELEASE, 32'h3);
+      reg_write_retry(STATS_CTRL, {16'd2, 16'h0001});
+      stats_enabled(2, 0);
+      corr_configure(UNDIVIDED, round % 3, 1);
+      corr_begin(0);
+      corr_first_peak(start);
+      wait_frame(8, slot);
+      check_slot(slot, 1, 0);
+      do begin
+        reg_read(SLOT_STATUS, status);
+      end while (!status[1] && window_now() < 200);
+      release_slot(1);
+
+      pulled = 0;
+      for (int j = 0; j < 200 && !pulled; j++) begin
+        word = (13 * j + round) % 100;
+        address = frame_address(0, word);
+        done = 0;
+        fork
+          begin
+            apb_transfer(0, address, '0, 4'h0, data, error, aborted, waits);
+            done = 1;
+          end
+          begin
+            wait_pclk(core_waits + 4);
+            if (!done) begin
+              #(0.9 * round + 0.3);
+              pclk_reset_pulse(RESET_MINIMUM);
+              pulled = 1;
+              apb_transfer(0, frame_address(0, (word + 1) % 100), '0, 4'h0, after, error, aborted, waits);
+            end
+          end
+        join
+        if (pulled) begin
+          if (error || aborted || after != slot_words[0][(word + 1) % 100][31:0]) begin
+            fail($sformatf("the first read after the pclk reset returned %h (error %b), expected word %0d = %h",
+                           after, error, (word + 1) % 100, slot_words[0][(word + 1) % 100][31:0]));
+          end
+          expect_reg(STATS_CTRL, {16'd2, 16'h0001});
+          expect_reg(frame_address(0, word), slot_words[0][word][31:0]);
+          $display("pclk reset during read %0d, held behind a frame move", j);
+        end else begin
+          if (error || aborted || data != slot_words[0][word][31:0]) begin
+            fail($sformatf("frame buffer word %0d reads %h, expected %h", word, data, slot_words[0][word][31:0]));
+          end
+          reg_read(SLOT_STATUS, status);
+          if (status[1]) begin
+            release_slot(1);
+          end
+        end
+      end
+      if (!pulled) begin
+        fail("no frame-buffer read was held behind a frame move");
+      end
+      reg_write(CORR_CTRL, 32'd0);
+    endtask
+
+    task automatic test_reset_pclk();
+      start_test("resets", 120000.0);
+      measure_core_latency();
+      replay_check();
+      for (int round = 0; round < 3; round++) begin
+        move_read_round(round);
+      end
+      corr_wait_idle(8);
+      expect_quiet_counters();
+    endtask
+
+    // both resets, together and overlapping, from a random state
+    task automatic random_state();
+      int          band;
+
+      reg_write_retry(STATS_CTRL, {16'(bench_random(10)), 16'h0001});
+      band = bench_random(10);
+      reg_write(CORR_CFG, {8'h00, 8'(bench_random(16)), 8'h00, 4'(band), 2'b00, 2'(bench_random(4))});
+      reg_write(CORR_CTRL, 32'(1 + 2 * bench_random(2)));
+      reg_write(INT_ENABLE, 32'(bench_random(32)));
+      wait_window(window_now() + 4 + bench_random(30));
+      if (bench_random(2) == 1) begin
+        reg_write(SLOT_RELEASE, 32'(bench_random(4)));
+      end
+    endtask
+
+    task automatic test_reset_both();
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+      int          waits;
+      bit          done;
+
+      start_test("resets", 200000.0);
+      for (int round = 0; round < 4; round++) begin
+        random_state();
+        done = 0;
+        fork
+          begin
+            apb_transfer(0, bench_random(2) == 0 ? FRAMES_CLOSED : frame_address(bench_random(2), bench_random(102)),
+                         '0, 4'h0, data, error, aborted, waits);
+            done = 1;
+          end
+          begin
+            wait_pclk(bench_random(10));
+            #(0.41 * bench_random(12));
+            case (round % 3)
+              0: begin
+                assert_core_reset();
+                assert_pclk_reset();
+                #(RESET_MINIMUM);
+                release_pclk_reset();
+                release_core_reset();
+              end
+              1: begin
+                assert_core_reset();
+                #(8.0);
+                assert_pclk_reset();
+                #(RESET_MINIMUM - 8.0);
+                release_core_reset();
+                #(8.0);
+                release_pclk_reset();
+              end
+              default: begin
+                assert_pclk_reset();
+                #(8.0);
+                assert_core_reset();
+                #(RESET_MINIMUM - 8.0);
+                release_pclk_reset();
+                #(8.0);
+                release_core_reset();
+              end
+            endcase
+            expect_reg(ID, ID_VALUE);
+          end
+        join
+        reg_read_retry(STATS_CTRL, data);
+        if (data != STATS_CTRL_RESET) begin
+          fail($sformatf("STATS_CTRL reads %h after both resets", data));
+        end
+        expect_reset_values(1, 1);
+
+        // the model from zero
+        stats_enable(2);
+        corr_configure(UNDIVIDED, round % 3, 8);
+        corr_begin(1);
+        read_next_frame(8, 1, 0);
+        corr_single_result(4, 0);
+        expect_quiet_counters();
+      end
+    endtask
+
+    // square waves: every band bit-exact through the statistics
+    task automatic square_case(int band, int length, int last_window);
+      stats_enable(64);
+      corr_configure(band, 1, length);
+      corr_begin(1);
+      read_next_frame(72, 1, 0);
+      while (frame_first + 3 * 64 <= last_window) begin
+        read_next_frame(80);
+      end
+      stats_disable();
+      corr_single_result(band_step(band) * (length + 2) + 4, 0);
+    endtask
+
+    task automatic test_square();
+      start_test("square2", 300000.0);
+      square_case(0, 256, 600);
+      switch_case("square16");
+      stats_forget();
+      square_case(2, 64, 620);
+      expect_quiet_counters();
+      $display("%0d frames compared", frames_checked);
+    endtask
+
+    // sustained traffic on every unit, and the update rate
+    task automatic test_workload();
+      int          lag;
+      longint      magnitude;
+      int          window;
+      bit          published;
+      int          start;
+      int          last;
+      int          stop_window;
+      int          first_edges;
+      int          cycles_per_sample;
+      logic [31:0] status;
+      logic [31:0] first_updates;
+      logic [31:0] updates;
+      logic [31:0] pending;
+
+      start_test("workload", 300000.0);
+      reg_write(INT_ENABLE, 32'h1F);
+      stats_enable(100);
+      corr_configure(UNDIVIDED, 0, 16);
+      corr_begin(0);
+      corr_first_peak(start);
+      last = start;
+
+      reg_read(CORR_UPDATES, first_updates);
+      first_edges = core_edges;
+      stop_window = window_now() + 1200;
+      while (window_now() < stop_window) begin
+        reg_read(SLOT_STATUS, status);
+        if (status[next_slot]) begin
+          check_slot(next_slot, frames_checked == 0, frames_checked == 0 ? 0 : -1);
+          release_slot(next_slot);
+          next_slot = 1 - next_slot;
+        end
+        read_peak(lag, magnitude, window, published);
+        if (window != last) begin
+          check_peak(lag, magnitude, window);
+          last = window;
+        end
+        reg_read(INT_STATUS, pending);
+        if (pending != 0) begin
+          reg_write(INT_STATUS, pending);
+        end
+        wait_pclk(40);
+      end
+      reg_read(CORR_UPDATES, updates);
+      cycles_per_sample = (core_edges - first_edges + int'(updates - first_updates) / 2) / int'(updates - first_updates);
+      $display("%0d updates in %0d clk_core cycles", updates - first_updates, core_edges - first_edges);
+      $display("FIGURE cycles_per_sample %0d", cycles_per_sample);
+      if (cycles_per_sample > 128) begin
+        fail($sformatf("%0d clk_core cycles a sample, the limit is 128", cycles_per_sample));
+      end
+      corr_stop_and_wait();
+      stats_disable();
+      expect_reg(FRAMES_DROPPED, 32'd0);
+      expect_quiet_counters();
+      $display("%0d frames and %0d peaks compared", frames_checked, peaks_checked);
+    endtask
+
+  endclass
 
   initial begin
+    procedures bench;
+    bench = new;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
     case (test_name)
-      "regs":       test_regs();
-      "stats_min":  test_stats_min();
-      "stats_long": test_stats_long();
-      "corr_delay": test_corr_delay();
-      "corr_band":  test_corr_band();
-      "corr_stop":  test_corr_stop();
-      "reset_core": test_reset_core();
-      "reset_pclk": test_reset_pclk();
-      "reset_both": test_reset_both();
-      "square":     test_square();
-      "workload":   test_workload();
+      "regs":       bench.test_regs();
+      "stats_min":  bench.test_stats_min();
+      "stats_long": bench.test_stats_long();
+      "corr_delay": bench.test_corr_delay();
+      "corr_band":  bench.test_corr_band();
+      "corr_stop":  bench.test_corr_stop();
+      "reset_core": bench.test_reset_core();
+      "reset_pclk": bench.test_reset_pclk();
+      "reset_both": bench.test_reset_both();
+      "square":     bench.test_square();
+      "workload":   bench.test_workload();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

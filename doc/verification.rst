@@ -1,0 +1,458 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``pvm_tb``, written from *Emerita-PVM specification* and *Emerita-PVM
+interface* by an engineer who did not write the RTL. The testbench drives
+both carrier-recovery ports from a defined stimulus generator, works the
+register file through an APB4 master, and compares every statistics frame,
+lag sum and peak that it reads with values that it computes itself from the
+band events of the reference model (``model/pvm_model.py``). Results are
+aligned to the input through the window indices that the design publishes
+(frame header word 100 and ``PEAK_WINDOW``), so no check depends on an
+internal latency.
+
+The testbench consists of ``tb/pvm_tb_pkg.sv`` (register map, generator, test
+case tables and the expected-value computations) and ``tb/pvm_tb.sv`` (clocks,
+resets, stimulus, APB master, port monitors and the runs). It builds with
+Verilator (``--binary --timing``) and runs from the repository root once for
+each run below, selected by ``+test=NAME``. ``+period_ns`` sets the
+``clk_core`` period (0.889 ns in every run). ``pclk`` is driven at exactly
+5 ns, asynchronous to ``clk_core``. The testbench overrides no parameter,
+does not reach inside the design, calls no foreign code and writes no file.
+It reads the case files with ``$readmemh``.
+
+Test data
+---------
+
+Every run takes its input from one or more test cases. A case is a line of
+``tests/cases/cases.txt`` (name, mode, seed, windows, delay, period, valid),
+and ``tests/cases/generate.py`` writes two files for it with the reference
+model. Both are committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``stim.hex``
+     - Six lines, one 32-bit hexadecimal word each: mode, seed, windows,
+       delay, period, valid
+   * - ``events.hex``
+     - The model's band events of windows 0 to windows−1 in the order of
+       the specification (per window band 8 port A, band 8 port B, then
+       band 0 A, 0 B, up to 7 B for the bands present), one event a line as
+       22 hexadecimal digits {window[31:0], port[3:0], band[3:0], s1[15:0],
+       s2[15:0], s3[15:0]}, samples in two's complement. A line of 22 ``f``
+       digits follows the last event.
+
+Drive and sampling
+~~~~~~~~~~~~~~~~~~
+
+No input of the design changes at an active clock edge. Every input is
+written with blocking assignments by a module-level process of the
+testbench, never by a class method, because Verilator 5.046 did not
+reevaluate the design's combinational logic after inputs written from class
+methods (the APB decode kept the result of the previous address). The
+``cr_*`` inputs change at the falling edge of ``clk_core`` and the APB
+inputs at the falling edge of ``pclk``, and both resets change at least
+30 ps away from every edge of either clock. The runs compute the next APB
+values at a rising edge of ``pclk``, and a process copies them to the ports
+at the following falling edge. Outputs are sampled at the rising edge of
+``pclk``, before the design's own updates of that edge.
+
+Cycle numbering
+~~~~~~~~~~~~~~~
+
+Generator cycle 0 is the cycle whose input is registered at the third rising
+edge of ``clk_core`` after ``rst_core_n`` rises, which is the first pair of
+window 0. Window n holds cycles 128n to 128n+127. The testbench releases
+``rst_core_n`` in the high phase of ``clk_core``, counts the rising edges
+after the release, and sets up the values of cycle c at the falling edge
+after edge c+2, so that they are registered at edge c+3. Before cycle 0,
+during and just after a reset, both ports carry zero data with valid low.
+After every core reset the generator starts again at cycle 0, so the
+expected results after a reset are those of the model started from zero.
+
+Generator
+~~~~~~~~~
+
+The generator is xorshift32 on a 32-bit state s with a non-zero seed. A draw
+computes s ^= s << 13, s ^= s >> 17, s ^= s << 5 (modulo 2³²) and returns
+the new s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Stimulus
+   * - 0, random
+     - Each cycle draws a_lo, a_hi, b_lo, b_hi and v, in this order.
+       ``cr_a_data`` = {a_hi, a_lo}, ``cr_b_data`` = {b_hi, b_lo}.
+   * - 1, delay
+     - Port B is drawn as in mode 0 from its own generator, three draws a
+       cycle (b_lo, b_hi, v). Port A is port B delayed by 128·delay cycles,
+       with zero data and valid low before. The testbench forms it with a
+       second generator seeded alike and started 128·delay cycles later. On
+       the undivided stream the correlation then peaks at lag = delay.
+   * - 2, square
+     - No draws. In window n both pairs of both ports are XI = XQ = YI = YQ
+       = −128 if (n / (period/2)) mod 2 = 0, else XI = XQ = −128 and YI = YQ
+       = 127. Valid is always high. The period is even and at least 2, and
+       period 2 is the alternating input at the largest S2 that the front
+       end can form.
+
+With valid = 0 both ports are valid in every cycle. With valid = 1,
+``cr_a_valid`` = (v[1:0] ≠ 0) and ``cr_b_valid`` = (v[3:2] ≠ 0). In mode 1
+the valid of port A is that of port B, delayed.
+
+Cases stay small enough for the whole set of runs to finish in 40 s: a case
+has at most about 10,000 windows. Band 7 produces a sample only in windows
+n ≡ 0 (mod 128).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Mode
+     - Windows
+     - Used by
+   * - ``random_short``
+     - 0, part valid
+     - 300
+     - ``regs``
+   * - ``stats_min``
+     - 0, full valid
+     - 600
+     - ``stats_min``
+   * - ``stats_long``
+     - 0, part valid
+     - 2,600
+     - ``stats_long``, ``corr_stop``
+   * - ``delay37``
+     - 1, delay 37, full valid
+     - 700
+     - ``corr_delay``
+   * - ``delay_band``
+     - 1, delay 300, part valid
+     - 3,000
+     - ``corr_band`` (band 1, peak at lag 75)
+   * - ``square2``, ``square16``
+     - 2, periods 2 and 16
+     - 600, 1,200
+     - ``square``
+   * - ``resets``
+     - 0, part valid
+     - 1,500
+     - ``reset_core``, ``reset_pclk``, ``reset_both``, ``corr_band``
+   * - ``workload``
+     - 0, full valid
+     - 2,200
+     - ``workload``
+
+Expected results
+----------------
+
+Statistics frames
+~~~~~~~~~~~~~~~~~
+
+A frame is read from its slot as words 100 and 101 first, then the counts
+and the 96 accumulator words, each as two 32-bit reads (low half first).
+The header gives the frame number n, the first window w and the window
+count L. The expected frame is computed from the events of windows w to
+w+L−1: for port p and band k (0 to 7), word 48p + 6k + t holds the 64-bit
+sum of E11, E22, E33, C12, C13 or C23 over the events of that port and band,
+zero when the band has none, and words 96 to 99 hold the event counts. L
+must be the length programmed (0 and 1 read as 2). A length written while
+statistics run applies from the next frame, so the frame in progress may
+carry the previous one.
+
+The sequence is checked as well. Frame numbers rise within a core reset
+period, and the first frame after a core reset is number 0. Within one enable
+with one length, frame m starts L·(m−n) windows after frame n, and no frame
+overlaps the previous one. The first frame of an enable starts no more than
+two windows before the enable write began and no more than two after it
+ended. Slots are expected to fill in turn, starting with slot 0 after a core
+reset.
+
+Correlation
+~~~~~~~~~~~
+
+For a correlation of band k (8 for the undivided stream) and component c,
+pairs are the windows that carry a band-k sample, counted from the first
+pair g = 0. The first pair is the ``PEAK_WINDOW`` of the first frame. The
+testbench clears PEAK_READY before the enable and polls ``INT_STATUS`` every
+10 ns until it is set, against at least 114 ns between frames, then reads
+the peak registers (after ``IDLE`` for a single frame). The first pair must
+fall after the enable write began and no later than 4 windows plus one band
+period after it ended. With P pairs a frame, frame
+f covers pairs fP to fP+P−1, and
+
+    c[L] = Σ a[g] · b[g − L],  b[g] = 0 for g < 0,
+
+over the frame's pairs, for L = 0 to 1,023. The expected peak is the largest
+|c[L]|, the lowest lag winning a tie. A published triple (lag, magnitude,
+window) must name the first window of a frame of the running correlation,
+and its lag and magnitude must equal that frame's. A lag sum is read as
+bits 31 to 0 and bits 39 to 32 sign-extended, and compared with c[L].
+
+``CORR_UPDATES`` must rise by exactly the number of pairs of the completed
+frames. ``EVENTS_DROPPED`` and ``CORR_DROPPED`` must be zero and
+``INT_STATUS`` bits 3 and 4 clear at the end of every run, since neither can
+occur with legal settings.
+
+The expected-value code was compared once with the reference model's own
+statistics and correlator outputs (``--stats``, ``--corr``, ``--lags``) on
+the ``stats_min``, ``delay37`` and ``delay_band`` cases, and agrees in every
+word.
+
+APB master and port monitors
+----------------------------
+
+Transfers are issued back to back where the run allows, with the setup phase
+in the cycle after the previous transfer's completion. ``apb_pprot`` steps
+through all eight values. A transfer that does not complete within 400
+``pclk`` cycles fails the run, and so does a transfer to a ``pclk`` register
+(0x000 to 0x03F) that takes a wait state, unless it began within six cycles
+of a ``presetn`` release. The master returns to idle at once when
+``presetn`` falls, as a reset master does.
+
+These rules are checked on every ``pclk`` rising edge from the first reset
+on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Checked
+   * - ``apb_prdata`` is zero except in the completing cycle of a read
+     - From the third edge of a ``presetn`` period or after it
+   * - A read that ends with ``apb_pslverr`` returns zero
+     - At every completion
+   * - ``apb_pready`` is low while ``presetn`` is low
+     - From the third edge after ``presetn`` falls
+   * - ``irq`` is low while ``presetn`` is low
+     - From the fourth edge after ``presetn`` falls
+   * - ``irq`` is low while ``INT_ENABLE`` is zero
+     - From the second edge after the write or reset that cleared it. A
+       write that sets bits counts from its setup phase
+
+The allowance of a few edges is the design's two-flop reset synchronizer.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Content
+   * - ``regs``
+     - Reset value of every register, byte address bits ignored. Errors on
+       unmapped addresses (``pclk`` and core ranges and the gaps around the
+       memories), on writes to read-only registers and memories, and on
+       writes with any strobe low, each followed by a check that nothing
+       changed. Read-write fields and reserved bits. Two-window frames fill
+       both slots, then frames are dropped: FRAME_READY and FRAME_DROPPED,
+       ``FRAMES_CLOSED`` − ``FRAMES_DROPPED`` = 2, first frame after power-up
+       equal to the model. Write-one-to-clear of single bits, ``irq`` against
+       each ``INT_ENABLE`` setting, release of a full and of an empty slot.
+       A single 8-pair frame: PEAK_READY, nothing captured before the
+       ``PEAK_LAG`` read, the captured triple, 128 lag sums.
+   * - ``stats_min``
+     - Frames of L = 2 (written as 1). The first frame after power-up.
+       Both slots are freed just before the worst windows 128 and 512, and
+       the two frames kept there are read: in the first enable the frames
+       end on one parity of window, and the testbench enables again until
+       they end on the other, so a close falls both behind and ahead of the
+       burst of sixteen events. Every release is followed by a
+       ``SLOT_STATUS`` read in the next ``pclk`` cycle, which must show the
+       slot free, and a freed slot takes the next frame that closes, which
+       must be a new one. No event is dropped.
+   * - ``stats_long``
+     - Frames of L = 3, in which most bands have no event. Frames of 128
+       windows, placed by measuring the enable-to-first-window offset so
+       that each closes behind a worst window. A length change to 1,000
+       while running: a frame begun before the write keeps 128, one begun
+       after it has 1,000, and consecutive frames leave no gap. The
+       1,000-window frame holds a number of band-7 events that is not a
+       whole band-7 period.
+   * - ``corr_delay``
+     - Undivided S1, single frame of 256 pairs on the ``delay37`` case. All
+       1,024 lag sums, the peak (at lag 37, which the testbench also checks
+       in the model's data), ``CORR_UPDATES`` = 256 and no further update.
+   * - ``corr_band``
+     - Continuous one-pair frames of band 0 (S2) for 200 windows and of the
+       undivided stream (S1) for 150 windows on the ``resets`` case, one
+       result every 228 and 114 ns, with the four peak registers read back
+       to back in four orders and with gaps, so that frames complete inside
+       read sequences. Every distinct triple is compared with its frame.
+       Then, after a core reset, 32-pair frames of band 1 (S3) on the
+       ``delay_band`` case, whose peak moves to lag 75 once port A carries
+       data. ``CORR_UPDATES`` after each stop.
+   * - ``corr_stop``
+     - Lag reads while running end at once with an error. During a pending
+       stop of 64-pair frames, a lag read, a ``CORR_CFG`` write and
+       ``CORR_CTRL`` writes with ENABLE = 1 end with an error and change
+       nothing, and the completed frame is still the model's. A disable
+       during the history clear ends the correlation with no frame. Then
+       two-pair undivided frames are stopped 0, 6, 12 … 42 ``pclk`` cycles
+       after the first peak, which places the stop in every part of both
+       updates of a frame. After each stop the last peak must belong to the
+       frame in progress at the write, ``CORR_UPDATES`` must count exactly
+       its frames, and the lag sums (all 1,024 once, 128 spread over every
+       lane and word otherwise) must equal that frame. A lag read made just
+       after the stop write ends at once, with an error or, if the frame
+       has already ended, the right value.
+   * - ``reset_core``
+     - Core resets of 24 ns (one of 1 µs) with statistics and the
+       correlator running, asserted in each successive ``pclk`` cycle of a
+       pending core read (a frame-buffer word or ``STATS_CTRL``), at
+       varying offsets to ``clk_core``. The pending read must end before
+       the reset ends, with an error or its own data. In the first
+       ``pclk`` cycle after the release the statistics enable is written
+       (an error is accepted while the ``pclk`` side still sees the core in
+       reset, and the write is repeated). Then: slot flags kept, core
+       registers and counters at reset values, the captured peak kept, and
+       the first frame number 0 equal to the model started from zero. The
+       last reset is followed by a 130-window frame that holds the second
+       output of every band and by a single correlation frame.
+   * - ``reset_pclk``
+     - After an odd number of slot fills, frame drops and peaks, with no
+       traffic, ``presetn`` for 24 ns: the first read after it, then 20
+       windows without any ``INT_STATUS`` bit, slot flag or ``irq``, while
+       the core registers keep their values. After a core reset the events
+       arrive again. Then three rounds with statistics and one-pair
+       correlation frames running: a slot is released so that a frame move
+       follows, frame-buffer words of the other slot are read back to back,
+       and ``presetn`` is pulsed in the first read that is held behind the
+       move (still waiting two cycles past a normal core read). The read of
+       another word of that slot in the first ``pclk`` cycle after the
+       reset must return that word, and the abandoned word must read
+       correctly after it.
+   * - ``reset_both``
+     - Four rounds from a state set by the testbench's own generator (any
+       frame length, any correlator source, length and mode, any interrupt
+       enable, a pending core read): both resets together, the core reset
+       first and ``presetn`` 8 ns later, and the reverse, each 24 ns long.
+       ``ID`` in the first cycle after, every reset value, then the first
+       frame and an 8-pair correlation frame equal to the model from zero.
+   * - ``square``
+     - ``square2`` and ``square16`` with 64-window frames: all bands
+       bit-exact through the statistics, with band outputs at saturation.
+       Single correlation frames of 256 band-0 pairs and 64 band-2 pairs of
+       S2, whose sums use the top bits of the 40-bit accumulators.
+   * - ``workload``
+     - Both ports valid in every cycle, statistics in 100-window frames all
+       read and compared, undivided S1 correlation in continuous 16-pair
+       frames whose peaks are compared as they are read, interrupts enabled
+       and cleared. Over 1,200 windows the testbench reads
+       ``CORR_UPDATES`` and prints ``FIGURE cycles_per_sample N``, the
+       ``clk_core`` cycles per completed update rounded to an integer,
+       which must not exceed 128. No frame is dropped.
+
+Pass criteria
+-------------
+
+A run passes when its last line is ``BENCH PASS``. Every mismatch prints a
+line starting with ``ERROR`` that names the register, word, lag or frame
+and the expected value, and the run then ends with ``BENCH FAIL`` (at the
+tenth error, or at its end). Each run has a watchdog on simulated time, and
+every wait for the design (a frame, a peak, ``IDLE``, an APB completion) has
+its own limit. Monitors start after the first reset has acted, so that a
+random power-up state is not judged.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+     - How it is covered
+   * - R1
+     - ``square``
+     - Alternating full-scale and period-16 square inputs, every band
+       bit-exact in the statistics
+   * - R2
+     - ``reset_core``
+     - Mid-traffic core resets, one of 1 µs, then the first frame (the
+       window-0 outputs of every band, the second outputs of every band in
+       the last round) equal to the model from zero
+   * - R3
+     - ``reset_core``, ``reset_pclk``, ``reset_both``
+     - Resets in each cycle of a pending core read, the access in the first
+       cycle after, own data returned, no replayed event or interrupt after
+       an odd number of each event
+   * - R4
+     - ``regs``, ``stats_min``, ``reset_core``
+     - First frame after power-up and after every mid-frame core reset
+       (gate-level runs add random and all-ones starts)
+   * - R5
+     - ``stats_min``, ``stats_long``
+     - L = 2 with closes on both sides of the worst window, closes queued
+       behind it, ``EVENTS_DROPPED`` = 0
+   * - R6
+     - ``corr_stop``
+     - Stops in every part of a frame's two updates, then the lag sums of
+       the completed frame and an exact update count
+   * - R7
+     - ``corr_band``, ``workload``
+     - Peak registers read back to back while one-pair frames complete,
+       every triple equal to one frame of the model
+   * - R8
+     - ``stats_min`` (and every run that reads frames)
+     - ``SLOT_STATUS`` read in the first cycle after each release, with
+       two-window frames refilling the slots, and frame numbers that only
+       rise
+   * - R9
+     - ``corr_stop``
+     - ``CORR_CFG`` and ENABLE = 1 writes while a stop is pending end with
+       an error, change nothing, and the frame equals the model
+   * - S1
+     - ``corr_stop``
+     - Lag reads while running and while a stop is pending end at once,
+       within two cycles of a normal core read
+   * - S2
+     - ``reset_pclk``
+     - ``presetn`` during a read held behind a frame move, then a read of
+       another word in the first cycle after
+   * - S3
+     - ``corr_stop``
+     - Source and enable writes rejected until ``IDLE``, then accepted
+   * - S4
+     - ``stats_min``, ``stats_long``
+     - Closes on the worst window, frames compared word by word
+   * - S5
+     - ``reset_core``, ``reset_pclk``, ``reset_both``
+     - Control and counter reads after each reset
+   * - S6
+     - ``stats_min``, ``stats_long``
+     - Two- and three-window frames, in which bands 1 to 7 mostly have no
+       event and must read zero
+
+R10 to R12 concern timing, power and placement and are covered by the flow
+runs that *Design review* names.
+
+Run time
+--------
+
+All runs together must stay under 40 s of processor time on Verilator,
+because the gate-level and mutant checks repeat them. They simulate
+1.19 ms, or 1.34 million ``clk_core`` cycles, in all. The design simulates
+at about 155,000 cycles a second, and the eleven runs take 8.7 s one after
+the other on one thread, between 0.15 s (``regs``) and 1.36 s
+(``stats_long``). The watchdogs are set near twice each run's simulated
+time, so that all runs together stay under about 20 s even when every run
+hangs.
+
+Not covered
+-----------
+
+An interrupt event that arrives in the same ``pclk`` cycle as the write that
+clears its bit is not placed deliberately. ``EVENT_DROPPED`` and
+``CORR_DROPPED`` cannot be raised with legal settings, so only their
+absence is checked. The scan ports are held at zero and ``scan_out`` is not
+checked, because the chains exist only in the netlist.

@@ -1,0 +1,24 @@
+source flow/load.tcl
+load_design place_global
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# scan_en reaches every flop, so its fanout is split into a tree
+set_max_fanout $max_fanout [current_design]
+repair_design
+repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+source flow/report.tcl
+report_stage place
+
+save_stage place

@@ -1,0 +1,74 @@
+include = "signoff/pvm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pvm/synth.v"
+odb = "build/pvm/final.odb"
+gds = "build/pvm/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["sdc/pvm_func.sdc"]
+corners = ["SS", "TT", "FF"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/pvm_shift.sdc"]
+corners = ["SS", "FF"]
+
+# macros, with the kit's LEF and typical Liberty
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+reason = "each reset pin enters the two-flop reset synchronizer of its own domain and the two-flop synchronizer that shows its state to the other domain, with no logic ahead of either"
+
+# pclk to clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb.request", "u_regs.u_apb.release_toggle"]
+reason = "request level and slot release toggles, each into a pvm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.request_address", "u_regs.u_apb.request_wdata", "u_regs.u_apb.request_write"]
+reason = "held while the request level is high, and taken when the synchronized level starts a command"
+
+# clk_core to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.acknowledge", "u_regs.u_core.event_toggle"]
+reason = "acknowledge level and event toggles, each into a pvm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.answer_data", "u_regs.u_core.answer_error"]
+reason = "held while the acknowledge level is high, and taken when the synchronized acknowledge completes the transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_corr.peak_lag", "u_corr.peak_mag", "u_corr.peak_window"]
+reason = "held from one peak to the next, and loaded into the shadow on the edge of the synchronized peak toggle"
+
+[power]
+workload = "test=workload"
