@@ -4,8 +4,10 @@ BUILD_DIR ?= build/pvm
 SDC_FUNC ?= sdc/pvm_func.sdc
 SIGNOFF_CONFIG ?= signoff/pvm.toml
 CHECK_DB ?= $(BUILD_DIR)/place_global.odb
+GLOBAL_PLACE_MODES ?=
+CI_BUILD_DIR ?= build/ci
 
-export THREADS FLOW_HOME BUILD_DIR SDC_FUNC
+export THREADS FLOW_HOME BUILD_DIR SDC_FUNC GLOBAL_PLACE_MODES
 export TMPDIR = /tmp
 
 SHELL = bash
@@ -53,9 +55,11 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 	$(MAKE) ci-flow
 
-ci-flow: place_global
-	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/place_global.odb
-	$(MAKE) early
+# CI places without the timing-driven iterations, which take ten minutes at this size
+ci-flow:
+	$(MAKE) place_global BUILD_DIR=$(CI_BUILD_DIR) GLOBAL_PLACE_MODES=-routability_driven
+	$(MAKE) check-floorplan BUILD_DIR=$(CI_BUILD_DIR) CHECK_DB=$(CI_BUILD_DIR)/place_global.odb
+	$(MAKE) early BUILD_DIR=$(CI_BUILD_DIR)
 
 image: $(BUILD_DIR)/place.png
 

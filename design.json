@@ -77,7 +77,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "sdc/pvm_func.sdc"
     ]

@@ -121,8 +121,8 @@ Plan review
        bits about 60 µm apart on both sides of the history.
      - History at the west end of the correlator zone, accumulators in bit
        order eastward, mirrored to share channels.
-     - Placed timing of the accumulate stage of lanes 1, 3, 4 and 6, and the
-       layout picture.
+     - Placed timing of the accumulate stage of the lanes that span two
+       macros (lanes 1, 3 and 4 at six lanes), and the layout picture.
 
 Second review
 -------------

@@ -181,7 +181,7 @@ Register map
      - RO
      - pclk
      - 0
-     - Bits 9 to 0 lag of the latest peak, bit 31 set once a peak has been
+     - Bits 9 to 0 lag (0 to 767) of the latest peak, bit 31 set once a peak has been
        published since the ``pclk`` reset. The read captures the magnitude
        and window of the same peak
    * - 0x018
@@ -266,13 +266,13 @@ Register map
      - n/a
      - Word i of slot s: low half at 0x1000 + 8(128s + i), high half at
        4 more
-   * - 0x2000 to 0x3FFF
+   * - 0x2000 to 0x37FF
      - Lag accumulators
      - RO
      - core
      - n/a
-     - Lag L: bits 31 to 0 at 0x2000 + 8L, bits 39 to 32 sign-extended at
-       4 more
+     - Lag L (0 to 767): bits 31 to 0 at 0x2000 + 8L, bits 39 to 32
+       sign-extended at 4 more. 0x3800 to 0x3FFF is unmapped
 
 Counters are 32 bits and wrap. A ``STATS_CTRL`` or ``CORR_CTRL`` write
 completes when the core has taken the value. Reads of the core registers

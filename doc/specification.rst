@@ -44,7 +44,18 @@ Units
      - The only modules that name kit cells or macros
 
 The top module ``pvm`` holds the instances and the 128-cycle window counter.
-LANES is 8.
+LANES is 6 (see Sizing), so the correlator covers 768 lags with four lag
+accumulator macros, and the block holds eight macros.
+
+Sizing
+------
+
+The lane count is a parameter from 6 to 8, each lane adding 128 lags and
+40 bits of accumulator width. It was set from the first full synthesis to
+bring the cell count nearest the planned 50,000: eight lanes gave 60,557
+logic cells and six gave 53,748, so LANES is 6. A lane count below 8 keeps
+the 128-cycle update and shortens the history word to six samples, and the
+accumulator word to 240 bits in four macros.
 
 Windows
 -------
@@ -297,7 +308,8 @@ event window. Pairs are counted from the start of the correlation, n = 0, 1,
 Correlation
 ~~~~~~~~~~~
 
-For each pair the correlator forms, for every lag L from 0 to 1,023,
+For each pair the correlator forms, for every lag L from 0 to 767
+(128 · LANES − 1),
 
     c[L] += a[n] · b[n − L]
 
@@ -341,8 +353,8 @@ so software polls ``CORR_STATUS.IDLE`` before it reads or reconfigures.
 Updates
 ~~~~~~~
 
-An update handles one pair in 128 cycles: in cycle k the eight lanes serve
-lags 8k to 8k+7. Updates can start every 128 cycles, which meets the
+An update handles one pair in 128 cycles: in cycle k the six lanes serve
+lags 6k to 6k+5. Updates can start every 128 cycles, which meets the
 undivided stream's rate, so no source can overrun the correlator. A pair
 that arrives while the previous update still holds the history is dropped
 and counted (``CORR_DROPPED``) and raises ``CORR_DROPPED``. ``CORR_UPDATES``
@@ -351,19 +363,21 @@ counts completed updates.
 History and lag accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Port B's history is a 2,048-sample circular buffer in two 256x64 single-port
-SRAMs. Word w holds samples 8w to 8w+7, four in each macro. The newest
+Port B's history is a circular buffer of 256 words in two 256x64
+single-port SRAMs. Word w holds the six samples 6w to 6w+5, four in the
+first macro and two in the second, whose upper half is unused. The newest
 partial word stays in a staging register. An update reads words w−1 down to
 w−128, one a cycle, and a funnel joins each word with the previous one into
-the eight samples of lags 8k to 8k+7, so lane l serves lag 8k + l in cycle
+the six samples of lags 6k to 6k+5, so lane l serves lag 6k + l in cycle
 k. When the staging word is full, word w−128 is not needed, and the freed
 cycle writes the staging word. The history SRAMs are therefore busy in every
 cycle of an update.
 
 Each lane multiplies 16x16 in two stages and adds the product into its
-40-bit field of word k of the lag accumulators. These are five 128x64 1R1W
-macros forming a 320-bit word, lane l at bits 40l+39 to 40l. Lag L is field
-L mod 8 of word ⌊L/8⌋.
+40-bit field of word k of the lag accumulators. These are four 128x64 1R1W
+macros forming a 256-bit word, lane l at bits 40l+39 to 40l, bits 255 to
+240 unused. Lag L is field L mod 6 of word ⌊L/6⌋. Lanes 1, 3 and 4 span two
+macros.
 
 Register file and crossings
 ---------------------------

@@ -3,7 +3,7 @@ Verification
 
 The block is verified at its ports by one self-checking testbench,
 ``pvm_tb``, written from *Emerita-PVM specification* and *Emerita-PVM
-interface* by an engineer who did not write the RTL. The testbench drives
+interface* separately from the RTL. The testbench drives
 both carrier-recovery ports from a defined stimulus generator, works the
 register file through an APB4 master, and compares every statistics frame,
 lag sum and peak that it reads with values that it computes itself from the
@@ -350,7 +350,10 @@ Runs
        and cleared. Over 1,200 windows the testbench reads
        ``CORR_UPDATES`` and prints ``FIGURE cycles_per_sample N``, the
        ``clk_core`` cycles per completed update rounded to an integer,
-       which must not exceed 128. No frame is dropped.
+       which must not exceed 128. No frame is dropped. After the stop, all
+       1,024 lag sums of the last frame are compared. Its pairs lie beyond
+       pair 1,100, so every lag sum holds products, which the shorter
+       correlations of the other runs give only for the low lags.
 
 Pass criteria
 -------------
@@ -456,3 +459,38 @@ clears its bit is not placed deliberately. ``EVENT_DROPPED`` and
 ``CORR_DROPPED`` cannot be raised with legal settings, so only their
 absence is checked. The scan ports are held at zero and ``scan_out`` is not
 checked, because the chains exist only in the netlist.
+
+Surviving mutants
+-----------------
+
+The mutant check leaves the mutants below alive. Each changes no port
+behaviour that a functional RTL simulation can show, so no test at the ports
+can catch it. They are a listed weakness of the mutant score and not a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no port shows it
+   * - ``pvm_regs_core``, bit 5 of ``event_due`` stuck at 0 where the
+       event hold-off starts
+     - Bit 5 is the correlator-drop event. It is raised only for a pair that
+       arrives while an update still holds the history, and pairs arrive at
+       most once a window, exactly 128 cycles apart on the undivided stream,
+       when the previous update is in its last beat. The bit is therefore
+       never set, and the mutant never acts.
+   * - ``pvm_clock_gate``, clock inverted at the gate of the stage-7
+       allpass state of stream A.S3
+     - The state word loads the same value at the falling edge in the middle
+       of its write cycle instead of at the next rising edge. The word is
+       read only in the slot of that stream and stage, four cycles before
+       the write and once in 128 windows, so no read falls in the half
+       cycle. The change is one of timing only, which static timing judges.
+   * - ``pvm_corr_lane``, reset inverted in the enable of the magnitude
+       register's clock gate
+     - The register then loads in every cycle outside reset instead of only
+       in the last update's beats. The first level of the peak tree loads it
+       only in the cycle after such a beat, when both versions hold the
+       magnitude of that beat, and nothing else reads it. The register has
+       no reset, so the missing load during reset changes nothing either.

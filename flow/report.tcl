@@ -55,15 +55,15 @@ proc report_stage {stage} {
   }
   puts $file [format "%-22s %.1f" cell_area_um2 $cell_area]
   puts $file [format "%-22s %.1f" macro_area_um2 $macro_area]
-  puts $file [format "%-22s %.1f" core_area_um2 $core_area]
-  puts $file [format "%-22s %.1f" utilization_pct [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  if {$core_area > 0} {
+    puts $file [format "%-22s %.1f" core_area_um2 $core_area]
+    puts $file [format "%-22s %.1f" utilization_pct [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  }
 
   # timing at the slow corner, mode func
-  foreach clock {clk_core pclk} {
-    set paths [find_timing_paths -path_delay max -corner ss -group_path_count 1 -to [get_clocks $clock]]
-    if {$paths ne ""} {
-      puts $file [format "%-22s %.1f ps" wns_$clock [get_property [lindex $paths 0] slack]]
-    }
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1 -sort_by_slack] {
+    set clock [get_property $path endpoint_clock]
+    puts $file [format "%-22s %.1f ps" wns_[get_name $clock] [get_property $path slack]]
   }
   close $file
   report_tns -max -digits 1 >> $out/$stage.rpt

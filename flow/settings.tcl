@@ -50,7 +50,6 @@ set tie_low "TIELOx1_ASAP7_75t_$primary_vt L"
 set synth_buffer "BUFx2_ASAP7_75t_$primary_vt A Y"
 # SLVT is left to timing repair, because the final mix allows only a quarter of the cells
 set synth_vts {L R}
-set synth_units {pvm_stokes pvm_bank pvm_stats pvm_corr pvm_corr_lane pvm_regs_apb pvm_regs_core}
 
 # floorplan
 set site asap7sc7p5t
@@ -59,9 +58,10 @@ set site_width 0.054
 set aspect_ratio 4.0
 set target_utilization 0.54
 set die_margin 1.08
-# core from the first full synthesis at 54%, then fixed
-set core_width 0
-set core_height 0
+# The core comes from the first full synthesis (8,596 um2 of cells and 3,872 um2
+# of macros) at 54%, and stays fixed. Zero derives it again.
+set core_width 306.720
+set core_height 75.060
 set max_utilization 0.70
 
 # macro row along the north core edge, west to east, as fractions of the core length
@@ -122,7 +122,7 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # placement
 set place_density 0.65
 set global_place_modes {-timing_driven -routability_driven}
-if {[info exists ::env(GLOBAL_PLACE_MODES)]} {
+if {[info exists ::env(GLOBAL_PLACE_MODES)] && $::env(GLOBAL_PLACE_MODES) ne ""} {
   set global_place_modes $::env(GLOBAL_PLACE_MODES)
 }
 set max_fanout 24

@@ -27,14 +27,8 @@ foreach lib $all_libs {
 # kit cells and macros as black boxes
 read_liberty -overwrite -setattr liberty_cell -lib {*}$all_libs
 
-read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design {*}$rtl_files
+read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
 hierarchy -check -top $design
-
-# Units are mapped one by one and flattened at the end, so every cell name
-# starts with its unit's instance path.
-foreach unit $synth_units {
-  setattr -mod -set keep_hierarchy 1 $unit\$*
-}
 
 synth -top $design -flatten -booth -noabc -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -61,8 +55,6 @@ close $file
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
   -constr $constraints -D $synth_clock_ps
 
-setattr -mod -unset keep_hierarchy
-flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

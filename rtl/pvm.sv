@@ -44,6 +44,9 @@ module pvm (
 
   // The first edge out of reset registers the first pair of window 0 at the
   // pins, so the phase leaves reset at 127 and reads 0 while that pair is held.
+  // six lanes bring the cell count nearest the planned size
+  localparam int LANES = 6;
+
   logic [6:0] window_phase;
 
   always_ff @(posedge clk_core) begin
@@ -181,7 +184,9 @@ module pvm (
   logic [31:0] corr_updates;
   logic [31:0] corr_drops;
 
-  pvm_corr u_corr (
+  pvm_corr #(
+    .LANES (LANES)
+  ) u_corr (
     .clk            (clk_core),
     .reset          (reset),
     .scan_en        (scan_en),
@@ -214,7 +219,9 @@ module pvm (
   );
 
   // register file
-  pvm_regs u_regs (
+  pvm_regs #(
+    .LAGS (128 * LANES)
+  ) u_regs (
     .clk            (clk_core),
     .reset          (reset),
     .rst_core_n     (rst_core_n),

@@ -1,4 +1,6 @@
-module pvm_regs (
+module pvm_regs #(
+  parameter int LAGS = 1024
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        rst_core_n,
@@ -61,7 +63,9 @@ module pvm_regs (
   logic [1:0]  release_toggle;
   logic [5:0]  event_toggle;
 
-  pvm_regs_apb u_apb (
+  pvm_regs_apb #(
+    .LAGS (LAGS)
+  ) u_apb (
     .pclk            (pclk),
     .reset           (pclk_reset),
     .presetn         (presetn),

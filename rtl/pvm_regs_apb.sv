@@ -1,4 +1,6 @@
-module pvm_regs_apb (
+module pvm_regs_apb #(
+  parameter int LAGS = 1024
+) (
   input  logic        pclk,
   input  logic        reset,
   input  logic        presetn,
@@ -97,7 +99,7 @@ module pvm_regs_apb (
   assign local_area = apb_paddr[13:6] == 8'h00;
   assign core_register_area = apb_paddr[13:6] == 8'h01;
   assign frame_area = apb_paddr[13:11] == 3'b010;
-  assign accumulator_area = apb_paddr[13];
+  assign accumulator_area = apb_paddr[13] && int'(apb_paddr[12:3]) < LAGS;
 
   assign mapped = ((local_area || core_register_area) && index <= 4'd8) || frame_area || accumulator_area;
   assign writable = (local_area && (index == 4'd1 || index == 4'd2 || index == 4'd4)) || (core_register_area && index <= 4'd2);

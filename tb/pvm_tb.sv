@@ -1054,10 +1054,11 @@ module pvm_tb;
 
     // register map, errors, write-one-to-clear and the interrupt
     task automatic test_regs();
-      logic [13:0] unmapped [11] = '{14'h024, 14'h030, 14'h03C, 14'h064, 14'h080, 14'h0FC, 14'h100, 14'h800, 14'hFFC, 14'h1800, 14'h1FFC};
+      logic [13:0] unmapped [13] = '{14'h024, 14'h030, 14'h03C, 14'h064, 14'h080, 14'h0FC, 14'h100, 14'h800, 14'hFFC, 14'h1800, 14'h1FFC,
+                                     14'h3800, 14'h3FFC};
       logic [13:0] read_only [16] = '{ID, SLOT_STATUS, PEAK_LAG, PEAK_MAG_LO, PEAK_MAG_HI, PEAK_WINDOW, CORR_STATUS,
                                      FRAMES_CLOSED, FRAMES_DROPPED, EVENTS_DROPPED, CORR_UPDATES, CORR_DROPPED,
-                                     14'h1000, 14'h17FC, 14'h2000, 14'h3FFC};
+                                     14'h1000, 14'h17FC, 14'h2000, 14'h37FC};
       logic [31:0] closed;
       logic [31:0] dropped;
       int          slot;
@@ -1892,7 +1893,7 @@ module pvm_tb;
       logic [31:0] updates;
       logic [31:0] pending;
 
-      start_test("workload", 300000.0);
+      start_test("workload", 400000.0);
       reg_write(INT_ENABLE, 32'h1F);
       stats_enable(100);
       corr_configure(UNDIVIDED, 0, 16);
@@ -1931,6 +1932,16 @@ module pvm_tb;
       corr_stop_and_wait();
       stats_disable();
       expect_reg(FRAMES_DROPPED, 32'd0);
+
+      // the last frame's pairs reach past lag 1,023, so every lag sum is live
+      read_peak(lag, magnitude, window, published);
+      if (window - start < LAGS) begin
+        fail($sformatf("the last frame starts at pair %0d, so the high lags hold no products", window - start));
+      end
+      check_peak(lag, magnitude, window);
+      check_lag_sums(1);
+      $display("last frame from pair %0d", window - start);
+
       expect_quiet_counters();
       $display("%0d frames and %0d peaks compared", frames_checked, peaks_checked);
     endtask

@@ -29,7 +29,7 @@ package pvm_tb_pkg;
   localparam logic [31:0] CORR_CFG_RESET    = 32'h00FF0080;
 
   localparam int WINDOW_CYCLES   = 128;
-  localparam int LAGS            = 1024;
+  localparam int LAGS            = 768;
   localparam int FRAME_WORDS     = 102;
   localparam int STATS_WORDS     = 96;
   localparam int UNDIVIDED       = 8;
