@@ -30,7 +30,7 @@ $(BUILD_DIR)/synth.v: $(RTL) flow/synth.tcl flow/settings.tcl
 	mkdir -p $(BUILD_DIR)
 	yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FUNC)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)

@@ -190,7 +190,7 @@ f covers pairs fP to fP+P−1, and
 
     c[L] = Σ a[g] · b[g − L],  b[g] = 0 for g < 0,
 
-over the frame's pairs, for L = 0 to 1,023. The expected peak is the largest
+over the frame's pairs, for L = 0 to 767. The expected peak is the largest
 |c[L]|, the lowest lag winning a tie. A published triple (lag, magnitude,
 window) must name the first window of a frame of the running correlation,
 and its lag and magnitude must equal that frame's. A lag sum is read as
@@ -280,7 +280,7 @@ Runs
        whole band-7 period.
    * - ``corr_delay``
      - Undivided S1, single frame of 256 pairs on the ``delay37`` case. All
-       1,024 lag sums, the peak (at lag 37, which the testbench also checks
+       768 lag sums, the peak (at lag 37, which the testbench also checks
        in the model's data), ``CORR_UPDATES`` = 256 and no further update.
    * - ``corr_band``
      - Continuous one-pair frames of band 0 (S2) for 200 windows and of the
@@ -301,8 +301,8 @@ Runs
        after the first peak, which places the stop in every part of both
        updates of a frame. After each stop the last peak must belong to the
        frame in progress at the write, ``CORR_UPDATES`` must count exactly
-       its frames, and the lag sums (all 1,024 once, 128 spread over every
-       lane and word otherwise) must equal that frame. A lag read made just
+       its frames, and the lag sums (all 768 once, otherwise one in each of
+       the 128 accumulator words, over every lane) must equal that frame. A lag read made just
        after the stop write ends at once, with an error or, if the frame
        has already ended, the right value.
    * - ``reset_core``
@@ -351,7 +351,7 @@ Runs
        ``CORR_UPDATES`` and prints ``FIGURE cycles_per_sample N``, the
        ``clk_core`` cycles per completed update rounded to an integer,
        which must not exceed 128. No frame is dropped. After the stop, all
-       1,024 lag sums of the last frame are compared. Its pairs lie beyond
+       768 lag sums of the last frame are compared. Its pairs lie beyond
        pair 1,100, so every lag sum holds products, which the shorter
        correlations of the other runs give only for the low lags.
 
@@ -444,12 +444,12 @@ Run time
 
 All runs together must stay under 40 s of processor time on Verilator,
 because the gate-level and mutant checks repeat them. They simulate
-1.19 ms, or 1.34 million ``clk_core`` cycles, in all. The design simulates
-at about 155,000 cycles a second, and the eleven runs take 8.7 s one after
-the other on one thread, between 0.15 s (``regs``) and 1.36 s
-(``stats_long``). The watchdogs are set near twice each run's simulated
-time, so that all runs together stay under about 20 s even when every run
-hangs.
+1.21 ms, or 1.36 million ``clk_core`` cycles, in all. On a loaded machine
+the design simulates at about 114,000 cycles a second, and the eleven runs
+take 12.0 s of processor time, between 0.2 s (``regs``) and 2.1 s
+(``workload``). The watchdogs are set near twice each run's simulated time,
+2.78 ms in all, so that all runs together stay under about 30 s even when
+every run hangs.
 
 Not covered
 -----------
@@ -463,9 +463,11 @@ checked, because the chains exist only in the netlist.
 Surviving mutants
 -----------------
 
-The mutant check leaves the mutants below alive. Each changes no port
-behaviour that a functional RTL simulation can show, so no test at the ports
-can catch it. They are a listed weakness of the mutant score and not a pass.
+The mutant check leaves the mutants below alive. All but one change no
+port behaviour that a functional RTL simulation can show, and the one left
+moves a status bit by one ``clk_core`` cycle behind a crossing. No test at
+the ports can catch them reliably. They are a listed weakness of the mutant
+score and not a pass.
 
 .. list-table::
    :header-rows: 1
@@ -494,3 +496,34 @@ can catch it. They are a listed weakness of the mutant score and not a pass.
        only in the cycle after such a beat, when both versions hold the
        magnitude of that beat, and nothing else reads it. The register has
        no reset, so the missing load during reset changes nothing either.
+       The same holds when the enable ignores the last-update flag.
+   * - ``pvm_corr``, start value 1 instead of 0 for the history write word
+     - The history is a circular buffer of 256 words, and every address is
+       taken relative to the write word, so the mutant only rotates it.
+   * - ``pvm_corr``, last stage of the peak search left out of the busy term
+     - ``CORR_STATUS.IDLE`` rises one ``clk_core`` cycle early, in the
+       search's last beat, which uses only registered tree outputs, so the
+       peak and the lag sums are unchanged. The status answer and the peak
+       event both cross on two ``pclk`` flops, and a test would have to
+       place the core's service of a status read in that one cycle and see
+       the peak missing after it.
+   * - ``pvm_sync``, first stage of one event synchronizer bit inverted
+     - The receiver detects a change of level and reloads its last-seen
+       value from the same synchronizer, so an inverted level gives the same
+       events.
+   * - ``pvm_regs_core``, quiet term left out of the request start, or the
+       armed flag cleared instead of loaded in the quiet cycles
+     - Both differ only for a request level that rises while the core side
+       is quiet or in its first cycle after. The ``pclk`` side raises no
+       request until it has seen both resets released through its
+       synchronizers and waited two more ``pclk`` cycles, at least 15 ns
+       after the pins, while the core's quiet window ends about five
+       ``clk_core`` cycles (4.4 ns) after them. A start in a cycle where
+       ``presetn`` is seen low returns to idle at once, because the request
+       is not live.
+   * - ``pvm_stats``, lost core reset of the open-frame flag
+     - After a core reset in mid-frame the flag clears in the first cycle,
+       because the enable is reset, and leaves an abort on the next frame's
+       first queue entry. The abort sets the first-term flags, which the
+       reset has already set, and delays that entry by a few cycles within
+       the queue's margin, so the frame and the drop counters are unchanged.

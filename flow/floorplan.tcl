@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/scan.tcl
+source flow/macro_row.tcl
 source flow/report.tcl
 load_design synth
 report_stage synth
@@ -52,23 +53,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set placed {}
 set x $core_left
 set previous ""
-foreach slot $macro_row {
-  lassign $slot master_name pattern orient zone_start
-  set candidates {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name
-        && [string match $pattern [$inst getName]]
-        && [lsearch -exact $placed [$inst getName]] < 0} {
-      lappend candidates [$inst getName]
-    }
-  }
-  if {$candidates eq ""} {
-    error "no unplaced $master_name under $pattern"
-  }
-  set name [lindex [lsort -dictionary $candidates] 0]
+foreach slot [macro_row_slots] {
+  lassign $slot name orient zone_start
   set inst [$block findInst $name]
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
@@ -91,10 +79,9 @@ foreach slot $macro_row {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  puts [format "macro %-44s %-18s %s x %.3f-%.3f y %.3f-%.3f" $name $master_name $orient \
+  puts [format "macro %-44s %-18s %s x %.3f-%.3f y %.3f-%.3f" $name [$master getName] $orient \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
     [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  lappend placed $name
   set x [expr {[$box xMax] / double($dbu)}]
   set previous $orient
 }

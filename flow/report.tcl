@@ -62,8 +62,10 @@ proc report_stage {stage} {
 
   # timing at the slow corner, mode func
   foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1 -sort_by_slack] {
-    set clock [get_property $path endpoint_clock]
-    puts $file [format "%-22s %.1f ps" wns_[get_name $clock] [get_property $path slack]]
+    set from [get_name [get_property $path startpoint_clock]]
+    set to [get_name [get_property $path endpoint_clock]]
+    set label [expr {$from eq $to ? "wns_$to" : "wns_${from}_to_$to"}]
+    puts $file [format "%-22s %.1f ps" $label [get_property $path slack]]
   }
   close $file
   report_tns -max -digits 1 >> $out/$stage.rpt

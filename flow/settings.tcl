@@ -58,10 +58,10 @@ set site_width 0.054
 set aspect_ratio 4.0
 set target_utilization 0.54
 set die_margin 1.08
-# The core comes from the first full synthesis (8,596 um2 of cells and 3,872 um2
-# of macros) at 54%, and stays fixed. Zero derives it again.
-set core_width 306.720
-set core_height 75.060
+# The core comes from the first full synthesis with six lanes (7,762 um2 of
+# cells and 3,592 um2 of macros) at 54%, and stays fixed. Zero derives it again.
+set core_width 293.760
+set core_height 71.820
 set max_utilization 0.70
 
 # macro row along the north core edge, west to east, as fractions of the core length
@@ -70,18 +70,16 @@ set macro_pitch_y 0.048
 set pin_channel 10.0
 set back_gap 1.0
 set tap_distance 25
-# each macro takes the first unplaced instance of its master under its hierarchy,
-# in name order, and a zone start restarts the walk eastward
+# Each entry takes the instances of its master under its hierarchy, in name
+# order, and a zone start restarts the walk eastward. The accumulator banks
+# come in pairs whose pin edges face one channel, and an odd last bank faces
+# the back of the one before it.
 set macro_row {
-  {fakeram7_128x64    *u_stats*  MY 0.22}
-  {fakeram_256x64     *u_stats*  R0 {}}
-  {fakeram_256x64     *u_corr*   MY 0.40}
-  {fakeram_256x64     *u_corr*   R0 {}}
-  {fakeregfile_128x64 *u_corr*   MY {}}
-  {fakeregfile_128x64 *u_corr*   R0 {}}
-  {fakeregfile_128x64 *u_corr*   MY {}}
-  {fakeregfile_128x64 *u_corr*   R0 {}}
-  {fakeregfile_128x64 *u_corr*   R0 {}}
+  {fakeram7_128x64    *u_stats*  1   MY    0.22}
+  {fakeram_256x64     *u_stats*  1   R0    {}}
+  {fakeram_256x64     *u_corr*   1   MY    0.40}
+  {fakeram_256x64     *u_corr*   1   R0    {}}
+  {fakeregfile_128x64 *u_corr*   all pairs {}}
 }
 
 # pins, as fractions of the core length

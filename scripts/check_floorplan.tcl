@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/macro_row.tcl
 
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -63,25 +64,25 @@ set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$cor
 check "utilization at most $max_utilization" [expr {$utilization <= $max_utilization}] \
   [format "(%.3f)" $utilization]
 
-# macro row
-check "nine macros" [expr {[llength $macros] == [llength $macro_row]}] "([llength $macros])"
+# macro row, in the plan's order
+set slots [macro_row_slots]
+check "every macro in the row" [expr {[llength $macros] == [llength $slots]}] \
+  "([llength $macros] macros, [llength $slots] slots)"
 set row [lsort -real -index 0 [lmap inst $macros {
-  list [um [[$inst getBBox] xMin]] $inst
+  list [um [[$inst getBBox] xMin]] [$inst getName]
 }]]
 set previous_right $core_left
 set previous_orient ""
-foreach slot $macro_row entry $row {
-  lassign $slot master_name pattern orient zone_start
-  set inst [lindex $entry 1]
-  if {$inst eq ""} {
+foreach slot $slots entry $row {
+  lassign $slot name orient zone_start
+  if {$name eq "" || $entry eq ""} {
     break
   }
-  set name [$inst getName]
+  set inst [$block findInst $name]
   set box [$inst getBBox]
   set left [um [$box xMin]]
   set right [um [$box xMax]]
-  check "$name is $master_name" [expr {[[$inst getMaster] getName] eq $master_name
-    && [string match $pattern $name]}]
+  check "$name in order" [expr {[lindex $entry 1] eq $name}] "(found [lindex $entry 1])"
   check "$name orientation $orient" [expr {[$inst getOrient] eq $orient}] "([$inst getOrient])"
   check "$name flush north" [expr {$core_top - [um [$box yMax]] >= 0
     && $core_top - [um [$box yMax]] < $macro_pitch_y}] [format "(top %.3f)" [um [$box yMax]]]
@@ -91,7 +92,7 @@ foreach slot $macro_row entry $row {
     check "$name starts its zone" [expr {$left >= $zone_left - 0.06 && $previous_right <= $zone_left}]
   }
 
-  # a pin edge faces a channel, a back faces at least the halo
+  # a pin edge faces a channel, a back faces at least the gap
   set gap [expr {$left - $previous_right}]
   set needed [expr {($orient eq "R0" || $previous_orient eq "MY") ? $pin_channel : $back_gap}]
   if {$previous_orient eq ""} {

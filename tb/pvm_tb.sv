@@ -903,9 +903,15 @@ module pvm_tb;
       longint      expected;
       int          lag;
       int          wrong;
+      int          lanes;
+      int          count;
+
+      // otherwise one lag of each accumulator word, the lane stepping with the word
+      lanes = LAGS / WINDOW_CYCLES;
+      count = all_lags ? LAGS : WINDOW_CYCLES;
       wrong = 0;
-      for (int k = 0; k < (all_lags ? LAGS : LAGS / 8); k++) begin
-        lag = all_lags ? k : 8 * k + k % 8;
+      for (int k = 0; k < count; k++) begin
+        lag = all_lags ? k : lanes * k + k % lanes;
         reg_read(LAG_SUMS + 14'(8 * lag), low);
         reg_read(LAG_SUMS + 14'(8 * lag + 4), high);
         expected = lag_expected[lag];
@@ -916,7 +922,7 @@ module pvm_tb;
           wrong++;
         end
       end
-      $display("%0d lag sums compared, %0d differ", all_lags ? LAGS : LAGS / 8, wrong);
+      $display("%0d lag sums compared, %0d differ", count, wrong);
     endtask
 
     task automatic expect_quiet_counters();
@@ -1933,7 +1939,7 @@ module pvm_tb;
       stats_disable();
       expect_reg(FRAMES_DROPPED, 32'd0);
 
-      // the last frame's pairs reach past lag 1,023, so every lag sum is live
+      // the last frame's pairs reach past the last lag, so every lag sum is live
       read_peak(lag, magnitude, window, published);
       if (window - start < LAGS) begin
         fail($sformatf("the last frame starts at pair %0d, so the high lags hold no products", window - start));
