@@ -50,10 +50,9 @@ check-floorplan: $(CHECK_DB)
 early: $(BUILD_DIR)/place_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place_global.odb
 
+# every CI step, with one result line at the end
 ci:
-	python3 -m pytest -q tests/model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) ci-flow
+	bash scripts/ci.sh
 
 # CI places without the timing-driven iterations, which take ten minutes at this size
 ci-flow:
@@ -69,3 +68,5 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.tcl flow/image.py
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+include flow/checks.mk

@@ -627,3 +627,112 @@ cycle with ``ce`` high and ``we`` low from the next cycle on, until the next
 read. ``pvm_rf_1r1w`` has ``clk``, ``ren``, ``raddr``, ``rdata``, ``wen``,
 ``waddr`` and ``wdata`` on one clock, with the same read timing. A read of
 the word being written in the same cycle returns the old word.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is 4:1 and comes from the first full synthesis at six lanes,
+7,762 µm² of standard cells and 3,592 µm² of macros, at 54% utilization. A
+1.08 µm margin (four rows) surrounds the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width (µm)
+     - Height (µm)
+     - Area (µm²)
+   * - Core
+     - 293.76
+     - 71.82
+     - 21,098
+   * - Die
+     - 295.92
+     - 73.98
+     - 21,892
+
+The core height is 266 rows of 0.27 µm. The figures are held in the flow's
+settings and are fixed at RTL freeze.
+
+Zones
+~~~~~
+
+The data enter on the north long edge at the west end, and every unit lies
+east of the unit that feeds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Share of length
+     - Contents
+   * - 1
+     - 0 to 22%
+     - ``cr_*`` pins above, input flip-flops and both front ends, the bank
+       south of them
+   * - 2
+     - 22 to 40%
+     - Statistics SRAM and frame buffer on the north edge, statistics logic
+       below, the register file at the south edge under the APB pins
+   * - 3
+     - 40% to the east edge
+     - History SRAMs at the west end, the four accumulator macros east of
+       them in bit order, the lanes south of their bits
+
+Macros
+~~~~~~
+
+The macros stand in one row flush with the north core edge. All their pins
+are on the west edge on M4, so each pin edge faces a 10 µm channel, and
+neighbours are mirrored (MY) so that two pin edges share one channel where
+the order allows. Each macro has a 1 µm halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Master
+     - Orientation
+     - West edge (µm from the core's west edge)
+   * - Statistics SRAM
+     - ``fakeram7_128x64``
+     - MY
+     - 64.6
+   * - Frame buffer
+     - ``fakeram_256x64``
+     - R0
+     - 91.3
+   * - History 0
+     - ``fakeram_256x64``
+     - MY
+     - 117.5
+   * - History 1
+     - ``fakeram_256x64``
+     - R0
+     - 144.2
+   * - Accumulator 0 to 3
+     - ``fakeregfile_128x64``
+     - MY, R0, MY, R0
+     - 161.9, 180.3, 189.7, 208.0
+
+Pins
+~~~~
+
+The ``cr_*`` pins sit on the north edge over zone 1 (1% to 21% of the
+length). The APB pins, ``irq``, ``pclk`` and ``presetn`` sit on the south
+edge under zone 2 (23% to 39%), and ``clk_core``, ``rst_core_n`` and the
+scan ports on the south edge from 42% to 60%. The short edges carry no pins.
+Pins are on M4 (north and south edges) and M5.
+
+Power grid
+~~~~~~~~~~
+
+M1 rails, doubled on M2, carry the rows. M5 and M6 straps at a 5.4 µm pitch,
+M7 straps at 21.6 µm, and M8 and M9 straps at 21.6 µm form the mesh, and the
+block's supply pins are the M9 straps. Over the macros, M5 straps at a
+2.7 µm pitch reach the macros' M4 supply bars. M8 and M9 carry only power,
+and signals route on M2 to M7. The vias between M6 and M9 use spread cut
+pitches, because the default via arrays break the kit's via spacing rules.

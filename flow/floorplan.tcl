@@ -11,7 +11,6 @@ set dbu [$block getDbUnitsPerMicron]
 # design area
 set cell_area 0.0
 set macro_area 0.0
-set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]

@@ -11,8 +11,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 suppress_message STA 1212
 suppress_message STA 1111
 
-# The macros have a typical view only, so each corner reads a run-time copy
-# under its own library name, since a name can be loaded only once.
+# the macros have a typical view only, so each corner reads a run-time copy
+# under a library name of its own, since a name can be loaded only once.
 define_corners {*}[dict keys $corners]
 dict for {corner kit_corner} $corners {
   foreach lib [corner_libs $kit_corner $vt_tags] {

@@ -25,8 +25,8 @@ strap core M9 $m9_strap
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The stock via arrays break the V6, V7 and V8 spacing rules, so the cuts are
-# spread out.
+# the stock via arrays break the V6, V7 and V8 spacing rules, so their cuts
+# are spread out.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch

@@ -4,7 +4,7 @@ load_design place_global
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# scan_en reaches every flop, so its fanout is split into a tree
+# high-fanout nets such as scan_en keep their buffer trees
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
@@ -22,3 +22,7 @@ source flow/report.tcl
 report_stage place
 
 save_stage place
+
+# congestion hint for the routing stages, not kept
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -allow_congestion -verbose -congestion_report_file $out/place_congestion.rpt

@@ -4,7 +4,7 @@ load_design pdn
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Pins follow the cells they serve, within their edge spans, from a quick
+# pins follow the cells they serve, within their edge spans, from a quick
 # initial placement. scan_en gets a fanout tree there, because the
 # timing-driven repair would string its 8,800 loads along one buffer chain.
 global_placement -skip_io -skip_nesterov_place -density $place_density

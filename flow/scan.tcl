@@ -59,7 +59,7 @@ proc replace_scan_flops {} {
   puts "scan: $count flops replaced"
 }
 
-# Chains are cut from the placed flops of each clock domain in slices along
+# chains are cut from the placed flops of each clock domain in slices along
 # the core length, with equal counts, and run up the west half of a slice and
 # down its east half in rows, so each chain starts and ends at the south edge.
 proc stitch_scan_chains {} {

@@ -4,7 +4,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
-# LVT comes first, so flops, ties and clock buffers are LVT
+# LVT comes first, so flops, ties and clock buffers are LVT (the kit's default is RVT)
 set vt_tags {L R SL}
 set primary_vt [lindex $vt_tags 0]
 set vt_names {L LVT R RVT SL SLVT}
@@ -23,7 +23,7 @@ foreach master $macro_masters {
   lappend macro_libs $lib_dir/$master.lib
 }
 
-# corner name, Liberty corner, date stamps of the kit's files
+# setup at SS and hold at FF, where the flow's default is the fast corner alone
 set corners {ss SS ff FF}
 proc corner_libs {corner vts} {
   global lib_dir
@@ -39,6 +39,7 @@ proc corner_libs {corner vts} {
   return $libs
 }
 
+# the kit's list, plus the flops without a scan twin and the latches
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # synthesis
@@ -48,7 +49,7 @@ set synth_load_ff 3.9
 set tie_high "TIEHIx1_ASAP7_75t_$primary_vt H"
 set tie_low "TIELOx1_ASAP7_75t_$primary_vt L"
 set synth_buffer "BUFx2_ASAP7_75t_$primary_vt A Y"
-# SLVT is left to timing repair, because the final mix allows only a quarter of the cells
+# SLVT is left to timing repair, since the final mix allows it on a quarter of the cells
 set synth_vts {L R}
 
 # floorplan
@@ -58,22 +59,24 @@ set site_width 0.054
 set aspect_ratio 4.0
 set target_utilization 0.54
 set die_margin 1.08
-# The core comes from the first full synthesis with six lanes (7,762 um2 of
-# cells and 3,592 um2 of macros) at 54%, and stays fixed. Zero derives it again.
+# the core comes from the first full synthesis with six lanes (7,762 um2 of
+# cells and 3,592 um2 of macros) at 54%, and stays fixed; zero derives it again
 set core_width 293.760
 set core_height 71.820
 set max_utilization 0.70
 
-# macro row along the north core edge, west to east, as fractions of the core length
+# macro row along the north core edge
+# a 1 um halo in place of the kit's 10 um keeps the row within 80% of the
+# length, and the pin edges get channels of their own.
 set macro_halo 1.0
 set macro_pitch_y 0.048
 set pin_channel 10.0
 set back_gap 1.0
 set tap_distance 25
-# Each entry takes the instances of its master under its hierarchy, in name
-# order, and a zone start restarts the walk eastward. The accumulator banks
-# come in pairs whose pin edges face one channel, and an odd last bank faces
-# the back of the one before it.
+# each entry takes the instances of its master under its hierarchy, in name
+# order, and a zone start (a fraction of the core length) restarts the walk
+# eastward. The accumulator banks come in pairs whose pin edges face one
+# channel, and an odd last bank faces the back of the one before it.
 set macro_row {
   {fakeram7_128x64    *u_stats*  1   MY    0.22}
   {fakeram_256x64     *u_stats*  1   R0    {}}
@@ -95,7 +98,7 @@ set pin_groups {
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-# M6 and M8 run the same way, so sparse M7 straps under the M9 ones join them
+# M6 and M8 both run east to west, so sparse M7 straps under the M9 ones join them
 set m7_strap {width 0.544 spacing 0.4 pitch 21.6 offset 2.0}
 set m8_strap {width 1.6 spacing 0.4 pitch 21.6 offset 5.0}
 set m9_strap {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
@@ -109,6 +112,7 @@ set m8_m9_cut_pitch 0.114
 # signal routing layers, M8 and M9 carry power only
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustment 0.25
 
 # scan, chains 0 to 6 on clk_core, 7 on pclk
 set scan_chains {
@@ -118,6 +122,7 @@ set scan_chains {
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # placement
+# 0.65 against the kit's 0.60, because the macro row leaves less free area
 set place_density 0.65
 set global_place_modes {-timing_driven -routability_driven}
 if {[info exists ::env(GLOBAL_PLACE_MODES)] && $::env(GLOBAL_PLACE_MODES) ne ""} {

@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) in mode ``func``, with scan flip-flops, clock gates, 5%
+OCV, uncertainty and ideal clocks, measured by ``flow/report.tcl`` after
+detailed placement. Cells exclude taps. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (µm²)
+     - Utilization
+   * - place-8lanes
+     - 5c8b6ad
+     - detailed placement
+     - 70,402
+     - −27.4
+     - −3,721
+     - not run
+     - not routed
+     - not routed
+     - 9,726
+     - 59.5%
+   * - place-6lanes
+     - 0ae0a9f
+     - detailed placement
+     - 61,495
+     - −9.0
+     - −252
+     - not run
+     - not routed
+     - not routed
+     - 8,689
+     - 58.7%
+
+Records
+-------
+
+* ``2026-12-22-lanes.rst``: lane count from the first full synthesis.
+* ``2026-12-22-placement.rst``: first placements of the full design.
