@@ -32,7 +32,7 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - 9,726
      - 59.5%
    * - place-6lanes
-     - 0ae0a9f
+     - c01215d
      - detailed placement
      - 61,495
      - −9.0
@@ -48,3 +48,8 @@ Records
 
 * ``2026-12-22-lanes.rst``: lane count from the first full synthesis.
 * ``2026-12-22-placement.rst``: first placements of the full design.
+
+``pvm_placed.png`` is the place-6lanes database drawn by ``make image``
+(``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
+dark blue, front end B cyan, bank green, statistics orange, correlator red,
+register file purple, macros grey, M9 straps yellow.

@@ -13,11 +13,45 @@ and eight SRAM macros.
 
 ## Targets and results
 
-LAYOUT_TABLE
+Figures name the run in `runs/README.rst` and the commit that made them.
+Timing before the clock tree uses ideal clocks.
+
+| Target | Specification | Measured | Run, commit | State |
+| --- | --- | --- | --- | --- |
+| `clk_core` setup at SS with 5% OCV | 889 ps, WNS >= 0 | WNS −9.0 ps, TNS −252 ps after placement | place-6lanes, c01215d | open |
+| `clk_core` hold at FF | no violation | not run | | open |
+| `pclk` setup at SS | 5 ns | WNS +1,376 ps after placement | place-6lanes, c01215d | met before the tree |
+| Throughput | at most 128 cycles a sample | `FIGURE cycles_per_sample 128` | testbench `workload`, 76a8393 | met |
+| Cell count | about 50,000 placed | 58,311 synthesized, 61,495 placed | place-6lanes, c01215d | above the estimate |
+| Outline | 4:1 from 54% | core 293.76 x 71.82 µm, die 295.92 x 73.98 µm | place-6lanes, c01215d | set, not yet frozen |
+| SLVT share | at most 25% | 3.1% after placement | place-6lanes, c01215d | final mix not yet measured |
+| RVT share | at least 35% | 65.5% after placement | place-6lanes, c01215d | final mix not yet measured |
+| Signal layers | M2 to M7 | set in the flow | | not routed |
+| Static IR drop | 2% per rail | not run | | open |
+| Testbench | every run passes | 11 of 11 | `signoff --only design,bench`, 76a8393 | met |
+| Coverage | 90% of lines and branches | passes the bar | `signoff --only coverage`, 5c8b6ad | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (seed 1) | `signoff --only mutants`, 76a8393 | met |
+| Scan | full scan, chains by domain | 8 chains (7 on `clk_core`, 1 on `pclk`) flush | `make scan-shift` on place-6lanes | met after placement |
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. The RTL, the testbench, the constraints for
+both modes and the flow through detailed placement are in place, and the
+placed design misses setup at the slow corner by 9 ps in the front end's
+adder trees. The clock tree, routing, GDS, the hand-off views and the full
+sign-off run have not been done yet, so no figure above rests on extracted
+parasitics, and the macros have typical views only, so their paths are
+estimates.
+
+The correlator runs with six lanes (768 lags) and eight macros, because six
+lanes bring the cell count nearest the planned 50,000 (see the lane count
+record in `runs/`). The filter bank is placed in zone 3 under the
+accumulator macros rather than in zone 1, because the two front ends fill
+zone 1 and no region holds the bank there.
+
+Surviving mutants that no port can show are listed with their reasons in
+*Verification*. The locked cell count of 100,000 is twice the
+requirements' estimate of about 50,000.
 
 ## Layout of the repository
 
@@ -51,7 +85,9 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, checks that the committed test cases
 equal what the model writes, runs `signoff run signoff/pvm.toml --only
-lock,design,bench,mutants`, runs the flow through global placement, runs
-`signoff run --early` on the placed database, and holds the placed design to
-the floorplan and scan targets. Each stage of the flow keeps its database
+lock,design,bench,mutants`, runs the four-state reset check (`make xcheck`),
+runs the flow through global placement, holds the placed design to the
+floorplan and scan targets (`scripts/check_floorplan.tcl`) and runs
+`signoff run --early` on the placed database. It ends with one line,
+`ci: N passed, N failed`. Each stage of the flow keeps its database
 under `build/pvm/`, and `make place` rebuilds from a clean checkout.
