@@ -322,7 +322,7 @@ sum cannot overflow (256 · 2³⁰ = 2³⁸).
 Peak
 ~~~~
 
-During a frame's last update the peak search takes the magnitude |c[L]| of
+During a frame's last update the peak search takes the magnitude ``|c[L]|`` of
 every lag (39 bits) and keeps the largest, the lowest lag winning a tie. At
 the end of the frame it publishes the lag, the magnitude and the window
 index of the frame's first pair to the ``pclk`` side and raises
@@ -627,6 +627,64 @@ cycle with ``ce`` high and ``we`` low from the next cycle on, until the next
 read. ``pvm_rf_1r1w`` has ``clk``, ``ren``, ``raddr``, ``rdata``, ``wen``,
 ``waddr`` and ``wdata`` on one clock, with the same read timing. A read of
 the word being written in the same cycle returns the old word.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) the ``clk_core`` period of 889 ps is
+spent as below for a path between two scan flip-flops. The clock-to-output
+and setup figures are those of the kit's SDFHx1 at SS with a moderate slew,
+and the macros' typical figures carry a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Flip-flop to flip-flop (ps)
+     - Macro to flip-flop (ps)
+     - Flip-flop to macro (ps)
+   * - Period
+     - 889
+     - 889
+     - 889
+   * - Setup uncertainty
+     - 27
+     - 27
+     - 27
+   * - Clock skew (plan figure)
+     - 40
+     - 40
+     - 40
+   * - 5% derate on the unshared clock tree (about 150 ps)
+     - 8
+     - 8
+     - 8
+   * - Clock to output (SDFHx1 80, macro 218 + 10%)
+     - 80
+     - 240
+     - 80
+   * - Setup (SDFHx1 35, macro 50 + 10%)
+     - 35
+     - 35
+     - 55
+   * - Hold buffers at the macro's input (about five)
+     -
+     -
+     - 75
+   * - Left for logic and wire, before the 5% data derate
+     - 699
+     - 539
+     - 604
+   * - Budget for logic and wire
+     - 670
+     - 510
+     - 570
+
+The ``cr_*`` inputs arrive 355 ps after the clock, so they are registered at
+the pins with no logic ahead of the flip-flops. The APB ports have 2.5 ns of
+the 5 ns ``pclk`` period outside the block. The 16x16 multipliers take two
+stages and their accumulation a third. Macro paths rest on typical views
+only, so their figures are estimates until characterized views exist.
 
 Floorplan
 ---------

@@ -191,7 +191,7 @@ f covers pairs fP to fP+P−1, and
     c[L] = Σ a[g] · b[g − L],  b[g] = 0 for g < 0,
 
 over the frame's pairs, for L = 0 to 767. The expected peak is the largest
-|c[L]|, the lowest lag winning a tie. A published triple (lag, magnitude,
+``|c[L]|``, the lowest lag winning a tie. A published triple (lag, magnitude,
 window) must name the first window of a frame of the running correlation,
 and its lag and magnitude must equal that frame's. A lag sum is read as
 bits 31 to 0 and bits 39 to 32 sign-extended, and compared with c[L].

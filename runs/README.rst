@@ -48,6 +48,7 @@ Records
 
 * ``2026-12-22-lanes.rst``: lane count from the first full synthesis.
 * ``2026-12-22-placement.rst``: first placements of the full design.
+* ``2026-12-22-checks.rst``: the project's own checks, each seen failing once.
 
 ``pvm_placed.png`` is the place-6lanes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
