@@ -18,13 +18,14 @@ OPENROAD = openroad -no_init -exit
 RTL = $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: ci synth floorplan pdn place_global place ci-flow check-floorplan early image clean-flow
+.PHONY: ci synth floorplan pdn place_global place cts ci-flow check-floorplan early image clean-flow
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place_global: $(BUILD_DIR)/place_global.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
 
 $(BUILD_DIR)/synth.v: $(RTL) flow/synth.tcl flow/settings.tcl
 	mkdir -p $(BUILD_DIR)
@@ -41,6 +42,9 @@ $(BUILD_DIR)/place_global.odb: $(BUILD_DIR)/pdn.odb flow/place_global.tcl flow/p
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place_global.odb flow/place.tcl flow/report.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FUNC)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
 
 # the floorplan and scan targets, on the globally placed design unless CHECK_DB names another
 check-floorplan: $(CHECK_DB)

@@ -29,8 +29,6 @@ module pvm_stokes (
   logic signed [11:0] partial_low [2][8];
   logic signed [11:0] partial_high [2][8];
   logic               partial_valid;
-  logic               partial_first;
-  logic               partial_last;
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     logic signed [7:0] xi;
@@ -79,121 +77,132 @@ module pvm_stokes (
     partial_valid <= pair_valid;
   end
 
+  // window boundaries along the pipeline
+  // Bit k of each line is aligned with the registers k stages after the
+  // partial products, so bit 3 marks the terms entering the window sums.
+  logic [5:0] first_line;
+  logic [5:0] last_line;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      partial_first <= 1'b0;
-      partial_last <= 1'b0;
+      first_line <= '0;
+      last_line <= '0;
     end else begin
-      partial_first <= window_phase == 7'd0;
-      partial_last <= window_phase == 7'd127;
+      first_line <= {first_line[4:0], window_phase == 7'd0};
+      last_line <= {last_line[4:0], window_phase == 7'd127};
     end
   end
 
-  // components of each pair
-  logic signed [16:0] full_product [2][8];
-  logic signed [17:0] pair_s1 [2];
-  logic signed [17:0] pair_s2 [2];
-  logic signed [17:0] pair_s3 [2];
-  logic               pair_sum_valid;
-  logic               product_first;
-  logic               product_last;
+  // nibble sums of product pairs
+  // Every product is 16 times its high partial plus its low partial. The two
+  // halves are summed apart over the products, each stage adding two numbers.
+  // Groups 0 to 3 are XI XI + XQ XQ, YI YI + YQ YQ, XI YI + XQ YQ, XI YQ - XQ YI.
+  logic signed [12:0] group_low [2][4];
+  logic signed [12:0] group_high [2][4];
 
-  for (genvar pair = 0; pair < 2; pair++) begin : g_pair_sum
-    for (genvar product = 0; product < 8; product++) begin : g_full
-      assign full_product[pair][product] = (17'(partial_high[pair][product]) <<< 4) + 17'(partial_low[pair][product]);
+  for (genvar pair = 0; pair < 2; pair++) begin : g_group
+    for (genvar group = 0; group < 4; group++) begin : g_nibble
+      always_ff @(posedge clk) begin
+        if (!partial_valid) begin
+          group_low[pair][group] <= '0;
+          group_high[pair][group] <= '0;
+        end else if (group == 3) begin
+          group_low[pair][group] <= 13'(partial_low[pair][2*group]) - 13'(partial_low[pair][2*group+1]);
+          group_high[pair][group] <= 13'(partial_high[pair][2*group]) - 13'(partial_high[pair][2*group+1]);
+        end else begin
+          group_low[pair][group] <= 13'(partial_low[pair][2*group]) + 13'(partial_low[pair][2*group+1]);
+          group_high[pair][group] <= 13'(partial_high[pair][2*group]) + 13'(partial_high[pair][2*group+1]);
+        end
+      end
     end
+  end
 
+  // S1 of each pair, S2 and S3 of both pairs
+  logic signed [13:0] pair_s1_low [2];
+  logic signed [13:0] pair_s1_high [2];
+  logic signed [13:0] merged_low [2];
+  logic signed [13:0] merged_high [2];
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair_s1
     always_ff @(posedge clk) begin
-      pair_s1[pair] <= 18'(full_product[pair][0]) + 18'(full_product[pair][1]) - 18'(full_product[pair][2]) - 18'(full_product[pair][3]);
-      pair_s2[pair] <= 18'(full_product[pair][4]) + 18'(full_product[pair][5]);
-      pair_s3[pair] <= 18'(full_product[pair][6]) - 18'(full_product[pair][7]);
+      pair_s1_low[pair] <= 14'(group_low[pair][0]) - 14'(group_low[pair][1]);
+      pair_s1_high[pair] <= 14'(group_high[pair][0]) - 14'(group_high[pair][1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_sum_valid <= partial_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      product_first <= 1'b0;
-      product_last <= 1'b0;
-    end else begin
-      product_first <= partial_first;
-      product_last <= partial_last;
-    end
+    merged_low[0] <= 14'(group_low[0][2]) + 14'(group_low[1][2]);
+    merged_high[0] <= 14'(group_high[0][2]) + 14'(group_high[1][2]);
+    merged_low[1] <= 14'(group_low[0][3]) + 14'(group_low[1][3]);
+    merged_high[1] <= 14'(group_high[0][3]) + 14'(group_high[1][3]);
   end
 
   // both pairs of a cycle
-  logic signed [18:0] cycle_s1;
-  logic signed [18:0] cycle_s2;
-  logic signed [18:0] cycle_s3;
-  logic               cycle_first;
-  logic               cycle_last;
+  // S2 and S3 are carried at half their value and doubled where the sample
+  // bits are taken from the window sum.
+  logic signed [14:0] cycle_low [3];
+  logic signed [14:0] cycle_high [3];
 
   always_ff @(posedge clk) begin
-    if (pair_sum_valid) begin
-      cycle_s1 <= 19'(pair_s1[0]) + 19'(pair_s1[1]);
-      cycle_s2 <= (19'(pair_s2[0]) + 19'(pair_s2[1])) <<< 1;
-      cycle_s3 <= (19'(pair_s3[0]) + 19'(pair_s3[1])) <<< 1;
-    end else begin
-      cycle_s1 <= '0;
-      cycle_s2 <= '0;
-      cycle_s3 <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      cycle_first <= 1'b0;
-      cycle_last <= 1'b0;
-    end else begin
-      cycle_first <= product_first;
-      cycle_last <= product_last;
-    end
+    cycle_low[0] <= 15'(pair_s1_low[0]) + 15'(pair_s1_low[1]);
+    cycle_high[0] <= 15'(pair_s1_high[0]) + 15'(pair_s1_high[1]);
+    cycle_low[1] <= 15'(merged_low[0]);
+    cycle_high[1] <= 15'(merged_high[0]);
+    cycle_low[2] <= 15'(merged_low[1]);
+    cycle_high[2] <= 15'(merged_high[1]);
   end
 
   // window sums
-  // The upper 13 bits of each sum add the carry of the lower 13 bits one
-  // cycle later, to keep the accumulate carry chain short.
-  logic signed [18:0] cycle_term [3];
-  logic               high_first;
-  logic               high_last;
-  logic               started;
-  logic [15:0]        window_sample [3];
+  // A cycle term of 16 high plus low is summed in three segments of bits 0
+  // to 8, 9 to 17 and 18 to 25. Each segment adds the carry of the one below
+  // a cycle later, so the window totals of segment k are ready k cycles after
+  // the window's last term. The lowest segment takes both parts of the term
+  // as they are, so its carry can reach 2.
+  logic        low_first;
+  logic        middle_first;
+  logic        high_first;
+  logic        high_last;
+  logic        started;
+  logic [15:0] window_sample [3];
 
-  assign cycle_term[0] = cycle_s1;
-  assign cycle_term[1] = cycle_s2;
-  assign cycle_term[2] = cycle_s3;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      high_first <= 1'b0;
-      high_last <= 1'b0;
-    end else begin
-      high_first <= cycle_first;
-      high_last <= cycle_last;
-    end
-  end
+  assign low_first = first_line[3];
+  assign middle_first = first_line[4];
+  assign high_first = first_line[5];
+  assign high_last = last_line[5];
 
   for (genvar component = 0; component < 3; component++) begin : g_sum
-    logic [13:0] low_next;
-    logic [12:0] low_sum;
-    logic [2:0]  low_bits;
-    logic        low_carry;
-    logic [12:0] high_term;
-    logic [12:0] high_next;
-    logic [12:0] high_sum;
+    logic signed [10:0] term_upper;
+    logic [10:0]        low_next;
+    logic [8:0]         low_sum;
+    logic [1:0]         low_carry;
+    logic [8:0]         middle_term;
+    logic [10:0]        middle_next;
+    logic [8:0]         middle_sum;
+    logic [1:0]         middle_carry;
+    logic [7:0]         high_early;
+    logic [7:0]         high_term;
+    logic [7:0]         high_next;
+    logic [7:0]         high_sum;
 
-    assign low_next = (cycle_first ? 14'd0 : {1'b0, low_sum}) + {1'b0, cycle_term[component][12:0]};
-    assign high_next = (high_first ? 13'd0 : high_sum) + high_term + {12'd0, low_carry};
-    assign window_sample[component] = {high_next, low_bits};
+    assign term_upper = 11'(cycle_high[component] >>> 5) + 11'(cycle_low[component] >>> 9);
+    assign low_next = (low_first ? 11'd0 : {2'd0, low_sum}) + {2'd0, cycle_high[component][4:0], 4'd0} + {2'd0, cycle_low[component][8:0]};
+    assign middle_next = (middle_first ? 11'd0 : {2'd0, middle_sum}) + {2'd0, middle_term} + {9'd0, low_carry};
+    assign high_next = (high_first ? 8'd0 : high_sum) + high_term + {6'd0, middle_carry};
+
+    if (component == 0) begin : g_single
+      assign window_sample[component] = {high_next, middle_sum[8:1]};
+    end else begin : g_double
+      assign window_sample[component] = {high_next[6:0], middle_sum};
+    end
 
     always_ff @(posedge clk) begin
-      low_sum <= low_next[12:0];
-      low_bits <= low_next[12:10];
-      low_carry <= low_next[13];
-      high_term <= 13'(cycle_term[component] >>> 13);
+      low_sum <= low_next[8:0];
+      low_carry <= low_next[10:9];
+      middle_term <= term_upper[8:0];
+      middle_sum <= middle_next[8:0];
+      middle_carry <= middle_next[10:9];
+      high_early <= {{6{term_upper[10]}}, term_upper[10:9]};
+      high_term <= high_early;
       high_sum <= high_next;
     end
   end
@@ -203,7 +212,7 @@ module pvm_stokes (
   always_ff @(posedge clk) begin
     if (reset) begin
       started <= 1'b0;
-    end else if (cycle_first) begin
+    end else if (high_first) begin
       started <= 1'b1;
     end
   end

@@ -65,3 +65,39 @@ trees.
 Not run: the clock tree, hold at the fast corner, routing and the sign-off
 timing with extracted parasitics. The placement of the eight-lane run came
 from an earlier revision of the flow scripts than the six-lane run.
+
+Front-end adders split
+----------------------
+
+The two worst paths of the six-lane run were adds that synthesis mapped to
+ripple chains. The front end now sums the high and low nibble partials
+separately, with one two-operand add per stage, and the window sum in three
+segments whose carries follow one cycle later. The samples leave the front
+end two cycles later, and the window sums and their alignment are
+unchanged. All eleven testbench runs pass. The change adds 548 flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Six lanes
+     - Adders split
+   * - Cells (taps aside)
+     - 61,495
+     - 61,497
+   * - Flip-flops
+     - 9,102
+     - 9,650
+   * - WNS (ps)
+     - −9.0
+     - +0.5
+   * - TNS (ps)
+     - −252
+     - 0
+   * - SLVT share
+     - 3.1%
+     - 1.1%
+
+After repair the worst endpoints are the correlator lanes' partial products
+(``u_corr.g_lane[*].u_lane.partial_high``), with 0.5 ps of slack, so they
+are the next paths to watch once the tree and wires are in.

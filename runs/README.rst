@@ -42,15 +42,38 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - not routed
      - 8,689
      - 58.7%
+   * - place-stokes
+     - this commit
+     - detailed placement
+     - 61,497
+     - +0.5
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 8,815
+     - 59.3%
+   * - cts-first
+     - this commit, on place-6lanes
+     - clock tree, repair
+     - 72,044
+     - −21.1
+     - −813
+     - −3.7 ps at FF
+     - not routed
+     - not routed
+     - 9,663
+     - 63.3%
 
 Records
 -------
 
 * ``2026-12-22-lanes.rst``: lane count from the first full synthesis.
 * ``2026-12-22-placement.rst``: first placements of the full design.
+* ``2026-12-22-cts.rst``: first clock tree, on the place-6lanes database.
 * ``2026-12-22-checks.rst``: the project's own checks, each seen failing once.
 
-``pvm_placed.png`` is the place-6lanes database drawn by ``make image``
+``pvm_placed.png`` is the place-stokes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
 dark blue, front end B cyan, bank green, statistics orange, correlator red,
 register file purple, macros grey, M9 straps yellow.

@@ -18,14 +18,15 @@ Timing before the clock tree uses ideal clocks.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup at SS with 5% OCV | 889 ps, WNS >= 0 | WNS −9.0 ps, TNS −252 ps after placement | place-6lanes, c01215d | open |
-| `clk_core` hold at FF | no violation | not run | | open |
-| `pclk` setup at SS | 5 ns | WNS +1,376 ps after placement | place-6lanes, c01215d | met before the tree |
+| `clk_core` setup at SS with 5% OCV | 889 ps, WNS >= 0 | WNS +0.5 ps after placement, −21.1 ps after the first tree | place-stokes, cts-first, COMMIT | met before the tree, open after |
+| `clk_core` hold at FF | no violation | −3.7 ps after the first tree | cts-first, COMMIT | open |
+| `pclk` setup at SS | 5 ns | WNS +1,480 ps after placement | place-stokes, COMMIT | met before the tree |
 | Throughput | at most 128 cycles a sample | `FIGURE cycles_per_sample 128` | testbench `workload`, 76a8393 | met |
-| Cell count | about 50,000 placed | 58,311 synthesized, 61,495 placed | place-6lanes, c01215d | above the estimate |
+| Cell count | about 50,000 placed | 61,497 placed, 72,044 after the first tree | place-stokes, cts-first, COMMIT | above the estimate |
 | Outline | 4:1 from 54% | core 293.76 x 71.82 µm, die 295.92 x 73.98 µm | place-6lanes, c01215d | set, not yet frozen |
-| SLVT share | at most 25% | 3.1% after placement | place-6lanes, c01215d | final mix not yet measured |
-| RVT share | at least 35% | 65.5% after placement | place-6lanes, c01215d | final mix not yet measured |
+| Clock tree | insertion at most 300 ps, skew at most 40 ps (plan) | 275 ps, 72 ps at SS | cts-first, COMMIT | skew open |
+| SLVT share | at most 25% | 1.1% after placement | place-stokes, COMMIT | final mix not yet measured |
+| RVT share | at least 35% | 66.4% after placement | place-stokes, COMMIT | final mix not yet measured |
 | Signal layers | M2 to M7 | set in the flow | | not routed |
 | Static IR drop | 2% per rail | not run | | open |
 | Testbench | every run passes | 11 of 11 | `signoff --only design,bench`, 76a8393 | met |
@@ -37,11 +38,11 @@ Timing before the clock tree uses ideal clocks.
 
 The design is not signed off. The RTL, the testbench, the constraints for
 both modes and the flow through detailed placement are in place, and the
-placed design misses setup at the slow corner by 9 ps in the front end's
-adder trees. The clock tree, routing, GDS, the hand-off views and the full
-sign-off run have not been done yet, so no figure above rests on extracted
-parasitics, and the macros have typical views only, so their paths are
-estimates.
+placed design meets setup at the slow corner with ideal clocks. A first
+clock tree (`make cts`) misses the plan's skew and leaves small setup and
+hold misses. Routing, GDS, the hand-off views and the full sign-off run have
+not been done yet, so no figure above rests on extracted parasitics, and the
+macros have typical views only, so their paths are estimates.
 
 The correlator runs with six lanes (768 lags) and eight macros, because six
 lanes bring the cell count nearest the planned 50,000 (see the lane count
