@@ -43,7 +43,7 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - 8,689
      - 58.7%
    * - place-stokes
-     - this commit
+     - ec57be3
      - detailed placement
      - 61,497
      - +0.5
@@ -54,7 +54,7 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - 8,815
      - 59.3%
    * - cts-first
-     - this commit, on place-6lanes
+     - ec57be3, on place-6lanes
      - clock tree, repair
      - 72,044
      - −21.1
