@@ -21,7 +21,7 @@ Timing before the clock tree uses ideal clocks.
 | `clk_core` setup at SS with 5% OCV | 889 ps, WNS >= 0 | WNS +0.5 ps after placement, −21.1 ps after the first tree | place-stokes, cts-first, ec57be3 | met before the tree, open after |
 | `clk_core` hold at FF | no violation | −3.7 ps after the first tree | cts-first, ec57be3 | open |
 | `pclk` setup at SS | 5 ns | WNS +1,480 ps after placement | place-stokes, ec57be3 | met before the tree |
-| Throughput | at most 128 cycles a sample | `FIGURE cycles_per_sample 128` | testbench `workload`, 76a8393 | met |
+| Throughput | at most 128 cycles a sample | `FIGURE cycles_per_sample 128` | testbench `workload`, 70f14cc | met |
 | Cell count | about 50,000 placed | 61,497 placed, 72,044 after the first tree | place-stokes, cts-first, ec57be3 | above the estimate |
 | Outline | 4:1 from 54% | core 293.76 x 71.82 µm, die 295.92 x 73.98 µm | place-6lanes, c01215d | set, not yet frozen |
 | Clock tree | insertion at most 300 ps, skew at most 40 ps (plan) | 275 ps, 72 ps at SS | cts-first, ec57be3 | skew open |
@@ -29,9 +29,9 @@ Timing before the clock tree uses ideal clocks.
 | RVT share | at least 35% | 66.4% after placement | place-stokes, ec57be3 | final mix not yet measured |
 | Signal layers | M2 to M7 | set in the flow | | not routed |
 | Static IR drop | 2% per rail | not run | | open |
-| Testbench | every run passes | 11 of 11 | `signoff --only design,bench`, 76a8393 | met |
-| Coverage | 90% of lines and branches | passes the bar | `signoff --only coverage`, 5c8b6ad | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (seed 1) | `signoff --only mutants`, 76a8393 | met |
+| Testbench | every run passes | 11 of 11 | `signoff --only design,bench`, 70f14cc | met |
+| Coverage | 90% of lines and branches | passes the bar | `signoff --only coverage`, 70f14cc | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (seed 1), survivors listed | `signoff --only mutants`, 70f14cc | met |
 | Scan | full scan, chains by domain | 8 chains (7 on `clk_core`, 1 on `pclk`) flush | `make scan-shift` on place-6lanes | met after placement |
 
 ## Status
