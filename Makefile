@@ -1,13 +1,14 @@
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 BUILD_DIR ?= build/pvm
-SDC_FUNC ?= sdc/pvm_func.sdc
+SDC_FLOW ?= sdc/pvm_flow.sdc
 SIGNOFF_CONFIG ?= signoff/pvm.toml
 CHECK_DB ?= $(BUILD_DIR)/place_global.odb
 GLOBAL_PLACE_MODES ?=
 CI_BUILD_DIR ?= build/ci
 
-export THREADS FLOW_HOME BUILD_DIR SDC_FUNC GLOBAL_PLACE_MODES
+export THREADS FLOW_HOME BUILD_DIR SDC_FLOW GLOBAL_PLACE_MODES
 export TMPDIR = /tmp
 
 SHELL = bash
@@ -18,7 +19,7 @@ OPENROAD = openroad -no_init -exit
 RTL = $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: ci synth floorplan pdn place_global place cts ci-flow check-floorplan early image clean-flow
+.PHONY: ci synth floorplan pdn place_global place cts repair route_global route eco final gds signoff ci-flow check-floorplan early image clean-flow
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -26,12 +27,18 @@ pdn: $(BUILD_DIR)/pdn.odb
 place_global: $(BUILD_DIR)/place_global.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
+repair: $(BUILD_DIR)/repair.odb
+route_global: $(BUILD_DIR)/route_global.odb
+route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/synth.v: $(RTL) flow/synth.tcl flow/settings.tcl
 	mkdir -p $(BUILD_DIR)
 	yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
@@ -43,8 +50,43 @@ $(BUILD_DIR)/place_global.odb: $(BUILD_DIR)/pdn.odb flow/place_global.tcl flow/p
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place_global.odb flow/place.tcl flow/report.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
+
+$(BUILD_DIR)/repair.odb: $(BUILD_DIR)/cts.odb flow/repair.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD_DIR)/repair.log
+
+$(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/repair.odb flow/route_global.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(BUILD_DIR)/route_global.log
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route_global.odb flow/route.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb flow/final.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/final.log
+
+# GDS streamed by the flow's own merge script, with the macros left as
+# abstracts since the kit has no layout for them
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_128x64 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pvm -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/gds.log
+
+# the whole flow to GDS, the sign-off command and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 # the floorplan and scan targets, on the globally placed design unless CHECK_DB names another
 check-floorplan: $(CHECK_DB)

@@ -1,12 +1,8 @@
 source flow/load.tcl
 load_design place
 
-# clock wires
-# The platform estimates clock wires at 51 ohm/um, nearly three times M5, so
-# the tree is sized for the layer it is planned on.
-set clock_wire_layer M5
+# clock wires on the planned layer (flow/load.tcl sets their resistance)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # macros off the tree
@@ -36,7 +32,7 @@ dict for {macro pins} $macro_pins {
 # tree
 set clock_buffer BUFx12_ASAP7_75t_$primary_vt
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable {*}$cts_options -repair_clock_nets -apply_ndr none
 
 # macro leaves
 set index 0
@@ -54,7 +50,15 @@ dict for {macro pins} $macro_pins {
   foreach driver [[$best getNet] getITerms] {
     if {[$driver isOutputSignal]} break
   }
+  # one level above the register's leaf, since the macro's own buffer and its
+  # wire to the pin on the far edge take about a level's delay
   set parent [[[$driver getInst] findITerm A] getNet]
+  foreach upper [$parent getITerms] {
+    if {[$upper isOutputSignal]} {
+      set parent [[[$upper getInst] findITerm A] getNet]
+      break
+    }
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_macro_$index]
   set leaf [odb::dbNet_create $block clknet_macro_$index]
   $leaf setSigType CLOCK
@@ -63,8 +67,14 @@ dict for {macro pins} $macro_pins {
   foreach pin $pins {
     [sta::sta_to_db_pin $pin] connect $leaf
   }
-  lassign [[$best getInst] getLocation] bx by
-  $inst setLocation $bx $by
+  # beside the pin, outside the macro, so the macro's own wire stays short
+  set box [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getBBox]
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {$x > ([$box xMin] + [$box xMax]) / 2} {
+    $inst setLocation [expr {[$box xMax] + $step}] $y
+  } else {
+    $inst setLocation [expr {[$box xMin] - $step}] $y
+  }
   $inst setPlacementStatus PLACED
   puts "$macro on [$leaf getName] under [$parent getName]"
   incr index
@@ -73,64 +83,5 @@ dict for {macro pins} $macro_pins {
 detailed_placement
 estimate_parasitics -placement
 
-# port budgets against the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-
-# repair, setup at SS and hold at both corners
-set hold_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
 check_placement -verbose
-
-estimate_parasitics -placement
-source flow/report.tcl
-report_stage cts
-
-# clock figures, over every register and macro clock pin
-set file [open $out/cts.rpt a]
-set latencies [::clock_arrival::latencies]
-foreach clock {clk_core pclk} {
-  foreach corner [dict keys $corners] {
-    set times {}
-    dict for {pin by_corner} [dict get $latencies $clock] {
-      lappend times [expr {1e12 * [dict get $by_corner $corner]}]
-    }
-    set longest [tcl::mathfunc::max {*}$times]
-    set shortest [tcl::mathfunc::min {*}$times]
-    puts $file [format "%-22s %.1f ps" insertion_${clock}_$corner $longest]
-    puts $file [format "%-22s %.1f ps" skew_${clock}_$corner [expr {$longest - $shortest}]]
-    puts $file [format "%-22s %d" sinks_${clock}_$corner [llength $times]]
-  }
-}
-
-# hold at each corner
-foreach corner [dict keys $corners] {
-  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] {
-    set from [get_name [get_property $path startpoint_clock]]
-    set to [get_name [get_property $path endpoint_clock]]
-    set label [expr {$from eq $to ? "hold_$to" : "hold_${from}_to_$to"}]
-    puts $file [format "%-22s %.1f ps" ${label}_$corner [get_property $path slack]]
-  }
-}
-
-# inserted cells by origin
-set added {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(clkbuf|clkload|hold|rebuffer|split|gate_clone|place|fanout|max_cap|max_length|wire)} [$inst getName] -> kind]} {
-    dict incr added $kind
-  }
-}
-dict for {kind count} $added {
-  puts $file [format "%-22s %d" cells_$kind $count]
-}
-close $file
-
-report_clock_skew -setup -scenes ss >> $out/cts.rpt
-report_clock_skew -hold -scenes ff >> $out/cts.rpt
-report_checks -path_delay min -corner ff -group_path_count 3 -fields {fanout cap slew} \
-  -digits 1 >> $out/cts.rpt
-puts [exec tail -40 $out/cts.rpt]
-
 save_stage cts

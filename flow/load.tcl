@@ -40,8 +40,15 @@ proc load_design {stage} {
     read_db $out/$stage.odb
   }
   set_dont_use [get_lib_cells $::dont_use]
-  read_sdc $::env(SDC_FUNC)
+  # from the clock tree on, port budgets follow the built tree
+  if {[lsearch -exact $::tree_stages $stage] >= 0} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $::env(SDC_FLOW)
   source $::platform_dir/setRC.tcl
+  # the platform estimates clock wires at 51 ohm/um, nearly three times M5,
+  # the layer the tree is planned on
+  set_wire_rc -clock -layer $::clock_wire_layer
 }
 
 proc save_stage {stage} {

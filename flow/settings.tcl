@@ -112,6 +112,13 @@ set m8_m9_cut_pitch 0.114
 # signal routing layers, M8 and M9 carry power only
 set signal_layers M2-M7
 set clock_layers M4-M7
+set clock_wire_layer M5
+set cts_options {}
+if {[info exists ::env(CTS_OPTIONS)]} {
+  set cts_options $::env(CTS_OPTIONS)
+}
+# stages whose database holds a built clock tree
+set tree_stages {cts repair route_global route eco final}
 set route_adjustment 0.25
 
 # scan, chains 0 to 6 on clk_core, 7 on pclk
@@ -131,7 +138,13 @@ if {[info exists ::env(GLOBAL_PLACE_MODES)] && $::env(GLOBAL_PLACE_MODES) ne ""}
 set max_fanout 24
 set tie_separation 2.0
 set setup_margin 0
+set hold_margin 10
 set repair_tns 100
 
 # layout picture, cells coloured by unit
 set image_units {u_stokes_a u_stokes_b u_bank u_stats u_corr u_regs}
+
+# routing and sign-off stages
+set eco_setup_margin 0
+set eco_hold_margin 5
+set fill_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]

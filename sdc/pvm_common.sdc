@@ -10,6 +10,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# scan enable by mode
+# Each mode holds scan_en (0 in func, 1 in shift). The flow leaves it free so
+# that the chains' hold paths are repaired, and since it switches only in
+# shift, at 10 ns, its paths into the pclk flops are left to that mode.
+if {[info exists scan_enable]} {
+  set_case_analysis $scan_enable [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+}
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

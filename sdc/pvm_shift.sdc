@@ -1,6 +1,6 @@
 # Scan shift holds scan_en high, so every scan flop takes its chain input and
 # every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+set scan_enable 1
 
 set core_period 10000
 set apb_period 10000

@@ -1,0 +1,19 @@
+#!/bin/bash
+# builds the block to GDS, runs the sign-off command and the project's own
+# checks, prints one result line, and fails if any step failed
+set -u
+cd "$(dirname "$0")/.."
+step_logs=build/signoff-logs
+mkdir -p $step_logs
+source scripts/steps.sh
+threads=${THREADS:-8}
+
+step flow make gds THREADS=$threads
+step signoff signoff run signoff/pvm.toml --record -j $threads --out build/signoff/full
+step scan-shift make scan-shift SCAN_DB=build/pvm/final.odb
+step xcheck make xcheck
+step floorplan make check-floorplan CHECK_DB=build/pvm/final.odb
+step vt-mix make vt-mix
+step clocks make clock-check
+
+finish signoff
