@@ -13,3 +13,19 @@ xcheck:
 scan-shift:
 	python3 scripts/scan_shift.py --db $(SCAN_DB) --work $(SCAN_WORK) --jobs $(SCAN_JOBS) \
 	  $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
+
+# Vt mix and clock tree, on the final stage unless VT_DB or CHECK_STAGE
+# names another. Neither depends on its database, so a missing one fails
+# the check instead of starting the flow.
+VT_DB ?= $(BUILD_DIR)/final.odb
+CHECK_STAGE ?= final
+CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(BUILD_DIR)/final.spef)
+
+.PHONY: vt-mix clock-check
+
+vt-mix:
+	CHECK_DB=$(VT_DB) $(OPENROAD) scripts/check_vt_mix.tcl 2>&1 | tee $(BUILD_DIR)/check_vt_mix.log
+
+clock-check:
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF=$(CHECK_SPEF) \
+	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD_DIR)/check_clocks_$(CHECK_STAGE).log

@@ -59,10 +59,10 @@ set site_width 0.054
 set aspect_ratio 4.0
 set target_utilization 0.54
 set die_margin 1.08
-# the core comes from the first full synthesis with six lanes (7,762 um2 of
-# cells and 3,592 um2 of macros) at 54%, and stays fixed; zero derives it again
-set core_width 293.760
-set core_height 71.820
+# the core comes from the frozen design's synthesis (7,863 um2 of cells and
+# 3,592 um2 of macros) at 54% with a 4:1 die, and stays fixed; zero derives it again
+set core_width 294.840
+set core_height 72.090
 set max_utilization 0.70
 
 # macro row along the north core edge

@@ -35,3 +35,141 @@ ASAP7 TT Liberty with no delays, so it checks chain order and polarity, not
 timing or capture. The four-state check runs in Icarus, which takes the else
 branch of an unknown condition, so it covers the outputs and register reads
 rather than every internal flip-flop.
+
+Threshold-voltage mix and clock tree
+------------------------------------
+
+``scripts/check_vt_mix.tcl`` (``make vt-mix``) counts the standard cells of
+a database by threshold-voltage flavour and holds SLVT to at most 25% and
+RVT to at least 35% of them, the specification's Vt mix. Macros, taps,
+fillers and decaps are not counted. ``scripts/check_clocks.tcl``
+(``make clock-check``) loads a stage as the flow does and measures the
+insertion delay and skew of ``clk_core`` and ``pclk`` at SS and FF over
+every register and macro clock pin, against the specification's 300 ps and
+40 ps. Both take the final stage by default. No final database exists yet,
+so both were run on the clock-tree database of the first tree
+(``build/pvm/cts.odb``, built on place-6lanes) and on bad inputs, with two
+threads. The bad databases are scratch copies in ``build/checks_dev``, and
+the ``vt-mix`` runs also set ``BUILD_DIR=build/checks_dev`` to keep their
+logs there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Result line
+   * - ``make vt-mix VT_DB=build/pvm/cts.odb``
+     - the first tree
+     - ``vt-mix: PASS``, exit 0
+   * - ``make vt-mix VT_DB=build/pvm/place.odb``
+     - place-6lanes
+     - ``vt-mix: PASS``, exit 0
+   * - ``make vt-mix VT_DB=build/checks_dev/place_half_slvt.odb``
+     - place-6lanes with every second RVT cell swapped for its SLVT twin
+     - ``vt-mix: FAIL SLVT 35.84% above 25%, RVT 32.75% below 35%``,
+       exit 1
+   * - ``check_vt_mix.tcl`` on ``build/checks_dev/place_sram_vt.odb``
+     - two ``INVx2`` cells swapped for the kit's ``INVx2_ASAP7_75t_SRAM``
+     - ``vt-mix: FAIL 2 cells of no known flavour``, both listed, exit 1
+   * - ``make vt-mix BUILD_DIR=build/checks_dev``
+     - no ``final.odb``
+     - ``vt-mix: FAIL no database build/checks_dev/final.odb``, exit 1
+   * - ``make clock-check CHECK_STAGE=cts``
+     - the first tree, parasitics estimated from placement
+     - ``clocks: FAIL clk_core insertion 440.0 ps at ss, clk_core skew
+       123.8 ps at ss, clk_core skew 104.2 ps at ff``, exit 1
+   * - the same with ``CHECK_SPEF`` naming a SPEF written by
+       ``estimate_parasitics`` on the first tree
+     - both corners read from the SPEF
+     - the same line and figures, exit 1
+   * - ``check_clocks.tcl`` with ``CHECK_STAGE=place``
+     - ideal clocks
+     - ``clocks: FAIL clk_core not propagated, pclk not propagated``,
+       exit 1
+   * - ``check_clocks.tcl`` with ``CHECK_STAGE=cts`` and a missing
+       ``CHECK_SPEF``
+     - no SPEF
+     - ``clocks: FAIL no parasitics file build/checks_dev/none.spef``,
+       exit 1
+   * - ``make clock-check BUILD_DIR=build/checks_dev``
+     - no ``final.odb``
+     - ``clocks: FAIL no database build/checks_dev/final.odb``, exit 1
+
+Make reports exit 2 where the script exits 1. The mix on the two real
+databases is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Cells
+     - LVT
+     - RVT
+     - SLVT
+   * - first tree
+     - 72,044
+     - 28.15%
+     - 67.37%
+     - 4.48%
+   * - place-6lanes
+     - 61,495
+     - 31.41%
+     - 65.50%
+     - 3.09%
+
+The clock figures of the first tree follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion (ps)
+     - Skew (ps)
+     - Earliest sink (ps)
+   * - ``clk_core``
+     - SS
+     - 8,847
+     - 440.0
+     - 123.8
+     - 316.2
+   * - ``clk_core``
+     - FF
+     - 8,847
+     - 280.4
+     - 104.2
+     - 176.2
+   * - ``pclk``
+     - SS
+     - 267
+     - 148.7
+     - 4.9
+     - 143.8
+   * - ``pclk``
+     - FF
+     - 267
+     - 82.0
+     - 3.8
+     - 78.2
+
+These are the figures that ``flow/cts.tcl`` wrote into its report during
+the run. The lower figures in the record First clock tree (275 and 72 ps
+at SS) are those of the same database with no wire parasitics at all. A
+scratch copy of the check with the parasitic estimate left out gives 275.3 and
+71.6 ps at SS, 160.3 and 42.7 ps at FF, and 85.8 and 0.4 ps for ``pclk``.
+The first tree therefore misses the insertion delay at SS as well as the
+skew at both corners.
+
+The latest sinks are macros. At SS the eight macro clock pins arrive
+between 376.2 and 440.0 ps, the four register files latest (407.5 to
+440.0 ps), while the registers span 316.2 to 394.2 ps. The register
+files' write clock launches nothing, so ``::clock_arrival::latencies``,
+which the SDC uses for its port budgets, leaves it out, and the check reads
+every macro clock pin itself. This gives 8,847 ``clk_core`` sinks where the tree report
+counts 8,843.
+
+The clock check has not been seen to pass, because no database meets its
+limits yet, and it has not been run on extracted parasitics, because no
+routed database exists.

@@ -13,7 +13,7 @@ step signoff signoff run signoff/pvm.toml --record -j $threads --out build/signo
 step scan-shift make scan-shift SCAN_DB=build/pvm/final.odb
 step xcheck make xcheck
 step floorplan make check-floorplan CHECK_DB=build/pvm/final.odb
-step vt-mix make vt-mix
+step vt-mix make vt-mix VT_DB=build/pvm/final.odb
 step clocks make clock-check
 
 finish signoff
