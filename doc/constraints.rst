@@ -16,13 +16,16 @@ periods, the port budgets and the scan enable.
      - Purpose
    * - ``func``
      - ``sdc/pvm_func.sdc``
-     - Functional operation and the flow. ``scan_en`` is left free, so scan
-       shift paths are timed and repaired at the functional clock as well
+     - Functional operation, with ``scan_en`` held at 0
    * - ``shift``
      - ``sdc/pvm_shift.sdc``
      - Scan shift at 100 MHz, with ``scan_en`` held at 1
+   * - (flow)
+     - ``sdc/pvm_flow.sdc``
+     - The functional constraints with ``scan_en`` left free, read by every
+       layout stage
 
-Both files set their numbers and then read ``sdc/pvm_common.sdc``, which
+Each file sets its numbers and then reads ``sdc/pvm_common.sdc``, which
 holds the clocks, derates, port budgets and exceptions.
 
 Units
@@ -63,8 +66,10 @@ Clocks
 Clocks are ideal until the tree is built. After clock tree synthesis the
 flow sets ``::clock_tree_built`` to 1 and reads the SDC again, which makes
 both clocks propagated and refers every port delay to the register nearest
-the mean clock arrival at each corner (``at_mean_arrival``). The file can be
-read any number of times in one session.
+the mean clock arrival at each corner (``at_mean_arrival``). Each stage
+reads the file once, in a session of its own. A second reading in the
+session that built the tree lost the ``scan_en`` exception below, so timing
+repair after the tree starts a new session.
 
 On-chip variation is 5%, early and late, on the delays of cells and nets, on
 clock and data paths alike. The SRAM and register file masters
@@ -123,9 +128,12 @@ the interrupt cross the die to the management fabric and take half of the
 shift every port takes 30% of the 10 ns period.
 
 ``scan_en`` is budgeted against ``clk_core``, which clocks seven of the
-eight chains and nearly every clock gate. Its path to the ``pclk`` chain is a
-path between the clocks and falls under the bound of one ``clk_core`` period
-below.
+eight chains and nearly every clock gate. In ``func`` it is held at 0 and in
+``shift`` at 1. The flow leaves it free but removes its own setup paths,
+since it switches only in shift, where ``pvm_shift.sdc`` times them at the
+10 ns period. Against the functional period those paths missed by 104 ps at
+the early clock gates after the first trees, and repair would have spent
+cells on them.
 
 Resets
 ------
@@ -207,10 +215,17 @@ Exceptions
    * - Exception
      - Mode
      - Reason
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - func
+     - Functional operation keeps the chains and the clock gates' test
+       enables off
    * - ``set_case_analysis 1`` on ``scan_en``
      - shift
      - Scan shift holds the enable high, so every scan flip-flop takes its
        chain input and every clock gate is open
+   * - ``set_false_path -setup`` from ``scan_en``
+     - flow only
+     - The enable switches only in shift, which times these paths
    * - ``set_max_delay`` of one ``clk_core`` period from ``rst_core_n`` and
        ``presetn``
      - both
@@ -225,30 +240,27 @@ Exceptions
      - both
      - Every crossing is a synchronized level or toggle or held data, see
        Crossings
-   * - ``set_false_path -hold`` to the first stage of every ``pvm_sync`` in
-       ``u_regs``
+   * - ``set_false_path -hold`` from ``clk_core`` to ``pclk`` and from
+       ``pclk`` to ``clk_core``
      - both
-     - The stage samples a foreign signal at any time and has no hold
-       requirement against the sending clock
-   * - ``set_false_path -hold`` from ``pclk`` to ``command_*``
-     - both
-     - Address, write data and direction are held from before the request
-       until the acknowledge is seen
-   * - ``set_false_path -hold`` from ``clk_core`` to ``rdata_q``,
-       ``error_q`` and ``shadow_*``
-     - both
-     - The answer and the peak result are held from before their
-       acknowledge or toggle until the ``pclk`` side has taken them
+     - A synchronizer's first stage samples a foreign signal at any time,
+       and held data stays stable from before its qualifier changes until
+       the other side has taken it, so a crossing has no hold requirement
 
-Crossing paths that none of the hold exceptions names keep their hold check,
-so a new crossing shows up in timing until it is given a reason here.
+The hold exception names the clocks rather than the registers, because flat
+synthesis names some of the crossing registers after the top-level nets that
+they drive (``acc_rd_lag`` for the core's copy of the request address). An
+earlier form that named the registers missed those ten and left hold
+misses of up to 164 ps on crossing paths for repair.
 
 Flow and sign-off
 -----------------
 
-The flow reads the functional SDC. OpenSTA passes no clock edge through an
-ICG cell whose enable or test enable is held at 1, so the shift SDC would
-leave every gated register untimed in OpenROAD. With ``scan_en`` free in the
-functional SDC, the flow repairs hold on the shift paths too. Sign-off times
-both modes, the functional one at the SS, TT and FF corners and shift at SS
-and FF, and holds ``scan_en`` at 0 where it compares the layout with the RTL.
+The flow reads ``sdc/pvm_flow.sdc``. OpenSTA passes no clock edge through
+an ICG cell whose enable or test enable is held at 1, so the shift SDC would
+leave every gated register untimed in OpenROAD. With ``scan_en`` free, the
+flow repairs hold on the shift paths too. Sign-off times both modes, the
+functional one at the SS, TT and FF corners and shift at SS and FF.
+
+The design is flat, one block with no hardened partition, so there is no
+timing across a hierarchy to check apart from the block's own.

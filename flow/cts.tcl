@@ -80,8 +80,36 @@ dict for {macro pins} $macro_pins {
   incr index
 }
 
-detailed_placement
-estimate_parasitics -placement
+# balance the leaves
+# The tree builder leaves the shallow gated branches up to 90 ps ahead of the
+# rest, which costs the paths that they capture. Each leaf net whose sinks
+# arrive well before the latest ones gets a buffer after its driver, a round
+# at a time.
+set balance_corner ss
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set by_net {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend by_net [$net getName] [expr {1e12 * [dict get $corners $balance_corner]}]
+  }
+  set means {}
+  dict for {name times} $by_net {
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set count 0
+  dict for {name mean} $means {
+    if {$mean < $latest - $balance_window} {
+      insert_buffer -net [get_nets $name] -buffer_cell $clock_buffer \
+        -buffer_name clkbal_${round}_$count -net_name clknet_bal_${round}_$count
+      incr count
+    }
+  }
+  puts [format "balance round %d: latest leaf %.1f ps, %d leaves delayed" $round $latest $count]
+  if {$count == 0} break
+}
 
+detailed_placement
 check_placement -verbose
 save_stage cts

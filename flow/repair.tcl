@@ -44,7 +44,7 @@ foreach corner [dict keys $corners] {
 
 # inserted cells by origin
 set added {}
-foreach inst [$block getInsts] {
+foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^(clkbuf|clkload|hold|rebuffer|split|gate_clone|place|fanout|max_cap|max_length|wire)} [$inst getName] -> kind]} {
     dict incr added $kind
   }

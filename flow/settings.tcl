@@ -114,6 +114,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_wire_layer M5
 set cts_options {}
+set balance_rounds 3
+set balance_window 30
 if {[info exists ::env(CTS_OPTIONS)]} {
   set cts_options $::env(CTS_OPTIONS)
 }

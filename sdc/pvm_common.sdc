@@ -12,12 +12,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # scan enable by mode
 # Each mode holds scan_en (0 in func, 1 in shift). The flow leaves it free so
-# that the chains' hold paths are repaired, and since it switches only in
-# shift, at 10 ns, its paths into the pclk flops are left to that mode.
+# that the chains' hold paths are repaired, and since the enable switches
+# only in shift, at 10 ns, its own setup paths are left to that mode.
 if {[info exists scan_enable]} {
   set_case_analysis $scan_enable [get_ports scan_en]
 } else {
-  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # on-chip variation
@@ -87,16 +87,11 @@ set_max_delay [expr {$core_period + $apb_budget}] -ignore_clock_latency -from [g
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 
-# The first stage of every pvm_sync samples a foreign level at any time, so its
-# data pin has no hold requirement. The scan pins keep theirs.
-set_false_path -hold -to [get_pins {u_regs.u_apb.u_*_sync.stage1*/D u_regs.u_core.u_*_sync.stage1*/D}]
-
-# Request address, write data and direction stay stable from before the
-# request level rises until the acknowledge is seen, so their capture has no
-# hold requirement against pclk.
-set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_regs.u_core.command_address*/D u_regs.u_core.command_wdata*/D u_regs.u_core.command_write*/D}]
-
-# The answer and the peak result stay stable from before their acknowledge or
-# peak toggle until the pclk side has taken them, so their capture has no hold
-# requirement against clk_core.
-set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_regs.u_apb.rdata_q*/D u_regs.u_apb.error_q*/D u_regs.u_apb.shadow_*/D}]
+# Every crossing is a synchronized level or toggle, whose first stage samples
+# at any time, or data held stable from before its qualifier changes until
+# the other side has taken it, so only the bound above applies and there is
+# no hold requirement. Flat synthesis names some of these registers after
+# the top-level nets that they drive (acc_rd_lag, peak_*), so the exception
+# names the clocks rather than the registers.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]

@@ -44,30 +44,32 @@ from = ["rst_core_n", "presetn"]
 reason = "each reset pin enters the two-flop reset synchronizer of its own domain and the two-flop synchronizer that shows its state to the other domain, with no logic ahead of either"
 
 # pclk to clk_core
+# Flat synthesis names each register after the highest net that it drives,
+# so the names are the netlist's, not the RTL's.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_apb.request", "u_regs.u_apb.release_toggle"]
+from = ["u_regs.request", "u_regs.release_toggle"]
 reason = "request level and slot release toggles, each into a pvm_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_apb.request_address", "u_regs.u_apb.request_wdata", "u_regs.u_apb.request_write"]
+from = ["u_regs.request_address", "u_regs.request_wdata", "u_regs.request_write"]
 reason = "held while the request level is high, and taken when the synchronized level starts a command"
 
 # clk_core to pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_core.acknowledge", "u_regs.u_core.event_toggle"]
+from = ["u_regs.acknowledge", "u_regs.event_toggle"]
 reason = "acknowledge level and event toggles, each into a pvm_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_core.answer_data", "u_regs.u_core.answer_error"]
+from = ["u_regs.answer_data", "u_regs.answer_error"]
 reason = "held while the acknowledge level is high, and taken when the synchronized acknowledge completes the transfer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_corr.peak_lag", "u_corr.peak_mag", "u_corr.peak_window"]
+from = ["peak_lag", "peak_mag", "peak_window"]
 reason = "held from one peak to the next, and loaded into the shadow on the edge of the synchronized peak toggle"
 
 [power]
