@@ -466,6 +466,23 @@ chains on ``clk_core`` and one on ``pclk`` (``scan_in[7:0]``,
 the RTL the scan outputs are tied low, and the chains are stitched in the
 layout flow.
 
+The ``clk_core`` tree is built on the placed design with BUFx12 LVT
+buffers, its wires estimated on M5 and routed on M4 to M7. The macros' clock
+pins leave the net before the tree is built, and each then hangs on a buffer
+of its own beside the pin, one level above the nearest ungated register's
+leaf. After the tree, every leaf net whose sinks arrive more than 30 ps
+before the latest leaf gets a buffer after its driver, in up to three
+rounds, which balances the gated branches against the free ones. ``pclk``
+has a tree of its own, local to the register file.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ec57be3, the last commit that changed
+``rtl/`` (the front end's adders split into narrower stages). From then on
+an RTL change needs a reason from a report, a review or a failing test, and
+the commit and the run record give it. Coverage runs in CI from the freeze.
+
 Unit interfaces
 ---------------
 
@@ -692,9 +709,13 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is 4:1 and comes from the first full synthesis at six lanes,
-7,762 µm² of standard cells and 3,592 µm² of macros, at 54% utilization. A
-1.08 µm margin (four rows) surrounds the core.
+The outline comes from the frozen design's synthesis, 7,863.3 µm² of
+standard cells and 3,591.5 µm² of macros (eight macros), at 54% utilization
+with a die of 4:1. A 1.08 µm margin (four rows) surrounds the core. The core
+area is then 11,454.8 / 0.54 = 21,213 µm². The die height that gives this
+core area at 4:1 is 74.18 µm, which rounds to 267 rows of 0.27 µm (72.09 µm
+of core). The core width is four times the die height less the margins,
+294.84 µm, a whole number of 0.054 µm sites, so utilization is 53.9%.
 
 .. list-table::
    :header-rows: 1
@@ -704,16 +725,17 @@ The outline is 4:1 and comes from the first full synthesis at six lanes,
      - Height (µm)
      - Area (µm²)
    * - Core
-     - 293.76
-     - 71.82
-     - 21,098
+     - 294.84
+     - 72.09
+     - 21,255
    * - Die
-     - 295.92
-     - 73.98
-     - 21,892
+     - 297.00
+     - 74.25
+     - 22,052
 
-The core height is 266 rows of 0.27 µm. The figures are held in the flow's
-settings and are fixed at RTL freeze.
+The figures are held in the flow's settings and were fixed at RTL freeze.
+Cells added by the clock tree, timing repair and scan are not part of the
+derivation, so the placed utilization is higher.
 
 Zones
 ~~~~~
@@ -758,23 +780,23 @@ the order allows. Each macro has a 1 µm halo.
    * - Statistics SRAM
      - ``fakeram7_128x64``
      - MY
-     - 64.6
+     - 64.86
    * - Frame buffer
      - ``fakeram_256x64``
      - R0
-     - 91.3
+     - 91.58
    * - History 0
      - ``fakeram_256x64``
      - MY
-     - 117.5
+     - 117.94
    * - History 1
      - ``fakeram_256x64``
      - R0
-     - 144.2
+     - 144.66
    * - Accumulator 0 to 3
      - ``fakeregfile_128x64``
      - MY, R0, MY, R0
-     - 161.9, 180.3, 189.7, 208.0
+     - 162.38, 180.74, 190.10, 208.46
 
 Pins
 ~~~~

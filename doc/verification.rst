@@ -451,6 +451,14 @@ take 12.0 s of processor time, between 0.2 s (``regs``) and 2.1 s
 2.78 ms in all, so that all runs together stay under about 30 s even when
 every run hangs.
 
+Coverage
+--------
+
+All runs together must cover 90% of the RTL's lines and branches, as
+``signoff run --only coverage`` measures it. No line or branch is excluded.
+CI runs the coverage check with the bench and the mutants from the RTL
+freeze on.
+
 Not covered
 -----------
 

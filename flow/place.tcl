@@ -2,6 +2,10 @@ source flow/load.tcl
 load_design place_global
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# a buffer at every signal port, the scan ports included now that the chains
+# are stitched
+buffer_ports -inputs -outputs -buffer_cell [lindex $synth_buffer 0]
 estimate_parasitics -placement
 
 # high-fanout nets such as scan_en keep their buffer trees
