@@ -33,7 +33,10 @@ puts $file [format "%-22s %.1f ps" hold_before $hold_before]
 if {$setup_before < 0 || $hold_before < 0} {
   set pins_before [net_pins]
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  # sizing, flavour and pin swaps only: rebuffering on the extracted
+  # parasitics crashed the resizer (signal 11 after RSZ-0075)
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
 

@@ -49,3 +49,8 @@ This run decided that the tree needs the gated branches balanced before it
 can meet the plan's skew, and that the in-run figures cannot be trusted
 until the difference is found. Not run: global routing, extraction and the
 sign-off timing.
+
+Correction: the figures of the fresh read above were taken without any wire
+parasitics. With the wires estimated from placement, as in the run itself,
+the tree had 440 ps of insertion and 124 ps of skew at SS, so the in-run
+report was right. See the balanced clock tree record of 2026-12-23.

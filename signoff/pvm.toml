@@ -74,3 +74,19 @@ reason = "held from one peak to the next, and loaded into the shadow on the edge
 
 [power]
 workload = "test=workload"
+
+# inputs that the register file does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the interface ignores the protection type, and addresses are word addresses with the two byte bits ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "a transfer starts in the setup phase on apb_psel and ends with apb_pready in the access phase; the register file needs no separate access-phase strobe"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]"]
+reason = "no writable field uses write-data bits 15 to 8"
