@@ -106,11 +106,12 @@ ci-flow:
 	$(MAKE) check-floorplan BUILD_DIR=$(CI_BUILD_DIR) CHECK_DB=$(CI_BUILD_DIR)/place_global.odb
 	$(MAKE) early BUILD_DIR=$(CI_BUILD_DIR)
 
-image: $(BUILD_DIR)/place.png
+# the layout picture of the final stage, or of any other (make build/pvm/place.png)
+image: $(BUILD_DIR)/final.png
 
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.tcl flow/image.py
-	IMAGE_DB=$< IMAGE_BOXES=$(BUILD_DIR)/place_boxes.txt $(OPENROAD) flow/image.tcl
-	IMAGE_BOXES=$(BUILD_DIR)/place_boxes.txt IMAGE_FILE=$@ IMAGE_WIDTH=1600 klayout -zz -r flow/image.py
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/image.tcl flow/image.py
+	IMAGE_DB=$< IMAGE_BOXES=$(BUILD_DIR)/$*_boxes.txt $(OPENROAD) flow/image.tcl
+	IMAGE_BOXES=$(BUILD_DIR)/$*_boxes.txt IMAGE_FILE=$@ IMAGE_WIDTH=1600 klayout -zz -r flow/image.py
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -4,7 +4,7 @@ load_design eco
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# fill, in the primary flavour like the taps
+# fill
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

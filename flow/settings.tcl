@@ -149,4 +149,8 @@ set image_units {u_stokes_a u_stokes_b u_bank u_stats u_corr u_regs}
 # routing and sign-off stages
 set eco_setup_margin 0
 set eco_hold_margin 5
-set fill_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+# every flavour, since a gap takes the filler of its neighbours' implant
+set fill_cells {}
+foreach vt $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
