@@ -88,12 +88,13 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 signoff:
 	bash scripts/signoff.sh
 
-# the floorplan and scan targets, on the globally placed design unless CHECK_DB names another
-check-floorplan: $(CHECK_DB)
+# the floorplan and scan targets, on the globally placed design unless CHECK_DB
+# names another; the database is taken as it stands, so a missing one fails
+check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(if $(findstring place_global,$(CHECK_DB)),CHECK_GLOBAL=1) \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
 
-early: $(BUILD_DIR)/place_global.odb
+early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place_global.odb
 
 # every CI step, with one result line at the end
