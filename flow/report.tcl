@@ -4,7 +4,7 @@ proc report_stage {stage} {
   set dbu [$block getDbUnitsPerMicron]
 
   # cells by kind and threshold voltage, fill and taps aside
-  set counts {cells 0 flops 0 clock_gates 0 buffers 0 macros 0 taps 0}
+  set counts {cells 0 flops 0 clock_gates 0 buffers 0 macros 0 taps 0 fill 0}
   set by_vt {}
   set cell_area 0.0
   set macro_area 0.0
@@ -19,6 +19,10 @@ proc report_stage {stage} {
     }
     if {[string match TAPCELL* $name]} {
       dict incr counts taps
+      continue
+    }
+    if {[regexp {^(FILLER|DECAP)} $name]} {
+      dict incr counts fill
       continue
     }
     dict incr counts cells
