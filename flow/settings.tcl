@@ -147,7 +147,7 @@ set repair_tns 100
 set image_units {u_stokes_a u_stokes_b u_bank u_stats u_corr u_regs}
 
 # routing and sign-off stages
-set eco_setup_margin 0
+set eco_setup_margin 20
 set eco_hold_margin 5
 # every flavour, since a gap takes the filler of its neighbours' implant
 set fill_cells {}
