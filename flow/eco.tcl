@@ -30,9 +30,14 @@ puts $file [format "%-22s %.1f ps" setup_ss_before $setup_before]
 puts $file [format "%-22s %.1f ps" hold_before $hold_before]
 
 # repair on the routed parasitics, then route only what changed
-if {$setup_before < 0 || $hold_before < 0} {
+# Slew is repaired too: a few nets end over the SDC's limit after routing,
+# which only extraction shows.
+set slew_before [sta::max_slew_violation_count]
+puts $file [format "%-22s %d" slew_violations_before $slew_before]
+if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   set pins_before [net_pins]
   global_route -start_incremental
+  repair_design
   # sizing, flavour and pin swaps only: rebuffering on the extracted
   # parasitics crashed the resizer (signal 11 after RSZ-0075)
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \

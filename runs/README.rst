@@ -65,6 +65,44 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - 9,663
      - 63.3%
 
+   * - tree-balanced
+     - ad35486, on place-stokes
+     - clock tree with leaf balancing, repair
+     - 71,136
+     - −4.5
+     - −8.1
+     - met at SS and FF (+19.7, +6.3 ps)
+     - not routed
+     - not routed
+     - 9,850
+     - 64.2%
+   * - scout
+     - 1659f97, on place-stokes
+     - ECO, final, GDS
+     - 71,595
+     - −18.7
+     - −35.4
+     - met (flow)
+     - none
+     - 0
+     - 9,890
+     - 64.3%
+   * - clone-1
+     - ad35486 to 5eb9159
+     - ECO, final, GDS, sign-off
+     - 71,152
+     - −6.5
+     - −6.5
+     - met (flow)
+     - none
+     - 0
+     - 9,811
+     - 63.5%
+
+Rows from tree-balanced on use propagated clocks. The scout and clone-1
+timing is the flow's own after extraction in the final stage. Sign-off's
+figures for clone-1 are in ``signoff.csv`` and its record.
+
 Records
 -------
 
@@ -72,8 +110,12 @@ Records
 * ``2026-12-22-placement.rst``: first placements of the full design.
 * ``2026-12-22-cts.rst``: first clock tree, on the place-6lanes database.
 * ``2026-12-22-checks.rst``: the project's own checks, each seen failing once.
+* ``2026-12-23-tree.rst``: balanced clock tree, and two constraint faults.
+* ``2026-12-23-route.rst``: first routed pass, the scout and clone-1.
+* ``2026-12-23-signoff.rst``: the first full sign-off run, on clone-1.
 
-``pvm_placed.png`` is the place-stokes database drawn by ``make image``
+``pvm_final.png`` is the final database of clone-1 drawn by ``make image``
+in the same colours. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
 dark blue, front end B cyan, bank green, statistics orange, correlator red,
 register file purple, macros grey, M9 straps yellow.
