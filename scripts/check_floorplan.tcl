@@ -42,7 +42,7 @@ if {$core_width > 0} {
     [format "(%.3f x %.3f)" [um [$core dx]] [um [$core dy]]]
 }
 
-# utilization
+# utilization, fill aside
 set cell_area 0.0
 set macro_area 0.0
 set plain_flops {}
@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
   if {[string match DFF* [$master getName]]} {
