@@ -1,0 +1,116 @@
+First full sign-off run
+=======================
+
+``signoff run signoff/pvm.toml --record -j 6`` ran on the final database,
+GDS and netlists of clone-1 (see the routed pass record), in every mode at
+every corner: ``func`` at SS, TT and FF and ``shift`` at SS and FF. It
+took 25 minutes. The project's own checks then ran on the same database.
+The figures went to ``runs/signoff.csv``, and each failing item stands in
+``signoff/pending``.
+
+::
+
+    SIGNOFF FAIL pvm (not signed off): 24 passed; failed: rtl, ir, slack,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - slack
+     - fail
+     - setup −6.455 ps at SS in ``func`` on one endpoint; TT +224.6 ps,
+       FF +344.8 ps; hold +4.7 ps at FF, +18.3 ps at SS; shift +5.8 ns
+   * - electrical
+     - fail
+     - slew 329 ps on 3 pins against 320 ps at SS (both modes);
+       capacitance and port buffers pass
+   * - ir
+     - fail
+     - 3.83% on VDD and 3.85% on VSS against 2%, at accumulator macro 1
+   * - rtl
+     - fail
+     - 2,845 of 9,674 registers differ or are undecided, 2,305 of them
+       unmatched by name; 2 macro inputs differ
+   * - clocks
+     - pass
+     - port skew 20.2 ps at SS (at most 44.5 ps), clock-pin slew 53.5 ps at
+       TT (at most 60)
+   * - power
+     - pass
+     - 95.7 mW at TT on the workload run, of which 65.5 mW macros, 7.8 mW
+       clock and 1.1 mW leakage
+   * - placement, routing
+     - pass
+     - 71,152 cells, 63.5% utilization, 344,767 µm of signal wire, 0 router
+       violations, no net above M7
+   * - drc, lvs
+     - pass
+     - no violation outside the 18 rules that stock blocks break too (22,942
+       markers there); the macros are black boxes, and the kit has no LVS
+       deck, so LVS traced metal to the cells' pins
+   * - design, bench, coverage, mutants, gatesim, equiv, structure,
+       crossings, grid, macros, corners, parasitics, sdc, constrained,
+       exceptions, size, goals, lock
+     - pass
+     - coverage 97.8% of lines and 96.7% of branches (coverage run on
+       be5b237); throughput 128 cycles a sample
+
+The own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - ``make scan-shift``
+     - pass
+     - 8 chains, 9,650 flip-flops flushed
+   * - ``make xcheck``
+     - pass
+     - no control output unknown after reset
+   * - ``make vt-mix``
+     - pass
+     - SLVT 3.1%, RVT 66.5%, LVT 30.5% of 71,152 cells
+   * - ``make check-floorplan``
+     - fail, then pass
+     - the check counted fill and read 97.0% utilization; without fill
+       63.5%, 87 of 87 items (run again on the same database after the fix)
+   * - ``make clock-check``
+     - fail
+     - insertion 414.9 ps at SS and 244.2 ps at FF against 300 ps; skew
+       68.3 ps at SS and 49.3 ps at FF against 40 ps
+
+Diagnosis
+---------
+
+The setup miss is the accumulator write path of the routed pass record.
+The slew misses are three nets that routing made slower than their
+estimate; the ECO now runs ``repair_design`` on the extracted parasitics.
+
+The drop peaks at the four accumulator register files (4 mW each by the
+specification's figure), which stand side by side under M7, M8 and M9
+straps at a 21.6 µm pitch, with M5 straps at 2.7 µm reaching their M4
+bars. The grid over the macro row needs denser upper straps. That changes
+the power grid stage, so it waits for the next full run.
+
+The rtl check pairs the final netlist's registers with the RTL's by name.
+Flat synthesis names many registers after the highest net that they drive
+(``bank_samples``, ``acc_rd_lag``, ``peak_lag``), so 2,305 are unpaired and
+their state is left free, which makes the comparison of the rest
+inconclusive. Whether any of the 540 differing registers is a real
+difference is not yet shown. The gate-level runs of the bench pass on both
+netlists, and the final netlist is proved equal to the synthesized one.
+
+The clock tree met the plan's skew on placement estimates (36.4 ps at SS)
+and widened to 68.3 ps after routing. Balancing on extracted leaf delays
+after routing, or before routing with a larger margin, is not yet tried.
+
+Not run: the ECO at a 20 ps margin and with slew repair, which clone-2
+runs from a fresh clone.

@@ -9,50 +9,61 @@ history to find the lag of a disturbance. It is one flat ASAP7 block,
 `pvm`, clocked at 1.125 GHz, with an APB4 register file on a 200 MHz clock
 and eight SRAM macros.
 
-![placed layout](runs/pvm_placed.png)
+![final layout](runs/pvm_final.png)
 
 ## Targets and results
 
 Figures name the run in `runs/README.rst` and the commit that made them.
-Timing before the clock tree uses ideal clocks.
+The sign-off figures come from the first full `signoff run` (record
+`runs/2026-12-23-signoff.rst`) on the clone-1 database, built by
+`make signoff` from a fresh clone of ad35486 that took in the fixes up to
+5eb9159 before the stages that read them.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup at SS with 5% OCV | 889 ps, WNS >= 0 | WNS +0.5 ps after placement, −21.1 ps after the first tree | place-stokes, cts-first, ec57be3 | met before the tree, open after |
-| `clk_core` hold at FF | no violation | −3.7 ps after the first tree | cts-first, ec57be3 | open |
-| `pclk` setup at SS | 5 ns | WNS +1,480 ps after placement | place-stokes, ec57be3 | met before the tree |
-| Throughput | at most 128 cycles a sample | `FIGURE cycles_per_sample 128` | testbench `workload`, 70f14cc | met |
-| Cell count | about 50,000 placed | 61,497 placed, 72,044 after the first tree | place-stokes, cts-first, ec57be3 | above the estimate |
-| Outline | 4:1 from 54% | core 293.76 x 71.82 µm, die 295.92 x 73.98 µm | place-6lanes, c01215d | set, not yet frozen |
-| Clock tree | insertion at most 300 ps, skew at most 40 ps (plan) | 275 ps, 72 ps at SS | cts-first, ec57be3 | skew open |
-| SLVT share | at most 25% | 1.1% after placement | place-stokes, ec57be3 | final mix not yet measured |
-| RVT share | at least 35% | 66.4% after placement | place-stokes, ec57be3 | final mix not yet measured |
-| Signal layers | M2 to M7 | set in the flow | | not routed |
-| Static IR drop | 2% per rail | not run | | open |
-| Testbench | every run passes | 11 of 11 | `signoff --only design,bench`, 70f14cc | met |
-| Coverage | 90% of lines and branches | passes the bar | `signoff --only coverage`, 70f14cc | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (seed 1), survivors listed | `signoff --only mutants`, 70f14cc | met |
-| Scan | full scan, chains by domain | 8 chains (7 on `clk_core`, 1 on `pclk`) flush | `make scan-shift` on place-6lanes | met after placement |
+| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | −6.5 ps at SS on one endpoint, +224.6 ps at TT, +344.8 ps at FF | sign-off on clone-1 | open |
+| Hold, every mode and corner | no violation | +4.7 ps (FF) | sign-off on clone-1 | met |
+| `pclk` and shift | 5 ns, 10 ns | met, +5.8 ns in shift at SS | sign-off on clone-1 | met |
+| Slew, capacitance | Liberty and SDC limits | 3 pins at 329 ps against 320 ps at SS | sign-off on clone-1 | open |
+| Static IR drop | 2% per rail | 3.83% VDD, 3.85% VSS at the accumulator macros | sign-off on clone-1 | open |
+| Final netlist against the RTL | proved | 2,305 registers unpaired by name, comparison inconclusive | sign-off on clone-1 | open |
+| DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off on clone-1 | met |
+| Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
+| Power (workload, TT) | reported | 95.7 mW, 1.1 mW leakage | sign-off on clone-1 | reported |
+| Cell count | about 50,000 | 58,609 synthesized, 71,152 routed | sign-off on clone-1 | above the estimate |
+| Outline | 4:1 die from 54% | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 63.5% after routing | clone-1, b6371aa | set at freeze |
+| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 414.9 ps, 68.3 ps at SS; 244.2 ps, 49.3 ps at FF | `make clock-check` on clone-1 | open |
+| Port skew | 5% of the period or 30 ps | 20.2 ps at SS | sign-off on clone-1 | met |
+| SLVT share | at most 25% | 3.1% | `make vt-mix` on clone-1 | met |
+| RVT share | at least 35% | 66.5% | `make vt-mix` on clone-1 | met |
+| Signal layers | M2 to M7 | no net above M7 | sign-off on clone-1 | met |
+| Testbench | every run passes | 11 of 11, on RTL and both netlists | sign-off on clone-1 | met |
+| Coverage | 90% of lines and branches | 97.8%, 96.7% | `signoff --only coverage`, be5b237 | met |
+| Mutants | 26 of 30, 14 of 20 in control | pass, survivors listed | sign-off on clone-1 | met |
+| Scan | full scan, chains by domain | 8 chains, 9,650 flops flushed | `make scan-shift` on clone-1 | met |
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the constraints for
-both modes and the flow through detailed placement are in place, and the
-placed design meets setup at the slow corner with ideal clocks. A first
-clock tree (`make cts`) misses the plan's skew and leaves small setup and
-hold misses. Routing, GDS, the hand-off views and the full sign-off run have
-not been done yet, so no figure above rests on extracted parasitics, and the
-macros have typical views only, so their paths are estimates.
+The design is not signed off: the first full sign-off run ends SIGNOFF FAIL
+with 24 checks passed and four failed, and each failing item stands in
+`signoff/pending` with its figure and cause. The block is routed with no
+DRC or router violation, and a GDS is streamed from the final database.
+The RTL is frozen at ec57be3 (see *Specification*, section RTL freeze);
+the run records name the RTL change that the accumulator path may still
+need. The macros have typical views only, so their paths are estimates.
 
 The correlator runs with six lanes (768 lags) and eight macros, because six
 lanes bring the cell count nearest the planned 50,000 (see the lane count
 record in `runs/`). The filter bank is placed in zone 3 under the
 accumulator macros rather than in zone 1, because the two front ends fill
-zone 1 and no region holds the bank there.
+zone 1 and no region holds the bank there. The design is flat, so there is
+no timing across a hierarchy to check beyond the block's own.
 
 Surviving mutants that no port can show are listed with their reasons in
 *Verification*. The locked cell count of 100,000 is twice the
-requirements' estimate of about 50,000.
+requirements' estimate of about 50,000, and the locked limits have no
+maximum-delay bound for the crossings and no crossing entry for the resets
+(the project's configuration has them).
 
 ## Layout of the repository
 
@@ -65,7 +76,7 @@ requirements' estimate of about 50,000.
 | `tests/cases/` | Test cases written by `tests/cases/generate.py` from `cases.txt` |
 | `tests/model/` | Tests of the reference model (pytest) |
 | `sdc/` | Constraints by mode (`func`, `shift`) |
-| `flow/` | Synthesis, floorplan, power grid, placement and scan scripts |
+| `flow/` | Synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO and final stages |
 | `signoff/` | Sign-off configuration, the specification's locked limits, open items |
 | `doc/` | Specification, interface, numerics, constraints, verification, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -86,9 +97,21 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, checks that the committed test cases
 equal what the model writes, runs `signoff run signoff/pvm.toml --only
-lock,design,bench,mutants`, runs the four-state reset check (`make xcheck`),
-runs the flow through global placement, holds the placed design to the
-floorplan and scan targets (`scripts/check_floorplan.tcl`) and runs
-`signoff run --early` on the placed database. It ends with one line,
-`ci: N passed, N failed`. Each stage of the flow keeps its database
-under `build/pvm/`, and `make place` rebuilds from a clean checkout.
+lock,design,bench,coverage,mutants`, runs the four-state reset check
+(`make xcheck`), runs the flow through global placement, holds the placed
+design to the floorplan and scan targets (`scripts/check_floorplan.tcl`)
+and runs `signoff run --early` on the placed database. It ends with one
+line, `ci: N passed, N failed`.
+
+    make signoff
+
+rebuilds the block from a clean checkout to GDS (about two hours on 8
+threads), runs `signoff run signoff/pvm.toml --record` in every mode at
+every corner, and then the project's own checks: the scan shift through
+every chain (`make scan-shift`), the four-state check, the floorplan and
+scan check on the final database, the Vt mix (`make vt-mix`) and the clock
+tree's insertion and skew at SS and FF (`make clock-check`). It ends with
+one line, `signoff: N passed, N failed`. Each stage keeps its database
+under `build/pvm/` (synthesis, floorplan, pdn, place_global, place, cts,
+repair, route_global, route, eco, final), and `make image` draws the final
+one.
