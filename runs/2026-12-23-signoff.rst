@@ -108,6 +108,18 @@ inconclusive. Whether any of the 540 differing registers is a real
 difference is not yet shown. The gate-level runs of the bench pass on both
 netlists, and the final netlist is proved equal to the synthesized one.
 
+Two runs of ``signoff run --only rtl`` on a scratch configuration narrowed
+this down. On the synthesized netlist alone (written to a database without
+layout) the check failed with the same figures, 2,845 registers and the same
+two macro inputs, so the cause lies in synthesis or in the comparison, not
+in layout. Synthesis with ``-nofsm`` (no state re-encoding) gave 2,282
+registers and 28 macro inputs, with a different set unpaired (130 RTL
+registers, among them ``u_corr.stage_beat``), so re-encoding is not the
+whole cause. The differing registers include many behind clock gates
+(``peak_lag``, ``best_lag``, the band counters); that is a lead, not a
+finding. The configuration and its databases were scratch files and are
+not kept.
+
 The clock tree met the plan's skew on placement estimates (36.4 ps at SS)
 and widened to 68.3 ps after routing. Balancing on extracted leaf delays
 after routing, or before routing with a larger margin, is not yet tried.
