@@ -124,5 +124,64 @@ The clock tree met the plan's skew on placement estimates (36.4 ps at SS)
 and widened to 68.3 ps after routing. Balancing on extracted leaf delays
 after routing, or before routing with a larger margin, is not yet tried.
 
-Not run: the ECO at a 20 ps margin and with slew repair, which clone-2
-runs from a fresh clone.
+Clone-2
+-------
+
+``make signoff`` then ran from a fresh clone of 26523d3 with an empty
+``HOME`` and 8 threads, and took in 66a3107 (slew repair in the ECO) and
+24e4e85 (the floorplan check without fill) before the steps that read them.
+Its flow passed from synthesis to GDS in 106 minutes, the whole target took
+131 minutes, and it ended ``signoff: 5 passed, 2 failed``. Up to detailed
+routing it repeated clone-1 exactly (the same router violation counts in
+every iteration). This is the run that ``runs/signoff.csv`` and
+``signoff/pending`` now hold.
+
+::
+
+    SIGNOFF FAIL pvm (not signed off): 24 passed; failed: rtl, ir, slack,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clone-1
+     - Clone-2
+   * - Setup WNS at SS, ``func``
+     - −6.455 ps
+     - −8.076 ps
+   * - Setup WNS at TT, FF
+     - +224.6, +344.8 ps
+     - +222.9, +343.5 ps
+   * - Hold WNS (FF)
+     - +4.7 ps
+     - +5.0 ps
+   * - Slew misses at SS
+     - 3 pins, 329 ps
+     - 3 pins, 331 ps
+   * - IR drop, VDD and VSS
+     - 3.83%, 3.85%
+     - 3.83%, 3.85%
+   * - Cells, utilization
+     - 71,152, 63.5%
+     - 71,153, 63.5%
+   * - Power at TT, leakage
+     - 95.7 mW, 1.10 mW
+     - 95.7 mW, 1.10 mW
+   * - Clock check at SS (insertion, skew)
+     - 414.9, 68.3 ps
+     - 414.5, 67.9 ps
+   * - Vt mix (SLVT, RVT)
+     - 3.1%, 66.5%
+     - 3.2%, 66.4%
+
+The ECO at the 20 ps margin resized 106 cells and swapped 27 pins, and
+reached +7.2 ps on its estimate, but extraction after rerouting 307 nets gave
+−8.1 ps on the same accumulator endpoint: sizing alone cannot move that
+path. Its ``repair_design`` repaired one net, and the three slew misses
+that sign-off reports all lie on the output of the x1 scan flop
+``u_corr.acc_wdata[110]`` (two logic inputs and a hold buffer), which
+repair_design does not resize. The IR and rtl results are unchanged.
+
+Not run: an ECO step that upsizes flops at slew misses, denser upper
+straps over the macro row, and the RTL change on the accumulator path.

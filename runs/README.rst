@@ -98,10 +98,23 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - 0
      - 9,811
      - 63.5%
+   * - clone-2
+     - 26523d3 to 24e4e85
+     - ECO, final, GDS, sign-off
+     - 71,153
+     - −8.1
+     - −8.1
+     - +5.0 ps at FF (sign-off)
+     - none
+     - 0
+     - 9,812
+     - 63.5%
 
-Rows from tree-balanced on use propagated clocks. The scout and clone-1
-timing is the flow's own after extraction in the final stage. Sign-off's
-figures for clone-1 are in ``signoff.csv`` and its record.
+Rows from tree-balanced on use propagated clocks. The scout, clone-1 and
+clone-2 timing is the flow's own after extraction in the final stage;
+sign-off read −6.5 ps for clone-1 and −8.1 ps for clone-2. Sign-off's
+figures for clone-2 are in ``signoff.csv``, and both runs' in the sign-off
+record.
 
 Records
 -------
@@ -112,9 +125,9 @@ Records
 * ``2026-12-22-checks.rst``: the project's own checks, each seen failing once.
 * ``2026-12-23-tree.rst``: balanced clock tree, and two constraint faults.
 * ``2026-12-23-route.rst``: first routed pass, the scout and clone-1.
-* ``2026-12-23-signoff.rst``: the first full sign-off run, on clone-1.
+* ``2026-12-23-signoff.rst``: the first full sign-off runs, on clone-1 and clone-2.
 
-``pvm_final.png`` is the final database of clone-1 drawn by ``make image``
+``pvm_final.png`` is the final database of clone-2 drawn by ``make image``
 in the same colours. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
 dark blue, front end B cyan, bank green, statistics orange, correlator red,

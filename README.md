@@ -14,39 +14,43 @@ and eight SRAM macros.
 ## Targets and results
 
 Figures name the run in `runs/README.rst` and the commit that made them.
-The sign-off figures come from the first full `signoff run` (record
-`runs/2026-12-23-signoff.rst`) on the clone-1 database, built by
-`make signoff` from a fresh clone of ad35486 that took in the fixes up to
-5eb9159 before the stages that read them.
+The sign-off figures come from `make signoff` run in a fresh clone of
+26523d3 (clone-2, record `runs/2026-12-23-signoff.rst`), which took in two
+later fixes before the steps that read them. It rebuilt the block to GDS
+and ran the full `signoff run` and the own checks in 131 minutes.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | −6.5 ps at SS on one endpoint, +224.6 ps at TT, +344.8 ps at FF | sign-off on clone-1 | open |
-| Hold, every mode and corner | no violation | +4.7 ps (FF) | sign-off on clone-1 | met |
-| `pclk` and shift | 5 ns, 10 ns | met, +5.8 ns in shift at SS | sign-off on clone-1 | met |
-| Slew, capacitance | Liberty and SDC limits | 3 pins at 329 ps against 320 ps at SS | sign-off on clone-1 | open |
-| Static IR drop | 2% per rail | 3.83% VDD, 3.85% VSS at the accumulator macros | sign-off on clone-1 | open |
-| Final netlist against the RTL | proved | 2,305 registers unpaired by name, comparison inconclusive | sign-off on clone-1 | open |
-| DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off on clone-1 | met |
+| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | −8.1 ps at SS on one endpoint, +222.9 ps at TT, +343.5 ps at FF | sign-off on clone-2 | open |
+| Hold, every mode and corner | no violation | +5.0 ps (FF) | sign-off on clone-2 | met |
+| `pclk` and shift | 5 ns, 10 ns | met, +5.8 ns in shift at SS | sign-off on clone-2 | met |
+| Slew, capacitance | Liberty and SDC limits | 3 pins at 331 ps against 320 ps at SS, on one flop output | sign-off on clone-2 | open |
+| Static IR drop | 2% per rail | 3.83% VDD, 3.85% VSS at the accumulator macros | sign-off on clone-2 | open |
+| Final netlist against the RTL | proved | 2,305 registers unpaired by name, comparison inconclusive | sign-off on clone-2 | open |
+| DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off on clone-2 | met |
 | Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
-| Power (workload, TT) | reported | 95.7 mW, 1.1 mW leakage | sign-off on clone-1 | reported |
-| Cell count | about 50,000 | 58,609 synthesized, 71,152 routed | sign-off on clone-1 | above the estimate |
-| Outline | 4:1 die from 54% | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 63.5% after routing | clone-1, b6371aa | set at freeze |
-| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 414.9 ps, 68.3 ps at SS; 244.2 ps, 49.3 ps at FF | `make clock-check` on clone-1 | open |
-| Port skew | 5% of the period or 30 ps | 20.2 ps at SS | sign-off on clone-1 | met |
-| SLVT share | at most 25% | 3.1% | `make vt-mix` on clone-1 | met |
-| RVT share | at least 35% | 66.5% | `make vt-mix` on clone-1 | met |
-| Signal layers | M2 to M7 | no net above M7 | sign-off on clone-1 | met |
-| Testbench | every run passes | 11 of 11, on RTL and both netlists | sign-off on clone-1 | met |
+| Power (workload, TT) | reported | 95.7 mW, 1.1 mW leakage | sign-off on clone-2 | reported |
+| Cell count | about 50,000 | 58,609 synthesized, 71,153 routed | sign-off on clone-2 | above the estimate |
+| Outline | 4:1 die from 54% | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 63.5% after routing | clone-2, b6371aa | set at freeze |
+| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 414.5 ps, 67.9 ps at SS; 244.0 ps, 49.1 ps at FF | `make clock-check` on clone-2 | open |
+| Port skew | 5% of the period or 30 ps | 20.2 ps at SS | sign-off on clone-2 | met |
+| SLVT share | at most 25% | 3.2% | `make vt-mix` on clone-2 | met |
+| RVT share | at least 35% | 66.4% | `make vt-mix` on clone-2 | met |
+| Signal layers | M2 to M7 | no net above M7 | sign-off on clone-2 | met |
+| Testbench | every run passes | 11 of 11, on RTL and both netlists | sign-off on clone-2 | met |
 | Coverage | 90% of lines and branches | 97.8%, 96.7% | `signoff --only coverage`, be5b237 | met |
-| Mutants | 26 of 30, 14 of 20 in control | pass, survivors listed | sign-off on clone-1 | met |
-| Scan | full scan, chains by domain | 8 chains, 9,650 flops flushed | `make scan-shift` on clone-1 | met |
+| Mutants | 26 of 30, 14 of 20 in control | pass, survivors listed | sign-off on clone-2 | met |
+| Scan | full scan, chains by domain | 8 chains, 9,650 flops flushed | `make scan-shift` on clone-2 | met |
 
 ## Status
 
-The design is not signed off: the first full sign-off run ends SIGNOFF FAIL
-with 24 checks passed and four failed, and each failing item stands in
-`signoff/pending` with its figure and cause. The block is routed with no
+The design is not signed off. `make signoff` from a fresh clone rebuilds
+the block to GDS and its sign-off run ends SIGNOFF FAIL, with 24 checks
+passed and four failed (setup by 8.1 ps on one endpoint, slew on three
+pins, static IR drop, the comparison with the RTL). Of the own checks the
+scan shift, four-state, floorplan and Vt mix checks pass and the clock
+tree check fails. Each failing item stands in `signoff/pending` with its
+figure and cause. The block is routed with no
 DRC or router violation, and a GDS is streamed from the final database.
 The RTL is frozen at ec57be3 (see *Specification*, section RTL freeze);
 the run records name the RTL change that the accumulator path may still
