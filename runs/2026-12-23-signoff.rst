@@ -185,3 +185,10 @@ repair_design does not resize. The IR and rtl results are unchanged.
 
 Not run: an ECO step that upsizes flops at slew misses, denser upper
 straps over the macro row, and the RTL change on the accumulator path.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of bc584ba with an empty ``HOME`` ended
+``ci: 5 passed, 0 failed`` in 10.5 minutes, with the coverage check now in
+its function step (144 s for that step).
