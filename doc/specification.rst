@@ -483,6 +483,20 @@ The RTL was frozen at commit ec57be3, the last commit that changed
 an RTL change needs a reason from a report, a review or a failing test, and
 the commit and the run record give it. Coverage runs in CI from the freeze.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Each correlator lane registers its own ``keep_sum`` and
+       ``add_product`` selects, kept apart through synthesis.
+     - The full sign-off run of clone-2 missed setup by 8.1 ps at SS on the
+       accumulate path, where synthesis had merged the six lanes' equal
+       select registers into one that drove 240 gating inputs
+       (record of 2026-12-23, sign-off).
+
 Unit interfaces
 ---------------
 

@@ -30,6 +30,10 @@ read_liberty -overwrite -setattr liberty_cell -lib {*}$all_libs
 read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
 hierarchy -check -top $design
 
+# registers declared keep stay apart, since synthesis merges equal registers
+yosys proc
+setattr -set keep 1 a:keep %ci1 {t:$*dff*} %i
+
 synth -top $design -flatten -booth -noabc -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 

@@ -453,8 +453,6 @@ module pvm_corr #(
   logic                 acc_ren;
   logic [6:0]           acc_raddr;
   logic                 capture_keep;
-  logic                 product_keep;
-  logic                 product_add;
   logic                 lane_enable;
   logic                 magnitude_enable;
 
@@ -474,8 +472,6 @@ module pvm_corr #(
       read_word <= 7'd0;
       read_lane <= '0;
       capture_keep <= 1'b0;
-      product_keep <= 1'b0;
-      product_add <= 1'b0;
       acc_rd_valid <= 1'b0;
     end else begin
       if (read_accept) begin
@@ -490,8 +486,6 @@ module pvm_corr #(
       read_pass <= read_capture;
       read_done <= read_pass;
       capture_keep <= acc_ren;
-      product_keep <= capture_keep;
-      product_add <= stage_valid[PARTIAL];
       acc_rd_valid <= read_done;
     end
   end
@@ -514,8 +508,8 @@ module pvm_corr #(
       .magnitude_enable (magnitude_enable),
       .sample_a         (relay_a),
       .sample_b         (relay_b[lane]),
-      .add_product      (product_add),
-      .keep_sum         (product_keep),
+      .add_next         (stage_valid[PARTIAL]),
+      .keep_next        (capture_keep),
       .sum_old          (acc_rdata[SUM_BITS*lane +: SUM_BITS]),
       .sum_new          (lane_sum[lane]),
       .magnitude        (lane_magnitude[lane])

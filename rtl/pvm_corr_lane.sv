@@ -6,8 +6,8 @@ module pvm_corr_lane (
   input  logic        magnitude_enable,
   input  logic [15:0] sample_a,
   input  logic [15:0] sample_b,
-  input  logic        add_product,
-  input  logic        keep_sum,
+  input  logic        add_next,
+  input  logic        keep_next,
   input  logic [39:0] sum_old,
   output logic [39:0] sum_new,
   output logic [38:0] magnitude
@@ -25,6 +25,8 @@ module pvm_corr_lane (
   logic        [39:0] product_term;
   logic        [39:0] sum_term;
   logic        [38:0] sum_negated;
+  (* keep *) logic    add_product;
+  (* keep *) logic    keep_sum;
 
   pvm_clock_gate u_pipe_gate (
     .clk         (clk),
@@ -64,6 +66,19 @@ module pvm_corr_lane (
   end
 
   // accumulate
+  // Each lane holds its own copy of the two selects, kept apart through
+  // synthesis. One shared keep_sum fed all 240 gating inputs ahead of the
+  // 40-bit add, and that path missed setup after routing.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      add_product <= 1'b0;
+      keep_sum <= 1'b0;
+    end else begin
+      add_product <= add_next;
+      keep_sum <= keep_next;
+    end
+  end
+
   assign product_term = add_product ? 40'(product) : 40'd0;
   assign sum_term = keep_sum ? sum_stored : 40'd0;
 
