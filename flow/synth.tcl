@@ -33,12 +33,20 @@ hierarchy -check -top $design
 # registers declared keep stay apart, since synthesis merges equal registers
 yosys proc
 setattr -set keep 1 a:keep %ci1 {t:$*dff*} %i
+flatten
 
-synth -top $design -flatten -booth -noabc -run :fine \
+# unpacked arrays are mapped to one register per element before the memory
+# passes of synth can join their words, so the bits keep the element names
+memory_collect
+memory_map
+
+# state machines keep their RTL encoding, since the RTL comparison does not
+# follow a one-hot recoding
+synth -top $design -flatten -booth -nofsm -noabc -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # adders go to the carry-lookahead map instead of the kit's full adders, for speed
-synth -top $design -flatten -booth -noabc -run fine: \
+synth -top $design -flatten -booth -nofsm -noabc -run fine: \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
