@@ -825,8 +825,10 @@ Power grid
 ~~~~~~~~~~
 
 M1 rails, doubled on M2, carry the rows. M5 and M6 straps at a 5.4 µm pitch,
-M7 straps at 21.6 µm, and M8 and M9 straps at 21.6 µm form the mesh, and the
-block's supply pins are the M9 straps. Over the macros, M5 straps at a
-2.7 µm pitch reach the macros' M4 supply bars. M8 and M9 carry only power,
-and signals route on M2 to M7. The vias between M6 and M9 use spread cut
+M7 straps at 21.6 µm, M8 straps at 5.4 µm and M9 straps at 10.8 µm form the
+mesh, and the block's supply pins are the M9 straps. Over the macros, M5
+straps at a 2.7 µm pitch reach the macros' M4 supply bars, and M7 straps at
+a 5.4 µm pitch take the macros' current up to M8. With M7 only at 21.6 µm,
+the register files' current ran sideways along M6 and the static drop was
+3.8%. M8 and M9 carry only power, and signals route on M2 to M7. The vias between M6 and M9 use spread cut
 pitches, because the default via arrays break the kit's via spacing rules.

@@ -35,8 +35,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [lrepeat 4 $macro_halo] -grid_over_boundary
 strap macros M5 $macro_m5_strap
+# M7 straps over the macros take their current straight up to M8, since
+# the core M7 straps are too sparse to reach it along M6
+strap macros M7 $macro_m7_strap
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 
 pdngen
 

@@ -100,9 +100,10 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # M6 and M8 both run east to west, so sparse M7 straps under the M9 ones join them
 set m7_strap {width 0.544 spacing 0.4 pitch 21.6 offset 2.0}
-set m8_strap {width 1.6 spacing 0.4 pitch 21.6 offset 5.0}
-set m9_strap {width 1.6 spacing 0.4 pitch 21.6 offset 2.0}
+set m8_strap {width 1.6 spacing 0.4 pitch 5.4 offset 5.0}
+set m9_strap {width 1.6 spacing 0.4 pitch 10.8 offset 2.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
+set macro_m7_strap {width 0.544 spacing 0.4 pitch 5.4 offset 1.0}
 set supply_pin_layer M9
 set grid_layers {M1 M2 M5 M6 M7 M8 M9}
 set m6_m7_cut_pitch 0.078
