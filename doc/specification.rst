@@ -467,13 +467,24 @@ the RTL the scan outputs are tied low, and the chains are stitched in the
 layout flow.
 
 The ``clk_core`` tree is built on the placed design with BUFx12 LVT
-buffers, its wires estimated on M5 and routed on M4 to M7. The macros' clock
-pins leave the net before the tree is built, and each then hangs on a buffer
-of its own beside the pin, one level above the nearest ungated register's
-leaf. After the tree, every leaf net whose sinks arrive more than 30 ps
-before the latest leaf gets a buffer after its driver, in up to three
-rounds, which balances the gated branches against the free ones. ``pclk``
+buffers, its wires estimated on M5 and routed on M4 to M7. The clock gates
+are swapped to LVT before the tree, so gated and free branches scale alike
+between corners. The macros' clock pins leave the net before the tree is
+built, and each then hangs on a buffer of its own beside the pin, one level
+above the nearest ungated register's leaf. A register file's two clock pins
+load that buffer with 50 fF, so a macro leaf that still arrives more than
+30 ps after the median register leaf moves up one level, in up to three
+rounds. Then every leaf net whose sinks arrive more than 30 ps before the
+98th percentile of the leaves gets a buffer after its driver, in up to three
+rounds, which balances the gated branches against the free ones. The
+percentile, not the latest leaf, sets the target, because a few leaves on
+long wires would otherwise pull every other leaf up. ``pclk``
 has a tree of its own, local to the register file.
+
+Every clock net carries the non-default rule ``clock_spacing``, which
+doubles the spacing on M4 to M7 and keeps the minimum width. A double width
+is not available, because the kit's width table steps from the minimum
+straight to five times it on M4 and M5.
 
 RTL freeze
 ----------

@@ -29,6 +29,17 @@ dict for {macro pins} $macro_pins {
   }
 }
 
+# clock gates in the tree's flavour
+# The RTL instantiates RVT gates. With LVT buffers around them, a gated
+# branch would scale differently from a free one between SS and FF.
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set master [get_property $gate ref_name]
+  regsub {_[A-Z]+$} $master _$primary_vt flavoured
+  if {$flavoured ne $master} {
+    replace_cell $gate $flavoured
+  }
+}
+
 # tree
 set clock_buffer BUFx12_ASAP7_75t_$primary_vt
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
@@ -80,24 +91,63 @@ dict for {macro pins} $macro_pins {
   incr index
 }
 
-# balance the leaves
-# The tree builder leaves the shallow gated branches up to 90 ps ahead of the
-# rest, which costs the paths that they capture. Each leaf net whose sinks
-# arrive well before the latest ones gets a buffer after its driver, a round
-# at a time.
-set balance_corner ss
-for {set round 0} {$round < $balance_rounds} {incr round} {
+proc leaf_means {corner} {
   estimate_parasitics -placement
   set by_net {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
     set net [[sta::sta_to_db_pin $pin] getNet]
-    dict lappend by_net [$net getName] [expr {1e12 * [dict get $corners $balance_corner]}]
+    dict lappend by_net [$net getName] [expr {1e12 * [dict get $corners $corner]}]
   }
   set means {}
   dict for {name times} $by_net {
     dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  return $means
+}
+
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+# macro leaves that arrive late move up the tree
+# A register file's two clock pins load its buffer with about 50 fF, so a
+# macro leaf can end a level or more behind the register leaves.
+set balance_corner ss
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set means [leaf_means $balance_corner]
+  set register_means [dict filter $means key clknet_leaf* clknet_*__leaf*]
+  set target [quantile [dict values $register_means] 0.5]
+  set moved 0
+  for {set index 0} {$index < [dict size $macro_pins]} {incr index} {
+    set name clknet_macro_$index
+    if {![dict exists $means $name] || [dict get $means $name] < $target + $balance_window} continue
+    set input [[$block findInst clkbuf_macro_$index] findITerm A]
+    set parent [$input getNet]
+    foreach upper [$parent getITerms] {
+      if {[$upper isOutputSignal]} {
+        set above [[[$upper getInst] findITerm A] getNet]
+        if {$above ne "NULL" && [$above getName] ne "clk_core"} {
+          $input disconnect
+          $input connect $above
+          incr moved
+        }
+        break
+      }
+    }
+  }
+  puts [format "macro round %d: median register leaf %.1f ps, %d macro leaves moved up" $round $target $moved]
+  if {$moved == 0} break
+}
+
+# balance the leaves
+# The tree builder leaves the shallow gated branches up to 90 ps ahead of the
+# rest, which costs the paths that they capture. Each leaf net whose sinks
+# arrive well before nearly all others gets a buffer after its driver, a
+# round at a time.
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set means [leaf_means $balance_corner]
+  set latest [quantile [dict values $means] $balance_quantile]
   set count 0
   dict for {name mean} $means {
     if {$mean < $latest - $balance_window} {
@@ -106,9 +156,27 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
       incr count
     }
   }
-  puts [format "balance round %d: latest leaf %.1f ps, %d leaves delayed" $round $latest $count]
+  puts [format "balance round %d: target leaf %.1f ps, %d leaves delayed" $round $latest $count]
   if {$count == 0} break
 }
+
+# clock wires keep twice the spacing on their layers. The width stays, since
+# the kit's width table has no step between the minimum and five times it.
+set widths {}
+set spacings {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set name [$layer getName]
+  set width [ord::dbu_to_microns [$layer getWidth]]
+  set spacing [ord::dbu_to_microns [$layer getSpacing]]
+  if {$name in $clock_rule_layers} {
+    set spacing [expr {2 * $spacing}]
+  }
+  lappend widths $name $width
+  lappend spacings $name $spacing
+}
+create_ndr -name clock_spacing -width $widths -spacing $spacings
+assign_ndr -ndr clock_spacing -all_clocks
 
 detailed_placement
 check_placement -verbose

@@ -114,9 +114,12 @@ set m8_m9_cut_pitch 0.114
 set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_wire_layer M5
+set clock_rule_layers {M4 M5 M6 M7}
 set cts_options {}
 set balance_rounds 3
 set balance_window 30
+# a few leaves with long wires would otherwise set the target for all
+set balance_quantile 0.98
 if {[info exists ::env(CTS_OPTIONS)]} {
   set cts_options $::env(CTS_OPTIONS)
 }
