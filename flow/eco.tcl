@@ -37,6 +37,26 @@ puts $file [format "%-22s %d" slew_violations_before $slew_before]
 if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   set pins_before [net_pins]
   global_route -start_incremental
+
+  # flops near the slew limit
+  # repair_design leaves registers at their size, so a scan flop whose output
+  # nears the SDC's limit after extraction takes the next drive strength.
+  set upsized 0
+  foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set worst [get_property $output slew_max]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    regexp {^(SDFHx[0-9])_(.*)$} [get_property $cell ref_name] -> size flavour
+    set next [lindex $eco_flop_sizes [expr {[lsearch -exact $eco_flop_sizes $size] + 1}]]
+    if {$worst > $eco_flop_slew && $next ne ""} {
+      replace_cell $cell ${next}_$flavour
+      incr upsized
+    }
+  }
+  puts $file [format "%-22s %d" flops_upsized $upsized]
+
   repair_design
   # sizing, flavour and pin swaps only: rebuffering on the extracted
   # parasitics crashed the resizer (signal 11 after RSZ-0075)

@@ -153,6 +153,8 @@ set image_units {u_stokes_a u_stokes_b u_bank u_stats u_corr u_regs}
 # routing and sign-off stages
 set eco_setup_margin 20
 set eco_hold_margin 5
+set eco_flop_slew 250
+set eco_flop_sizes {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
 # every flavour, since a gap takes the filler of its neighbours' implant
 set fill_cells {}
 foreach vt $vt_tags {
