@@ -118,3 +118,4 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 include flow/checks.mk
+include flow/views.mk

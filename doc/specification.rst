@@ -830,7 +830,7 @@ The ``cr_*`` pins sit on the north edge over zone 1 (1% to 21% of the
 length). The APB pins, ``irq``, ``pclk`` and ``presetn`` sit on the south
 edge under zone 2 (23% to 39%), and ``clk_core``, ``rst_core_n`` and the
 scan ports on the south edge from 42% to 60%. The short edges carry no pins.
-Pins are on M4 (north and south edges) and M5.
+Pins are on M5, the vertical layer, since only the north and south edges carry pins.
 
 Power grid
 ~~~~~~~~~~

@@ -1,0 +1,306 @@
+Emerita-PVM integration
+=======================
+
+``pvm`` is handed to chip integration as one flat hard block in ASAP7. The
+chip team places it as a macro of class BLOCK and times it with the Liberty
+models of the slow and fast corners, or flat with its netlist and SPEF.
+Every view is written from the final database by ``make views``.
+
+The figures below were measured on the final database of the clone-2
+sign-off run. That database predates the current power grid, clock tree and
+ECO settings, so a block rebuilt from this checkout will differ in its
+supply straps and in its clock and port timing. The views written from the
+rebuilt database are the reference for the chip.
+
+Hand-off files
+--------------
+
+The views are written to ``build/pvm/views/`` (``VIEWS_DIR``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``pvm.lef``
+     - Abstract, with the signal pins, the M9 supply pins and an
+       obstruction over the outline on every layer from M1 to M9
+   * - ``pvm.gds``
+     - Layout, a copy of the final GDS. The SRAM and register file macros
+       are empty abstracts in it, because the kit has no layout for them
+   * - ``pvm.v``
+     - Final netlist, without tap and filler cells and without supply ports
+   * - ``pvm.spef``
+     - Parasitics of the routed block, extracted with the kit's rules
+   * - ``pvm_ss.lib``, ``pvm_ff.lib``
+     - Timing models, library ``pvm_ss`` and ``pvm_ff``, cell ``pvm``
+   * - ``pvm_ss.sdc``, ``pvm_ff.sdc``
+     - The block's constraints as the models were written from them, one
+       file a corner
+   * - ``abstract.log``, ``timing_ss.log``, ``timing_ff.log``
+     - Logs of the three sessions, with the worst slacks that each timing
+       session reported
+
+Each SDC is written out after the budgets have been resolved for its
+corner. The port budgets refer to a register clock pin chosen at that
+corner, and the two files name different pins, so each SDC must be read
+with its own corner.
+
+Outline and pins
+----------------
+
+The die is 297.00 x 74.25 µm with its origin at 0, 0. The core is
+294.84 x 72.09 µm. Every signal pin is a 0.024 x 0.084 µm shape on M5 at the
+die edge. The short edges carry no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - x range (µm)
+   * - north
+     - ``cr_a_valid``, ``cr_a_data[63:0]``, ``cr_b_valid``, ``cr_b_data[63:0]``
+     - 130
+     - 50.6 to 63.0
+   * - south
+     - ``apb_*``, ``irq``, ``pclk``, ``presetn``
+     - 93
+     - 68.9 to 116.0
+   * - south
+     - ``clk_core``, ``scan_in[7:0]``
+     - 9
+     - 125.0 to 125.8
+   * - south
+     - ``rst_core_n``, ``scan_out[7:0]``, ``scan_en``
+     - 10
+     - 148.0 to 148.9
+
+The pin x ranges are those of the clone-2 database and follow the pin
+placer, so they must be taken from the LEF of each new database.
+
+Power
+-----
+
+The grid ends on M9, and the block's supply pins ``VDD`` and ``VSS`` are its
+M9 straps, 1.6 µm wide and running north to south from y = 1.071 µm to
+y = 73.179 µm. M8 and M9 carry only power. In the clone-2 database there are
+14 straps of each net, in pairs 0.4 µm apart at a pitch of 21.6 µm (``VSS``
+from x = 2.28 µm, ``VDD`` from x = 4.28 µm). The current grid settings place
+the M9 straps at a pitch of 10.8 µm, so a rebuilt block has about twice as
+many. The chip grid must connect to every strap. The abstract obstructs
+every layer from M1 to M9 between x = 1.08 µm and x = 295.92 µm over the
+full height, pins included, so the chip routes nothing across the block.
+
+The block's static IR drop and the current on each M9 strap are not stated
+here, because neither was measured on the database that these views come
+from.
+
+Clocks and port budgets
+-----------------------
+
+The block is timed at SS (0.63 V, 100 C) for setup and at FF (0.77 V, 0 C)
+for hold, with 5% on-chip variation. The reasons for each budget are given
+in *Emerita-PVM timing constraints*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 889 ps
+     - 27 ps
+     - 8 ps
+   * - ``pclk``
+     - 5,000 ps
+     - 150 ps
+     - 8 ps
+
+The two clocks are asynchronous. Paths between them are bounded by one
+``clk_core`` period and have no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Time outside the block (max)
+     - Min
+   * - ``cr_a_*``, ``cr_b_*``
+     - ``clk_core``
+     - 355 ps input delay
+     - 0
+   * - ``apb_*`` inputs and outputs, ``irq``
+     - ``pclk``
+     - 2,500 ps
+     - 0
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``
+     - ``clk_core``
+     - 266.7 ps (30% of the period)
+     - 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 1,500 ps (30% of the period)
+     - 0
+   * - ``rst_core_n``, ``presetn``
+     - none
+     - 889 ps to the first synchronizer stages
+     -
+
+``presetn`` also reaches the APB outputs without a register, and that path
+is bounded by 3,389 ps (the period plus the APB budget).
+
+Every budget counts from the mean clock arrival at the block's registers,
+not from the clock pin. In the models the hold values of the inputs
+therefore include the block's insertion delay, and the chip must clock the
+registers that drive the ``cr_*`` inputs late enough to meet them.
+
+Timing views
+------------
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of
+its own, with only that corner's Liberty files, the macros' typical views
+and the final SPEF loaded, because with both corners in one session the fast
+model would take the slow corner's clock-to-output and hide hold misses at
+the top.
+The constraints are ``sdc/pvm_views.sdc``, which reads the functional
+constraints (``scan_en`` held at 0) without the driving cell on the inputs.
+A driving cell on the clock port would be counted into every arc of the
+model.
+
+The clock tree arcs give the insertion delay from each clock pin to the
+registers (rise and fall).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - ``clk_core``
+     - 280.1, 309.1 ps
+     - 362.5, 386.8 ps
+     - 169.3, 174.9 ps
+     - 226.5, 237.1 ps
+   * - ``pclk``
+     - 93.3, 103.2 ps
+     - 106.2, 116.1 ps
+     - 56.9, 58.7 ps
+     - 67.9, 70.5 ps
+
+Clock-to-output from the clock pin, the worse of rise and fall at the
+smallest load of the tables (1.44 fF), over the ports of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Clock
+     - SS
+     - FF
+   * - ``apb_prdata[31:0]``
+     - ``pclk``
+     - 269.4 to 343.0 ps
+     - 148.9 to 179.6 ps
+   * - ``apb_pready``
+     - ``pclk``
+     - 300.3 ps
+     - 161.1 ps
+   * - ``irq``
+     - ``pclk``
+     - 378.9 ps
+     - 195.6 ps
+   * - ``scan_out[6:0]``
+     - ``clk_core``
+     - 449.8 to 557.1 ps
+     - 259.2 to 330.0 ps
+   * - ``scan_out[7]``
+     - ``pclk``
+     - 250.3 ps
+     - 140.0 ps
+
+The worst FF figure of each group is 0.52 to 0.59 of the SS one, so each
+model carries its own corner's delays. Hold at the inputs is large because it includes the
+insertion delay, for example 190.9 ps (SS) and 135.0 ps (FF) at
+``cr_a_data``, and 291.2 ps (SS) and 177.0 ps (FF) at ``rst_core_n``
+against ``clk_core``.
+
+The sessions that wrote the models reported a worst setup slack of +2.5 ps
+at SS and a worst hold slack of +5.0 ps at FF inside the block. An SS
+session set up the same way but with the functional constraints, which
+drive every input with ``BUFx2_ASAP7_75t_R``, read −8.1 ps on one ``u_corr``
+accumulator endpoint and the same hold slack (+18.3 ps at SS). The
+difference comes from the slew of the clock edge at the ``clk_core`` pin.
+
+What the views leave out
+------------------------
+
+* Slew at the clock pins. The models assume an ideal edge at ``clk_core``
+  and ``pclk``. Their setup and hold values are scalars and their output
+  tables depend on load only, so the chip's clock and input slews do not
+  change them. The −8.1 ps above shows what a BUFx2 drive at the clock pin
+  costs inside the block.
+* Scan shift. ``scan_en`` is held at 0, so it has no arc, and shift timing
+  at 10 ns is not in the models.
+* Unused inputs. ``apb_penable``, ``apb_pprot[2:0]``, ``apb_paddr[1:0]``
+  and ``apb_pwdata[15:8]`` drive nothing in the final netlist and have no
+  arc.
+* Supplies. ``VDD`` and ``VSS`` appear in the Liberty models as inputs
+  without arcs, while the netlist has no supply ports.
+* Macro corners. The SRAM and register file macros have a typical view
+  only, derated by 10%, so paths through them are estimates in both models.
+* Wire corners. One extraction serves both models, so the wire RC does not
+  change between SS and FF.
+* Antenna data. The abstract carries no antenna values.
+* Power and IR drop.
+
+Rebuilding the views
+--------------------
+
+``make views`` writes every view of ``build/pvm/final.odb``. Its parts can
+be run alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Writes
+   * - ``views-abstract``
+     - ``pvm.lef``
+   * - ``views-ss``, ``views-ff``
+     - ``pvm_ss.lib`` and ``pvm_ss.sdc``, ``pvm_ff.lib`` and ``pvm_ff.sdc``
+   * - ``views-files``
+     - ``pvm.v``, ``pvm.spef``, ``pvm.gds``
+
+``BUILD_DIR`` names the database and ``VIEWS_DIR`` the output folder. The
+targets do not depend on the database, so a missing one fails the target
+instead of starting the flow. ``flow/views.tcl`` takes the corner from
+``VIEWS_CORNER`` (``ss`` or ``ff``) and writes the abstract when it is
+empty. On the clone-2 database ``make views`` took 153 s with four threads,
+about ten of them for the abstract.
+
+Checks made
+-----------
+
+On the clone-2 database both models were read back in OpenSTA, linked under
+a wrapper module and timed from the clock pins to ``apb_prdata[0]``,
+``apb_pready``, ``irq``, ``scan_out[0]`` and ``scan_out[7]`` at a 10 fF
+load (SS 301.9, 326.4, 403.9, 576.6 and 273.6 ps, FF 161.5, 172.8, 207.0,
+319.7 and 150.7 ps). ``report_lib_cell`` on either model crashed OpenSTA
+after listing the cell's pins and arcs. The abstract was read back in
+OpenROAD with the technology LEF, giving one BLOCK master of
+297.00 x 74.25 µm with 242 signal pins, ``VDD``, ``VSS`` and 15 obstruction
+shapes. Both timing sessions found 693 drivers without parasitics and none
+partly without. Listed at SS, they are 631 clock tree dummy loads, 48 unused
+macro outputs and the 14 unused inputs above, none of which drives a load.
+
+Not checked: the models against flat timing of the netlist and SPEF at a
+top, the written SDC files in a flat timing run, placement and routing of
+the abstract in a chip, the connection of the chip grid to the M9 straps,
+and the GDS, which is copied as the flow wrote it.
