@@ -56,13 +56,13 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_F
 $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/cts.odb flow/repair.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD_DIR)/repair.log
 
-$(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/repair.odb flow/route_global.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+$(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/repair.odb flow/route_global.tcl flow/buffer_chains.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(BUILD_DIR)/route_global.log
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route_global.odb flow/route.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb flow/final.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON)

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/buffer_chains.tcl
 load_design route
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -37,6 +38,7 @@ puts $file [format "%-22s %d" slew_violations_before $slew_before]
 if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   set pins_before [net_pins]
   global_route -start_incremental
+  puts $file [format "%-22s %d" chain_buffers_removed [remove_buffer_chains $buffer_chain_length]]
 
   # flops near the slew limit
   # repair_design leaves registers at their size, so a scan flop whose output

@@ -1,8 +1,10 @@
 source flow/load.tcl
+source flow/buffer_chains.tcl
 load_design repair
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+remove_buffer_chains $buffer_chain_length
 
 # overflow stops the stage, since detailed routing starts only without it
 pin_access
@@ -17,6 +19,9 @@ global_route -end_incremental -congestion_report_file $out/route_global_congesti
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+if {[remove_buffer_chains $buffer_chain_length] > 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+}
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
