@@ -481,10 +481,13 @@ percentile, not the latest leaf, sets the target, because a few leaves on
 long wires would otherwise pull every other leaf up. ``pclk``
 has a tree of its own, local to the register file.
 
-Every clock net carries the non-default rule ``clock_spacing``, which
-doubles the spacing on M4 to M7 and keeps the minimum width. A double width
-is not available, because the kit's width table steps from the minimum
-straight to five times it on M4 and M5.
+The trunk of each tree above the clock gates and the macro leaves carry the
+non-default rule ``clock_spacing``, which doubles the spacing on M4 to M7
+and keeps the minimum width. A double width is not available, because the
+kit's width table steps from the minimum straight to five times it on M4
+and M5. The branches below the clock gates and the register leaves are
+short and keep the default rule, because with the rule on them the filter
+bank's 84 gated branches overflowed the global routing around them.
 
 RTL freeze
 ----------
