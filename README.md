@@ -44,17 +44,19 @@ and ran the full `signoff run` and the own checks in 131 minutes.
 
 ## Status
 
-The design is not signed off. `make signoff` from a fresh clone rebuilds
-the block to GDS and its sign-off run ends SIGNOFF FAIL, with 24 checks
-passed and four failed (setup by 8.1 ps on one endpoint, slew on three
-pins, static IR drop, the comparison with the RTL). Of the own checks the
-scan shift, four-state, floorplan and Vt mix checks pass and the clock
-tree check fails. Each failing item stands in `signoff/pending` with its
-figure and cause. The block is routed with no
-DRC or router violation, and a GDS is streamed from the final database.
-The RTL is frozen at ec57be3 (see *Specification*, section RTL freeze);
-the run records name the RTL change that the accumulator path may still
-need. The macros have typical views only, so their paths are estimates.
+`make signoff` in a fresh clone (clone-3, commits c2df2f7 to 1f21bc2,
+record `runs/2026-12-23-second-pass.rst`) rebuilt the block to GDS, and
+every check of `signoff run` passed on it: setup +3.7 ps, hold +2.2 ps,
+static drop 1.06%, slew, and the comparison with the RTL. The run ended
+SIGNOFF FAIL only because four rows of `signoff/pending` no longer had a
+failure under them; they were removed after the run, and the command has
+not been run again on the new list. The own clock tree check fails
+(insertion 456.8 ps, skew 119.9 ps at SS, against 300 ps and 40 ps) and is
+the one row left in `signoff/pending`. The target table below still gives
+the clone-2 figures except where this paragraph updates them. The RTL
+changed once after the freeze at ec57be3 (see *Specification*, section RTL
+freeze). The macros have typical views only, so their paths are estimates.
+Hand-off views are written by `make views` (see *Integration*).
 
 The correlator runs with six lanes (768 lags) and eight macros, because six
 lanes bring the cell count nearest the planned 50,000 (see the lane count
