@@ -19,7 +19,7 @@ OPENROAD = openroad -no_init -exit
 RTL = $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: ci synth floorplan pdn place_global place cts repair route_global route eco final gds signoff ci-flow check-floorplan early image clean-flow
+.PHONY: ci synth floorplan pdn place_global place cts repair route_global route eco leakage final gds signoff ci-flow check-floorplan early image clean-flow
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -31,6 +31,7 @@ repair: $(BUILD_DIR)/repair.odb
 route_global: $(BUILD_DIR)/route_global.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+leakage: $(BUILD_DIR)/leakage.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -65,7 +66,14 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route_global.odb flow/route.tcl flow/extrac
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb flow/final.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON)
+# leakage recovery: the swaps are chosen on extracted wires in one session and
+# applied to the routed database in a second, since extraction drops the
+# router's patches from the database it reads
+$(BUILD_DIR)/leakage.odb: $(BUILD_DIR)/eco.odb flow/leakage.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+	LEAKAGE_STEP=choose $(OPENROAD) flow/leakage.tcl 2>&1 | tee $(BUILD_DIR)/leakage.log
+	LEAKAGE_STEP=apply $(OPENROAD) flow/leakage.tcl 2>&1 | tee -a $(BUILD_DIR)/leakage.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/leakage.odb flow/final.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/final.log
 
 # GDS streamed by the flow's own merge script, with the macros left as

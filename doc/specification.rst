@@ -469,7 +469,15 @@ layout flow.
 The ``clk_core`` tree is built on the placed design with BUFx12 LVT
 buffers, its wires estimated on M5 and routed on M4 to M7. The clock gates
 are swapped to LVT before the tree, so gated and free branches scale alike
-between corners. The macros' clock pins leave the net before the tree is
+between corners. The tree builder gives the 165 clock gates a tree of their
+own above their branches, built here in clusters of up to 12 gates within
+60 µm. A BUFx24 just inside the ``clk_core`` port drives the wire to the
+tree's root, in place of the port's assumed BUFx2. A register leaf that
+arrives more than 30 ps after the median leaf gives its registers to the
+nearest leaf of the same branch (the same clock gate, or none) within
+40 µm that arrives at least 15 ps earlier, and a leaf left without
+registers is taken out with the buffers above it that then drive nothing.
+The macros' clock pins leave the net before the tree is
 built, and each then hangs on a buffer of its own beside the pin, one level
 above the nearest ungated register's leaf. A register file's two clock pins
 load that buffer with 50 fF, so a macro leaf that still arrives more than
@@ -488,6 +496,20 @@ kit's width table steps from the minimum straight to five times it on M4
 and M5. The branches below the clock gates and the register leaves are
 short and keep the default rule, because with the rule on them the filter
 bank's 84 gated branches overflowed the global routing around them.
+
+Leakage recovery
+----------------
+
+After the ECO, cells move toward RVT by setup slack at SS on the extracted
+wires of the routed database: SLVT to LVT and LVT to RVT, one step a round,
+in rounds that take the cells whose worst slack is above 250, 160, 110, 80,
+60, 45, 35, 25, 18 and 12 ps. Clock tree cells and clock gates keep their
+flavour. After each round, the round's swaps on the worst failing paths, or
+on the cells that load those paths' nets, are given back until setup is at
+its level before recovery (or 5 ps, if that is lower) and hold at its level
+before recovery (or 5 ps). The flavours share a footprint, so the swaps
+change no wire. ``scripts/vt_leakage.py`` reports each flavour's cell count
+and its leakage from the kit's Liberty at TT, SS and FF.
 
 RTL freeze
 ----------

@@ -21,7 +21,7 @@ VT_DB ?= $(BUILD_DIR)/final.odb
 CHECK_STAGE ?= final
 CHECK_SPEF ?= $(if $(filter final,$(CHECK_STAGE)),$(BUILD_DIR)/final.spef)
 
-.PHONY: vt-mix clock-check
+.PHONY: vt-mix vt-leakage clock-check
 
 vt-mix:
 	CHECK_DB=$(VT_DB) $(OPENROAD) scripts/check_vt_mix.tcl 2>&1 | tee $(BUILD_DIR)/check_vt_mix.log
@@ -29,3 +29,8 @@ vt-mix:
 clock-check:
 	CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF=$(CHECK_SPEF) \
 	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD_DIR)/check_clocks_$(CHECK_STAGE).log
+
+# per-Vt cell count and leakage of the final netlist, from the kit's Liberty
+VT_NETLIST ?= $(BUILD_DIR)/final.v
+vt-leakage:
+	python3 scripts/vt_leakage.py $(VT_NETLIST) $(PLATFORM_DIR)/lib/NLDM 2>&1 | tee $(BUILD_DIR)/vt_leakage.txt

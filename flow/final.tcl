@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/extract.tcl
-load_design eco
+load_design leakage
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -130,7 +130,7 @@ if {[info exists ::env(CTS_OPTIONS)]} {
   set cts_options $::env(CTS_OPTIONS)
 }
 # stages whose database holds a built clock tree
-set tree_stages {cts repair route_global route eco final}
+set tree_stages {cts repair route_global route eco leakage final}
 set route_adjustment 0.25
 
 # scan, chains 0 to 6 on clk_core, 7 on pclk
@@ -161,6 +161,22 @@ set eco_setup_margin 20
 set eco_hold_margin 5
 set eco_flop_slew 250
 set eco_flop_sizes {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+
+# leakage recovery
+# setup slack kept at SS (or the slack before recovery, if lower)
+set leakage_setup_margin 5
+# a swap moves the clock leaves and the loads of the paths around it by a
+# few tenths of a ps, which this much of the floor allows (ps)
+set leakage_tolerance 0.3
+# a round swaps the cells whose worst slack is above its threshold (ps); a
+# path then slows by up to a fifth of its cell delay, so the first round
+# takes only paths that can lose that much
+set leakage_thresholds {250 160 110 80 60 45 35 25 18 12}
+# cells whose output slew is above this (ps) keep their flavour
+set leakage_max_slew 200
+# failing paths read per give-back pass
+set leakage_paths 200
+
 # every flavour, since a gap takes the filler of its neighbours' implant
 set fill_cells {}
 foreach vt $vt_tags {

@@ -20,3 +20,4 @@ views-files:
 	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/pvm.v
 	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/pvm.spef
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/pvm.gds
+	python3 scripts/vt_leakage.py $(BUILD_DIR)/final.v $(PLATFORM_DIR)/lib/NLDM > $(VIEWS_DIR)/pvm_vt_leakage.txt

@@ -173,3 +173,19 @@ counts 8,843.
 The clock check has not been seen to pass, because no database meets its
 limits yet, and it has not been run on extracted parasitics, because no
 routed database exists.
+
+Per-Vt leakage report
+---------------------
+
+``scripts/vt_leakage.py`` (``make vt-leakage``), added with the leakage
+stage, counts a netlist's cells by flavour and adds up their leakage from
+the Liberty files that the flow reads. It was run on 2026-12-23:
+
+* on clone-3's ``final.v``: pass, 22,521 LVT, 47,760 RVT and 2,290 SLVT
+  cells, 100.2 µW of standard-cell leakage at TT (862.0 µW at SS, 58.9 µW
+  at FF);
+* on a missing netlist: ``vt-leakage: FAIL no netlist /nonexistent``;
+* on a netlist with a cell of no known flavour: ``vt-leakage: FAIL 1 cell
+  types with no flavour, first FOOx1_ASAP7_75t_Q``;
+* on a netlist with an RVT cell that no Liberty file describes:
+  ``vt-leakage: FAIL NOPEx1_ASAP7_75t_R is in no RVT TT Liberty file``.

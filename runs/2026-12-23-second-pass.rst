@@ -199,3 +199,18 @@ Of the own checks, scan shift, four-state, floorplan and Vt mix passed. The
 clock check failed: insertion 456.8 ps at SS and 260.4 ps at FF, skew
 119.9 ps at SS and 65.8 ps at FF, against 300 ps and 40 ps. Not run on
 clone-3: ``make views`` and the layout picture, which is still clone-2's.
+
+Sign-off on the new pending list
+--------------------------------
+
+``signoff run signoff/pvm.toml --record -j 8`` was run again on the clone-3
+build after the clone was moved to d3838d6, whose only change to what the
+command reads is the shorter ``signoff/pending``:
+
+::
+
+    SIGNOFF PASS pvm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equalled the first run's, so ``signoff.csv`` did not change.
+The clock check's row stays in ``signoff/pending``; the command does not
+judge it.

@@ -109,12 +109,23 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - 0
      - 9,812
      - 63.5%
+   * - clone-3
+     - c2df2f7 to 1f21bc2
+     - ECO, final, GDS, sign-off
+     - 72,571
+     - +3.7
+     - 0
+     - +2.2 ps at FF (sign-off)
+     - none
+     - 0
+     - 10,032
+     - 64.5%
 
 Rows from tree-balanced on use propagated clocks. The scout, clone-1 and
 clone-2 timing is the flow's own after extraction in the final stage;
-sign-off read −6.5 ps for clone-1 and −8.1 ps for clone-2. Sign-off's
-figures for clone-2 are in ``signoff.csv``, and both runs' in the sign-off
-record.
+sign-off read −6.5 ps for clone-1, −8.1 ps for clone-2 and +3.7 ps for
+clone-3. Sign-off's figures for clone-3 are in ``signoff.csv``; clone-1's
+and clone-2's are in the sign-off record.
 
 Records
 -------
@@ -126,6 +137,7 @@ Records
 * ``2026-12-23-tree.rst``: balanced clock tree, and two constraint faults.
 * ``2026-12-23-route.rst``: first routed pass, the scout and clone-1.
 * ``2026-12-23-signoff.rst``: the first full sign-off runs, on clone-1 and clone-2.
+* ``2026-12-23-second-pass.rst``: the fixes of clone-2's failures, and clone-3.
 
 ``pvm_final.png`` is the final database of clone-2 drawn by ``make image``
 in the same colours. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``

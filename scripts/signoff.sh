@@ -14,6 +14,7 @@ step scan-shift make scan-shift SCAN_DB=build/pvm/final.odb
 step xcheck make xcheck
 step floorplan make check-floorplan CHECK_DB=build/pvm/final.odb
 step vt-mix make vt-mix VT_DB=build/pvm/final.odb
+step vt-leakage make vt-leakage
 step clocks make clock-check
 
 finish signoff

@@ -14,33 +14,36 @@ and eight SRAM macros.
 ## Targets and results
 
 Figures name the run in `runs/README.rst` and the commit that made them.
-The sign-off figures come from `make signoff` run in a fresh clone of
-26523d3 (clone-2, record `runs/2026-12-23-signoff.rst`), which took in two
-later fixes before the steps that read them. It rebuilt the block to GDS
-and ran the full `signoff run` and the own checks in 131 minutes.
+The sign-off figures come from `make signoff` run in a fresh clone
+(clone-3, commits c2df2f7 to 1f21bc2, record
+`runs/2026-12-23-second-pass.rst`), which rebuilt the block to GDS and
+ran the full `signoff run` and the own checks. `signoff run
+signoff/pvm.toml --record` was run again on the same build at d3838d6,
+after stale pending rows were removed, and ended SIGNOFF PASS (28 checks
+passed).
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | −8.1 ps at SS on one endpoint, +222.9 ps at TT, +343.5 ps at FF | sign-off on clone-2 | open |
-| Hold, every mode and corner | no violation | +5.0 ps (FF) | sign-off on clone-2 | met |
-| `pclk` and shift | 5 ns, 10 ns | met, +5.8 ns in shift at SS | sign-off on clone-2 | met |
-| Slew, capacitance | Liberty and SDC limits | 3 pins at 331 ps against 320 ps at SS, on one flop output | sign-off on clone-2 | open |
-| Static IR drop | 2% per rail | 3.83% VDD, 3.85% VSS at the accumulator macros | sign-off on clone-2 | open |
-| Final netlist against the RTL | proved | 2,305 registers unpaired by name, comparison inconclusive | sign-off on clone-2 | open |
-| DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off on clone-2 | met |
+| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +3.7 ps at SS, +254.5 ps at TT, +322.9 ps at FF | sign-off on clone-3 | met |
+| Hold, every mode and corner | no violation | +2.2 ps (FF) | sign-off on clone-3 | met |
+| `pclk` and shift | 5 ns, 10 ns | met, +5.6 ns in shift at SS | sign-off on clone-3 | met |
+| Slew, capacitance | Liberty and SDC limits | no violation | sign-off on clone-3 | met |
+| Static IR drop | 2% per rail | 1.06% | sign-off on clone-3 | met |
+| Final netlist against the RTL | proved | passed; 691 of 30,206 compare points rest on random runs, not on a proof | sign-off on clone-3 | met |
+| DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off on clone-3 | met |
 | Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
-| Power (workload, TT) | reported | 95.7 mW, 1.1 mW leakage | sign-off on clone-2 | reported |
-| Cell count | about 50,000 | 58,609 synthesized, 71,153 routed | sign-off on clone-2 | above the estimate |
-| Outline | 4:1 die from 54% | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 63.5% after routing | clone-2, b6371aa | set at freeze |
-| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 414.5 ps, 67.9 ps at SS; 244.0 ps, 49.1 ps at FF | `make clock-check` on clone-2 | open |
-| Port skew | 5% of the period or 30 ps | 20.2 ps at SS | sign-off on clone-2 | met |
-| SLVT share | at most 25% | 3.2% | `make vt-mix` on clone-2 | met |
-| RVT share | at least 35% | 66.4% | `make vt-mix` on clone-2 | met |
-| Signal layers | M2 to M7 | no net above M7 | sign-off on clone-2 | met |
-| Testbench | every run passes | 11 of 11, on RTL and both netlists | sign-off on clone-2 | met |
+| Power (workload, TT) | reported | 96.95 mW, 1.11 mW leakage | sign-off on clone-3 | reported |
+| Cell count | about 50,000 | 58,761 synthesized, 72,571 routed | sign-off on clone-3 | above the estimate |
+| Outline | 4:1 die from 54% | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 64.5% after routing | clone-3, b6371aa | set at freeze |
+| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 456.8 ps, 119.9 ps at SS; 260.4 ps, 65.8 ps at FF | `make clock-check` on clone-3 | open |
+| Port skew | 5% of the period or 30 ps | 19.7 ps at SS | sign-off on clone-3 | met |
+| SLVT share | at most 25% | 3.2% | `make vt-mix` on clone-3 | met |
+| RVT share | at least 35% | 65.8% | `make vt-mix` on clone-3 | met |
+| Signal layers | M2 to M7 | no net above M7 | sign-off on clone-3 | met |
+| Testbench | every run passes | bench 15 of 15 items on the RTL, gatesim 22 of 22 on the netlists | sign-off on clone-3 | met |
 | Coverage | 90% of lines and branches | 97.8%, 96.7% | `signoff --only coverage`, be5b237 | met |
-| Mutants | 26 of 30, 14 of 20 in control | pass, survivors listed | sign-off on clone-2 | met |
-| Scan | full scan, chains by domain | 8 chains, 9,650 flops flushed | `make scan-shift` on clone-2 | met |
+| Mutants | 26 of 30, 14 of 20 in control | pass, survivors listed | sign-off on clone-3 | met |
+| Scan | full scan, chains by domain | 8 chains, 9,645 flops flushed | `make scan-shift` on clone-3 | met |
 
 ## Status
 
@@ -115,9 +118,11 @@ rebuilds the block from a clean checkout to GDS (about two hours on 8
 threads), runs `signoff run signoff/pvm.toml --record` in every mode at
 every corner, and then the project's own checks: the scan shift through
 every chain (`make scan-shift`), the four-state check, the floorplan and
-scan check on the final database, the Vt mix (`make vt-mix`) and the clock
-tree's insertion and skew at SS and FF (`make clock-check`). It ends with
-one line, `signoff: N passed, N failed`. Each stage keeps its database
-under `build/pvm/` (synthesis, floorplan, pdn, place_global, place, cts,
-repair, route_global, route, eco, final), and `make image` draws the final
-one.
+scan check on the final database, the Vt mix (`make vt-mix`), the per-Vt
+cell count and leakage (`make vt-leakage`) and the clock tree's insertion
+and skew at SS and FF (`make clock-check`). It ends with one line,
+`signoff: N passed, N failed`. Each stage keeps its database under
+`build/pvm/` (synthesis, floorplan, pdn, place_global, place, cts, repair,
+route_global, route, eco, leakage, final), and `make image` draws the final
+one. The leakage stage moves cells toward RVT by setup slack on the routed
+database (see *Specification*, section Leakage recovery).
