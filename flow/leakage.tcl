@@ -94,8 +94,12 @@ extract_routed $out/leakage.spef
 set report [open $out/leakage.rpt w]
 set setup_before [worst max ss]
 set hold_before [worst_hold]
-set setup_floor [expr {min($setup_before, $leakage_setup_margin) - $leakage_tolerance}]
-set hold_floor [expr {min($hold_before, $eco_hold_margin) - $leakage_tolerance}]
+# the tolerance takes no floor below zero that was not there before
+proc floor_of {before margin} {
+  return [expr {min($before, max(0.0, min($before, $margin) - $::leakage_tolerance))}]
+}
+set setup_floor [floor_of $setup_before $leakage_setup_margin]
+set hold_floor [floor_of $hold_before $eco_hold_margin]
 puts $report [format "%-22s %.1f ps" setup_ss_before $setup_before]
 puts $report [format "%-22s %.1f ps" hold_before $hold_before]
 puts $report [format "%-22s %.1f ps" setup_floor $setup_floor]
