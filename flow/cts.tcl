@@ -45,17 +45,6 @@ set clock_buffer BUFx12_ASAP7_75t_$primary_vt
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable {*}$cts_options -repair_clock_nets -apply_ndr none
 
-# root buffer at the clock port
-# The tree's root stands in the middle of the sinks, 20 to 30 um from the
-# port, and the port's assumed driver (a BUFx2) is slow on that wire. A strong
-# buffer just inside the port drives it instead.
-set port_box [[$block findBTerm clk_core] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {[$port_box yMax] + $clock_root_offset * [$block getDbUnitsPerMicron]}]
-insert_buffer -net [get_nets clk_core] -buffer_cell ${clock_root_buffer}_$primary_vt \
-  -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]] \
-  -buffer_name clkbuf_port_clk_core -net_name clk_core_root
-
 # macro leaves
 set index 0
 dict for {macro pins} $macro_pins {
@@ -102,13 +91,24 @@ dict for {macro pins} $macro_pins {
   incr index
 }
 
-source flow/clock_leaves.tcl
+proc leaf_means {corner} {
+  estimate_parasitics -placement
+  set by_net {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend by_net [$net getName] [expr {1e12 * [dict get $corners $corner]}]
+  }
+  set means {}
+  dict for {name times} $by_net {
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
 
-# late register leaves
-# The tree builder hangs a few small clusters on a branch far from them (up
-# to 100 um of wire), which makes them the latest leaves of the tree. Their
-# sinks join the nearest earlier leaf of the same branch.
-rehang_late_sinks [leaf_means ss] $balance_window $rehang_reach
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
 
 # macro leaves that arrive late move up the tree
 # A register file's two clock pins load its buffer with about 50 fF, so a

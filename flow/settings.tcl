@@ -115,13 +115,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_wire_layer M5
 set clock_rule_layers {M4 M5 M6 M7}
-# the clock gates' tree (the builder's "macro" tree) in clusters of up to 12
-# gates within 60 um, not 4 within 84: 35 ps less insertion on the estimate
-set cts_options {-macro_clustering_size 12 -macro_clustering_max_diameter 60}
-set clock_root_buffer BUFx24_ASAP7_75t
-set clock_root_offset 4
-# a late leaf's sinks join an earlier leaf of the same branch within this (um)
-set rehang_reach 40
+set cts_options {}
 set balance_rounds 3
 set balance_window 30
 # a few leaves with long wires would otherwise set the target for all
