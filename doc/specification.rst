@@ -469,14 +469,7 @@ layout flow.
 The ``clk_core`` tree is built on the placed design with BUFx12 LVT
 buffers, its wires estimated on M5 and routed on M4 to M7. The clock gates
 are swapped to LVT before the tree, so gated and free branches scale alike
-between corners. The tree builder gives the 165 clock gates a tree of their
-own above their branches, built here in clusters of up to 12 gates within
-60 µm. A BUFx24 just inside the ``clk_core`` port drives the wire to the
-tree's root, in place of the port's assumed BUFx2. A register leaf that
-arrives more than 30 ps after the median leaf gives its registers to the
-nearest leaf of the same branch (the same clock gate, or none) within
-40 µm that arrives at least 15 ps earlier, and a leaf left without
-registers is taken out with the buffers above it that then drive nothing.
+between corners.
 The macros' clock pins leave the net before the tree is
 built, and each then hangs on a buffer of its own beside the pin, one level
 above the nearest ungated register's leaf. A register file's two clock pins

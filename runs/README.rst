@@ -120,12 +120,35 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - 0
      - 10,032
      - 64.5%
+   * - clone-4
+     - 3a3fe7d, e5fcfa8 (reverted by 8cf5582)
+     - leakage, final, GDS, sign-off
+     - 71,858
+     - +0.7
+     - 0
+     - +1.5 ps (sign-off)
+     - none
+     - 0
+     - 9,905
+     - 63.9%
+   * - clone-Y
+     - 3bb7467 on clone-3's stages
+     - leakage, final, GDS, sign-off
+     - 72,571
+     - +3.4
+     - 0
+     - +4.1 ps (sign-off)
+     - none
+     - 0
+     - 10,032
+     - 64.5%
 
 Rows from tree-balanced on use propagated clocks. The scout, clone-1 and
 clone-2 timing is the flow's own after extraction in the final stage;
 sign-off read −6.5 ps for clone-1, −8.1 ps for clone-2 and +3.7 ps for
-clone-3. Sign-off's figures for clone-3 are in ``signoff.csv``; clone-1's
-and clone-2's are in the sign-off record.
+clone-3. The clone-4 and clone-Y setup and hold figures are sign-off's.
+Sign-off's figures for clone-Y are in ``signoff.csv``; the others' are in
+their records.
 
 Records
 -------
@@ -138,8 +161,9 @@ Records
 * ``2026-12-23-route.rst``: first routed pass, the scout and clone-1.
 * ``2026-12-23-signoff.rst``: the first full sign-off runs, on clone-1 and clone-2.
 * ``2026-12-23-second-pass.rst``: the fixes of clone-2's failures, and clone-3.
+* ``2026-12-23-third-pass.rst``: tree variants, leakage recovery, clone-4 and clone-Y.
 
-``pvm_final.png`` is the final database of clone-2 drawn by ``make image``
+``pvm_final.png`` is the final database of clone-Y drawn by ``make image``
 in the same colours. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
 dark blue, front end B cyan, bank green, statistics orange, correlator red,

@@ -14,52 +14,53 @@ and eight SRAM macros.
 ## Targets and results
 
 Figures name the run in `runs/README.rst` and the commit that made them.
-The sign-off figures come from `make signoff` run in a fresh clone
-(clone-3, commits c2df2f7 to 1f21bc2, record
-`runs/2026-12-23-second-pass.rst`), which rebuilt the block to GDS and
-ran the full `signoff run` and the own checks. `signoff run
-signoff/pvm.toml --record` was run again on the same build at d3838d6,
-after stale pending rows were removed, and ended SIGNOFF PASS (28 checks
-passed).
+The sign-off figures come from clone-Y (record `runs/2026-12-23-third-pass.rst`):
+`make signoff` in a fresh clone of 3bb7467 with the tree of clone-3
+(c2df2f7 to 1f21bc2, whose databases up to the ECO it took), the leakage
+stage and the final stage. Its `signoff run signoff/pvm.toml --record`
+ended SIGNOFF PASS (28 checks passed), and `runs/signoff.csv` holds its
+figures.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +3.7 ps at SS, +254.5 ps at TT, +322.9 ps at FF | sign-off on clone-3 | met |
-| Hold, every mode and corner | no violation | +2.2 ps (FF) | sign-off on clone-3 | met |
-| `pclk` and shift | 5 ns, 10 ns | met, +5.6 ns in shift at SS | sign-off on clone-3 | met |
-| Slew, capacitance | Liberty and SDC limits | no violation | sign-off on clone-3 | met |
-| Static IR drop | 2% per rail | 1.06% | sign-off on clone-3 | met |
-| Final netlist against the RTL | proved | passed; 691 of 30,206 compare points rest on random runs, not on a proof | sign-off on clone-3 | met |
-| DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off on clone-3 | met |
+| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +3.4 ps at SS, +248.5 ps at TT, +320.0 ps at FF | sign-off on clone-Y | met |
+| Hold, every mode and corner | no violation | +4.1 ps | sign-off on clone-Y | met |
+| `pclk` and shift | 5 ns, 10 ns | met, +5.4 ns in shift at SS | sign-off on clone-Y | met |
+| Slew, capacitance | Liberty and SDC limits | no violation | sign-off on clone-Y | met |
+| Static IR drop | 2% per rail | 1.05% | sign-off on clone-Y | met |
+| Final netlist against the RTL | proved | passed; 691 of 30,206 compare points rest on random runs, not on a proof | sign-off on clone-Y | met |
+| DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off on clone-Y | met |
 | Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
-| Power (workload, TT) | reported | 96.95 mW, 1.11 mW leakage | sign-off on clone-3 | reported |
-| Cell count | about 50,000 | 58,761 synthesized, 72,571 routed | sign-off on clone-3 | above the estimate |
-| Outline | 4:1 die from 54% | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 64.5% after routing | clone-3, b6371aa | set at freeze |
-| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 456.8 ps, 119.9 ps at SS; 260.4 ps, 65.8 ps at FF | `make clock-check` on clone-3 | open |
-| Port skew | 5% of the period or 30 ps | 19.7 ps at SS | sign-off on clone-3 | met |
-| SLVT share | at most 25% | 3.2% | `make vt-mix` on clone-3 | met |
-| RVT share | at least 35% | 65.8% | `make vt-mix` on clone-3 | met |
-| Signal layers | M2 to M7 | no net above M7 | sign-off on clone-3 | met |
-| Testbench | every run passes | bench 15 of 15 items on the RTL, gatesim 22 of 22 on the netlists | sign-off on clone-3 | met |
+| Power (workload, TT) | reported | 96.47 mW, 1.07 mW leakage (macros about 1.0 mW) | sign-off on clone-Y | reported |
+| Cell count | about 50,000 | 58,761 synthesized, 72,571 routed | sign-off on clone-Y | above the estimate |
+| Outline | 4:1 die from 54% | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 64.5% after routing | clone-Y, b6371aa | set at freeze |
+| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 456.6 ps, 119.9 ps at SS; 260.3 ps, 65.7 ps at FF | `make clock-check` on clone-Y | open |
+| Port skew | 5% of the period or 30 ps | 19.7 ps at SS | sign-off on clone-Y | met |
+| SLVT share | at most 25% | 1.9% | `make vt-mix` on clone-Y | met |
+| RVT share | at least 35% | 89.1% | `make vt-mix` on clone-Y | met |
+| Leakage recovery, per-Vt report | recovered after closure, reported by flavour | 17,408 cells moved up one Vt step; standard-cell leakage 100.2 to 58.0 µW at TT | `make vt-leakage` on clone-3 and clone-Y | met |
+| Signal layers | M2 to M7 | no net above M7 | sign-off on clone-Y | met |
+| Testbench | every run passes | bench 15 of 15 items on the RTL, gatesim 22 of 22 on the netlists | sign-off on clone-Y | met |
 | Coverage | 90% of lines and branches | 97.8%, 96.7% | `signoff --only coverage`, be5b237 | met |
-| Mutants | 26 of 30, 14 of 20 in control | pass, survivors listed | sign-off on clone-3 | met |
-| Scan | full scan, chains by domain | 8 chains, 9,645 flops flushed | `make scan-shift` on clone-3 | met |
+| Mutants | 26 of 30, 14 of 20 in control | pass, survivors listed | sign-off on clone-Y | met |
+| Scan | full scan, chains by domain | 8 chains, 9,645 flops flushed | `make scan-shift` on clone-Y | met |
 
 ## Status
 
-`make signoff` in a fresh clone (clone-3, commits c2df2f7 to 1f21bc2,
-record `runs/2026-12-23-second-pass.rst`) rebuilt the block to GDS, and
-every check of `signoff run` passed on it: setup +3.7 ps, hold +2.2 ps,
-static drop 1.06%, slew, and the comparison with the RTL. The run ended
-SIGNOFF FAIL only because four rows of `signoff/pending` no longer had a
-failure under them; they were removed after the run, and the command has
-not been run again on the new list. The own clock tree check fails
-(insertion 456.8 ps, skew 119.9 ps at SS, against 300 ps and 40 ps) and is
-the one row left in `signoff/pending`. The target table below still gives
-the clone-2 figures except where this paragraph updates them. The RTL
-changed once after the freeze at ec57be3 (see *Specification*, section RTL
-freeze). The macros have typical views only, so their paths are estimates.
-Hand-off views are written by `make views` (see *Integration*).
+The block is signed off: `make signoff` on clone-Y (clone-3's stages up to
+the ECO, then leakage recovery and the final stage, record
+`runs/2026-12-23-third-pass.rst`) ended SIGNOFF PASS with 28 checks passed,
+setup +3.4 ps and hold +4.1 ps. Leakage recovery moved 17,408 cells one Vt
+step toward RVT (LVT 31.0% to 9.1%, RVT 65.8% to 89.1%) and took the
+standard cells' leakage at TT from 100.2 to 58.0 µW. One target is not met:
+the own clock tree check reads an insertion of 456.6 ps and a skew of
+119.9 ps at SS, against the plan's 300 ps and 40 ps, and is the one row in
+`signoff/pending`. A changed tree (clone-4, in the same record) cut the
+insertion to 405.9 ps but left the skew at 120.8 ps and failed the
+command's clock slew check, so it was reverted. The RTL changed once after
+the freeze at ec57be3 (see *Specification*, section RTL freeze). The
+macros have typical views only, so their paths are estimates. Hand-off
+views are written by `make views` (see *Integration*).
 
 The correlator runs with six lanes (768 lags) and eight macros, because six
 lanes bring the cell count nearest the planned 50,000 (see the lane count
