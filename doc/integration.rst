@@ -6,11 +6,10 @@ chip team places it as a macro of class BLOCK and times it with the Liberty
 models of the slow and fast corners, or flat with its netlist and SPEF.
 Every view is written from the final database by ``make views``.
 
-The figures below were measured on the final database of the clone-2
-sign-off run. That database predates the current power grid, clock tree and
-ECO settings, so a block rebuilt from this checkout will differ in its
-supply straps and in its clock and port timing. The views written from the
-rebuilt database are the reference for the chip.
+The figures below were measured on the views that ``make views`` wrote from
+the final database of clone-Y, the run that signed the block off (record of
+2026-12-23, third pass), except where a paragraph names clone-2. The views
+written from a rebuilt database are the reference for the chip.
 
 Hand-off files
 --------------
@@ -32,6 +31,9 @@ The views are written to ``build/pvm/views/`` (``VIEWS_DIR``).
      - Final netlist, without tap and filler cells and without supply ports
    * - ``pvm.spef``
      - Parasitics of the routed block, extracted with the kit's rules
+   * - ``pvm_vt_leakage.txt``
+     - Standard cells by Vt flavour with their Liberty leakage at TT, SS
+       and FF (``scripts/vt_leakage.py``)
    * - ``pvm_ss.lib``, ``pvm_ff.lib``
      - Timing models, library ``pvm_ss`` and ``pvm_ff``, cell ``pvm``
    * - ``pvm_ss.sdc``, ``pvm_ff.sdc``
@@ -84,18 +86,21 @@ Power
 -----
 
 The grid ends on M9, and the block's supply pins ``VDD`` and ``VSS`` are its
-M9 straps, 1.6 µm wide and running north to south from y = 1.071 µm to
-y = 73.179 µm. M8 and M9 carry only power. In the clone-2 database there are
-14 straps of each net, in pairs 0.4 µm apart at a pitch of 21.6 µm (``VSS``
-from x = 2.28 µm, ``VDD`` from x = 4.28 µm). The current grid settings place
-the M9 straps at a pitch of 10.8 µm, so a rebuilt block has about twice as
-many. The chip grid must connect to every strap. The abstract obstructs
+M9 straps, 1.6 µm wide and running north to south. M8 and M9 carry only
+power. The straps of each net stand at a pitch of 10.8 µm; sign-off's
+static drop analysis of clone-Y found 27 ``VDD`` and 28 ``VSS`` straps fed.
+The chip grid must connect to every strap. The abstract obstructs
 every layer from M1 to M9 between x = 1.08 µm and x = 295.92 µm over the
 full height, pins included, so the chip routes nothing across the block.
 
-The block's static IR drop and the current on each M9 strap are not stated
-here, because neither was measured on the database that these views come
-from.
+Sign-off's static analysis of clone-Y, with ideal supplies on every M9
+strap and the workload's power at TT (96.47 mW), read a worst drop of
+1.05%. ``scripts/strap_current.py`` on that analysis's segment currents
+gives 137.8 mA into each net. The most loaded straps stand over the
+accumulator register files: 16.1 mA on the ``VDD`` strap at x = 187.9 µm
+and 14.5 mA on the ``VSS`` strap at x = 185.9 µm; straps over the east end
+of the correlator carry under 0.2 mA. The chip's bumps or straps should
+therefore not be placed for an even share.
 
 Clocks and port budgets
 -----------------------
@@ -184,15 +189,15 @@ registers (rise and fall).
      - FF min
      - FF max
    * - ``clk_core``
-     - 280.1, 309.1 ps
-     - 362.5, 386.8 ps
-     - 169.3, 174.9 ps
-     - 226.5, 237.1 ps
+     - 275.6, 308.1 ps
+     - 408.1, 434.8 ps
+     - 170.2, 176.1 ps
+     - 243.9, 252.9 ps
    * - ``pclk``
-     - 93.3, 103.2 ps
-     - 106.2, 116.1 ps
-     - 56.9, 58.7 ps
-     - 67.9, 70.5 ps
+     - 99.4, 109.3 ps
+     - 117.9, 127.2 ps
+     - 62.1, 64.3 ps
+     - 76.3, 79.2 ps
 
 Clock-to-output from the clock pin, the worse of rise and fall at the
 smallest load of the tables (1.44 fF), over the ports of each group:
@@ -206,37 +211,40 @@ smallest load of the tables (1.44 fF), over the ports of each group:
      - FF
    * - ``apb_prdata[31:0]``
      - ``pclk``
-     - 269.4 to 343.0 ps
-     - 148.9 to 179.6 ps
+     - 323.4 to 355.6 ps
+     - 172.0 to 185.0 ps
    * - ``apb_pready``
      - ``pclk``
-     - 300.3 ps
-     - 161.1 ps
+     - 353.8 ps
+     - 185.6 ps
    * - ``irq``
      - ``pclk``
-     - 378.9 ps
-     - 195.6 ps
+     - 552.3 ps
+     - 269.5 ps
    * - ``scan_out[6:0]``
      - ``clk_core``
-     - 449.8 to 557.1 ps
-     - 259.2 to 330.0 ps
+     - 506.3 to 602.5 ps
+     - 284.9 to 323.9 ps
    * - ``scan_out[7]``
      - ``pclk``
-     - 250.3 ps
-     - 140.0 ps
+     - 368.0 ps
+     - 194.2 ps
 
-The worst FF figure of each group is 0.52 to 0.59 of the SS one, so each
-model carries its own corner's delays. Hold at the inputs is large because it includes the
-insertion delay, for example 190.9 ps (SS) and 135.0 ps (FF) at
-``cr_a_data``, and 291.2 ps (SS) and 177.0 ps (FF) at ``rst_core_n``
-against ``clk_core``.
+The worst FF figure of each group is 0.49 to 0.54 of the SS one, so each
+model carries its own corner's delays. These outputs have slack to spare,
+so leakage recovery moved their logic to RVT, and their clock-to-output
+rose against clone-2 (``irq`` from 378.9 to 552.3 ps at SS). Hold at the
+inputs is large because it includes the insertion delay (clone-2's models
+gave, for example, 190.9 ps at SS and 135.0 ps at FF at ``cr_a_data``; the
+clone-Y models were not read for it).
 
-The sessions that wrote the models reported a worst setup slack of +2.5 ps
-at SS and a worst hold slack of +5.0 ps at FF inside the block. An SS
-session set up the same way but with the functional constraints, which
-drive every input with ``BUFx2_ASAP7_75t_R``, read −8.1 ps on one ``u_corr``
-accumulator endpoint and the same hold slack (+18.3 ps at SS). The
-difference comes from the slew of the clock edge at the ``clk_core`` pin.
+The sessions that wrote clone-Y's models reported a worst setup slack of
++3.4 ps at SS and a worst hold slack of +4.1 ps at FF inside the block.
+On clone-2, an SS session set up the same way but with the functional
+constraints, which drive every input with ``BUFx2_ASAP7_75t_R``, read
+−8.1 ps where the models' session read +2.5 ps; the difference comes from
+the slew of the clock edge at the ``clk_core`` pin. That comparison was not
+repeated on clone-Y.
 
 What the views leave out
 ------------------------
@@ -244,8 +252,8 @@ What the views leave out
 * Slew at the clock pins. The models assume an ideal edge at ``clk_core``
   and ``pclk``. Their setup and hold values are scalars and their output
   tables depend on load only, so the chip's clock and input slews do not
-  change them. The −8.1 ps above shows what a BUFx2 drive at the clock pin
-  costs inside the block.
+  change them. The clone-2 comparison above shows what a BUFx2 drive at the
+  clock pin costs inside the block.
 * Scan shift. ``scan_en`` is held at 0, so it has no arc, and shift timing
   at 10 ns is not in the models.
 * Unused inputs. ``apb_penable``, ``apb_pprot[2:0]``, ``apb_paddr[1:0]``

@@ -231,8 +231,10 @@ Open
 * The plan's clock tree figures (insertion at most 300 ps, skew at most
   40 ps at SS) are not met by either tree; the row stays in
   ``signoff/pending``.
-* ``make views`` has not been run on clone-Y, so *Integration* still gives
-  the views' figures of clone-2.
+* ``make views`` was run on clone-Y's build (4 threads) and *Integration*
+  takes its clock tree arcs, clock-to-output and slacks from it; the pin
+  x ranges there are still clone-2's, and the clone-Y models were not read
+  back in OpenSTA.
 * The cause of the 0.6 ps moves of the worst path during leakage recovery,
   away from the swapped cells, their loads and their clock leaves, was not
   found; the bisection and the 0.3 ps tolerance stand in for it.
