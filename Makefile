@@ -39,13 +39,13 @@ $(BUILD_DIR)/synth.v: $(RTL) flow/synth.tcl flow/settings.tcl
 	mkdir -p $(BUILD_DIR)
 	yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/pin_plan.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/pdn.log
 
-$(BUILD_DIR)/place_global.odb: $(BUILD_DIR)/pdn.odb flow/place_global.tcl flow/pins.tcl flow/scan.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/place_global.odb: $(BUILD_DIR)/pdn.odb flow/place_global.tcl flow/scan.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(BUILD_DIR)/place_global.log
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place_global.odb flow/place.tcl flow/report.tcl $(FLOW_COMMON)

@@ -19,7 +19,7 @@ periods, the port budgets and the scan enable.
      - Functional operation, with ``scan_en`` held at 0
    * - ``shift``
      - ``sdc/pvm_shift.sdc``
-     - Scan shift at 100 MHz, with ``scan_en`` held at 1
+     - Scan shift at 100 MHz, with ``scan_en`` free
    * - (flow)
      - ``sdc/pvm_flow.sdc``
      - The functional constraints with ``scan_en`` left free, read by every
@@ -81,8 +81,9 @@ characterized views exist.
 Ports
 -----
 
-Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_R``, and
-every output drives 10 fF. Budgets count from the mean clock arrival at the
+``clk_core`` and ``pclk`` are driven by ``BUFx8_ASAP7_75t_R``, the last
+buffer of the chip's clock tree. Every other input is driven by
+``BUFx2_ASAP7_75t_R``, and every output drives 10 fF. Budgets count from the mean clock arrival at the
 registers. The minimum delay is 0 on every port, so each port keeps its hold
 check.
 
@@ -128,12 +129,15 @@ the interrupt cross the die to the management fabric and take half of the
 shift every port takes 30% of the 10 ns period.
 
 ``scan_en`` is budgeted against ``clk_core``, which clocks seven of the
-eight chains and nearly every clock gate. In ``func`` it is held at 0 and in
-``shift`` at 1. The flow leaves it free but removes its own setup paths,
-since it switches only in shift, where ``pvm_shift.sdc`` times them at the
-10 ns period. Against the functional period those paths missed by 104 ps at
-the early clock gates after the first trees, and repair would have spent
-cells on them.
+eight chains and nearly every clock gate. In ``func`` it is held at 0. In
+``shift`` it is free, since it switches between shift and capture at the
+100 MHz scan clock, so its tree to the 9,645 scan-enable pins and the 165
+clock-gate test enables is timed there with 30% of the period outside, and
+so are both the chain input and the functional input of every scan
+flip-flop. The flow leaves it free as well but removes its setup paths at
+the functional period, which shift times. Against the functional period
+those paths missed by 104 ps at the early clock gates after the first
+trees, and repair would have spent cells on them.
 
 Resets
 ------
@@ -219,13 +223,10 @@ Exceptions
      - func
      - Functional operation keeps the chains and the clock gates' test
        enables off
-   * - ``set_case_analysis 1`` on ``scan_en``
-     - shift
-     - Scan shift holds the enable high, so every scan flip-flop takes its
-       chain input and every clock gate is open
    * - ``set_false_path -setup`` from ``scan_en``
      - flow only
-     - The enable switches only in shift, which times these paths
+     - The enable switches only between shift and capture, and the shift
+       mode times these paths at the scan clock
    * - ``set_max_delay`` of one ``clk_core`` period from ``rst_core_n`` and
        ``presetn``
      - both
@@ -257,9 +258,9 @@ Flow and sign-off
 -----------------
 
 The flow reads ``sdc/pvm_flow.sdc``. OpenSTA passes no clock edge through
-an ICG cell whose enable or test enable is held at 1, so the shift SDC would
-leave every gated register untimed in OpenROAD. With ``scan_en`` free, the
-flow repairs hold on the shift paths too. Sign-off times both modes, the
+an ICG cell whose enable or test enable is held at 1, so a shift mode that
+held ``scan_en`` at 1 would leave every gated register untimed in OpenROAD.
+With ``scan_en`` free, the flow repairs hold on the shift paths too. Sign-off times both modes, the
 functional one at the SS, TT and FF corners and shift at SS and FF.
 
 The design is flat, one block with no hardened partition, so there is no

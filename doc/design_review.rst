@@ -186,3 +186,33 @@ and the specification settles each one.
        zero.
      - ``stats_min``: two-window frames, in which band 7 has no event in
        most frames.
+
+Review of the signed-off database
+---------------------------------
+
+A reading of the first signed-off database, as a block to be handed to chip
+integration, found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R16
+     - medium
+     - Two frames fill both slots, then ``presetn`` is pulsed alone.
+       ``SLOT_STATUS`` reads both slots free, but the core still holds both
+       as filled and drops every later frame. A release cannot free them,
+       since it acts only on a slot whose flag is set, so only a core reset
+       ends it.
+     - While the core sees the ``pclk`` side in reset and for 15
+       ``clk_core`` cycles after, its record of both slots is free. A frame
+       move that ends in that time sets no flag and is counted as dropped,
+       because the ``pclk`` side would miss its event.
+     - ``reset_pclk``: after ``presetn`` alone, with no release and no core
+       reset, the next two frames fill slots 0 and 1 in turn, none is
+       dropped, and both equal the model.

@@ -53,34 +53,62 @@ Outline and pins
 
 The die is 297.00 x 74.25 µm with its origin at 0, 0. The core is
 294.84 x 72.09 µm. Every signal pin is a 0.024 x 0.084 µm shape on M5 at the
-die edge. The short edges carry no pins.
+die edge, centred on an M5 track. The positions are fixed by the floorplan
+(``pin_plan`` in ``flow/settings.tcl``) and do not change between rebuilds.
+``make check-floorplan`` fails when a pin is off its planned position. The
+short edges carry no pins.
+
+Each group below starts at its first pin and runs east, one pin every
+0.432 µm (nine M5 tracks), in the order given. A bus runs in bit order with
+bit 0 at the west end. The x of pin *i* of a group (counted from 0) is its
+first x plus 0.432 *i* µm.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Pins, west to east
      - Count
-     - x range (µm)
+     - First x (µm)
+     - Last x (µm)
    * - north
-     - ``cr_a_valid``, ``cr_a_data[63:0]``, ``cr_b_valid``, ``cr_b_data[63:0]``
-     - 130
-     - 50.6 to 63.0
+     - ``cr_a_valid``, ``cr_a_data[0]`` to ``cr_a_data[63]``
+     - 65
+     - 3.036
+     - 30.684
+   * - north
+     - ``cr_b_valid``, ``cr_b_data[0]`` to ``cr_b_data[63]``
+     - 65
+     - 33.036
+     - 60.684
    * - south
-     - ``apb_*``, ``irq``, ``pclk``, ``presetn``
-     - 93
-     - 68.9 to 116.0
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:13]``,
+       ``apb_pwdata[0:31]``, ``apb_pstrb[0:3]``, ``apb_pprot[0:2]``,
+       ``pclk``, ``presetn``, ``apb_prdata[0:31]``, ``apb_pready``,
+       ``apb_pslverr``, ``irq``, ``scan_in[7]``, ``scan_out[7]``
+     - 95
+     - 72.012
+     - 112.620
    * - south
-     - ``clk_core``, ``scan_in[7:0]``
-     - 9
-     - 125.0 to 125.8
+     - ``scan_in[0:6]``, ``rst_core_n``
+     - 8
+     - 144.012
+     - 147.036
    * - south
-     - ``rst_core_n``, ``scan_out[7:0]``, ``scan_en``
-     - 10
-     - 148.0 to 148.9
+     - ``clk_core``
+     - 1
+     - 148.476
+     - 148.476
+   * - south
+     - ``scan_en``, ``scan_out[0:6]``
+     - 8
+     - 149.916
+     - 152.940
 
-The pin x ranges are those of the clone-2 database and follow the pin
-placer, so they must be taken from the LEF of each new database.
+The carrier-recovery pins stand over the two front ends in zone 1 of the
+floorplan, west of the macro row, and the APB pins under the register file
+in zone 2. ``pclk`` (x = 96.204 µm) sits in the middle of the APB group and
+``clk_core`` at the middle of the south edge, where the clock trunk starts.
 
 Power
 -----

@@ -437,10 +437,26 @@ set stay set, and the core's record of both slots restarts free.
 A ``pclk`` reset alone clears the interrupt status and enable, the slot
 flags and the captured and shadow peak, and ends any transfer on the APB
 side. The core keeps running. It sees the ``pclk`` side in reset, abandons
-any request it holds, and drops any event it has not yet delivered. Slots
-that the core had filled stay marked busy in the core until the core is
-reset, so after a ``pclk`` reset alone software should also reset the core,
-or release both slots.
+any request it holds, and drops any event it has not yet delivered. Its
+record of both slots restarts free, as the slot flags do, and the turn is
+kept, so the next frame goes to the slot that was next before the reset.
+Frames already in the slots are discarded without being counted.
+
+The core sees the ``pclk`` side in reset from the second rising edge of
+``clk_core`` after ``presetn`` falls to the second rising edge after it
+rises (one edge later when ``presetn`` changes within the synchronizer's
+setup window). In every cycle of that interval and in the 15 ``clk_core``
+cycles after it, the core's record shows both slots free, so a close served
+then moves its frame into the slot in turn and is never dropped for want of
+a slot. A move whose last frame-buffer write falls in one of these cycles
+writes its slot, and the turn has passed to the other slot when the move
+began, but the slot stays free, its flag is not set and FRAME_READY is not
+raised. The frame is counted in ``FRAMES_DROPPED`` and raises
+FRAME_DROPPED, an event that is lost if it reaches the ``pclk`` side during
+its reset. A move that ends later is recorded and reported as usual.
+The 15 cycles outlast the time, up to two ``pclk`` cycles after
+``presetn`` rises, in which the ``pclk`` side still ignores events, so every
+frame that the core records sets its slot flag.
 
 While either side is in reset, and for two cycles after, every toggle
 receiver loads its last-seen value from its synchronizer instead of

@@ -1,20 +1,10 @@
-set core [[ord::get_db_block] getCoreArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set core_left [expr {[$core xMin] / double($dbu)}]
-set core_length [expr {[$core dx] / double($dbu)}]
+source flow/pin_plan.tcl
 
-foreach {edge span patterns} $pin_groups {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  lassign $span start end
-  set_io_pin_constraint -pin_names $names \
-    -region $edge:[expr {$core_left + $start * $core_length}]-[expr {$core_left + $end * $core_length}]
+set die [[ord::get_db_block] getDieArea]
+set die_top [ord::dbu_to_microns [$die yMax]]
+
+foreach {name edge x} [planned_pins] {
+  set y [expr {$edge eq "top" ? $die_top : 0}]
+  place_pin -pin_name $name -layer $pin_layer_v -location [list $x $y] \
+    -pin_size $pin_size -force_to_die_boundary
 }
-
-# the short edges carry no pins
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
-  -exclude left:* -exclude right:*

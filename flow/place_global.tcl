@@ -4,11 +4,9 @@ load_design pdn
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# pins follow the cells they serve, within their edge spans, from a quick
-# initial placement. scan_en gets a fanout tree there, because the
-# timing-driven repair would string its 8,800 loads along one buffer chain.
+# scan_en gets a fanout tree from a quick initial placement, because the
+# timing-driven repair would string its 8,800 loads along one buffer chain
 global_placement -skip_io -skip_nesterov_place -density $place_density
-source flow/pins.tcl
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design

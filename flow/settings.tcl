@@ -85,13 +85,23 @@ set macro_row {
   {fakeregfile_128x64 *u_corr*   all pairs {}}
 }
 
-# pins, as fractions of the core length
-set pin_layer_h M4
+# pins
+# Each group starts at its x (um) and runs east in the order given, one pin
+# every nine M5 tracks (0.432 um), which leaves eight free tracks between pins
+# for the abutting block's wires and fits each carrier-recovery port's 65 pins
+# into the 28 um over its front end. Buses run in bit order, low bit west.
 set pin_layer_v M5
-set pin_groups {
-  top    {0.01 0.21} {cr_a_valid cr_a_data[*] cr_b_valid cr_b_data[*]}
-  bottom {0.23 0.39} {apb_* irq pclk presetn}
-  bottom {0.42 0.60} {clk_core rst_core_n scan_en scan_in[*] scan_out[*]}
+set pin_pitch 0.432
+set pin_size {0.024 0.084}
+set pin_plan {
+  top    3.036   {cr_a_valid cr_a_data[0:63]}
+  top    33.036  {cr_b_valid cr_b_data[0:63]}
+  bottom 72.012  {apb_psel apb_penable apb_pwrite apb_paddr[0:13] apb_pwdata[0:31]
+                  apb_pstrb[0:3] apb_pprot[0:2] pclk presetn
+                  apb_prdata[0:31] apb_pready apb_pslverr irq scan_in[7] scan_out[7]}
+  bottom 144.012 {scan_in[0:6] rst_core_n}
+  bottom 148.476 {clk_core}
+  bottom 149.916 {scan_en scan_out[0:6]}
 }
 
 # power grid

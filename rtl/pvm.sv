@@ -129,6 +129,7 @@ module pvm (
   logic [7:0]  fb_rd_addr;
   logic        fb_rd_valid;
   logic [63:0] fb_rd_data;
+  logic        pclk_in_reset;
   logic [1:0]  slot_release;
   logic [1:0]  slot_filled;
   logic        frame_dropped;
@@ -155,6 +156,7 @@ module pvm (
     .fb_rd_addr     (fb_rd_addr),
     .fb_rd_valid    (fb_rd_valid),
     .fb_rd_data     (fb_rd_data),
+    .pclk_in_reset  (pclk_in_reset),
     .slot_release   (slot_release),
     .slot_filled    (slot_filled),
     .frame_dropped  (frame_dropped),
@@ -244,6 +246,7 @@ module pvm (
     .fb_rd_addr     (fb_rd_addr),
     .fb_rd_valid    (fb_rd_valid),
     .fb_rd_data     (fb_rd_data),
+    .pclk_in_reset  (pclk_in_reset),
     .slot_release   (slot_release),
     .slot_filled    (slot_filled),
     .frame_dropped  (frame_dropped),

@@ -11,6 +11,7 @@ module pvm_regs_core (
   output logic        answer_error,
   input  logic [1:0]  release_toggle,
   output logic [5:0]  event_toggle,
+  output logic        pclk_in_reset,
   output logic        stats_enable,
   output logic [15:0] stats_length,
   output logic        fb_rd_req,
@@ -65,7 +66,6 @@ module pvm_regs_core (
   );
 
   // quiet while either side is in reset and for two cycles after
-  logic       pclk_in_reset;
   logic [1:0] quiet_count;
   logic       quiet;
 

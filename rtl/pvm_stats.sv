@@ -20,6 +20,7 @@ module pvm_stats (
   output logic        fb_rd_valid,
   output logic [63:0] fb_rd_data,
 
+  input  logic        pclk_in_reset,
   input  logic [1:0]  slot_release,
   output logic [1:0]  slot_filled,
   output logic        frame_dropped,
@@ -174,6 +175,7 @@ module pvm_stats (
   logic          slot_turn;
   logic          fill_slot;
   logic [1:0]    slot_busy;
+  logic          slot_hold;
 
   logic          engine_ready;
   logic          clear_done;
@@ -193,7 +195,7 @@ module pvm_stats (
   always_comb begin
     if (!dispatch_close) begin
       dispatch_state = STATE_EVENT;
-    end else if (slot_busy[slot_turn]) begin
+    end else if (slot_busy[slot_turn] && !slot_hold) begin
       dispatch_state = STATE_DROP;
     end else begin
       dispatch_state = STATE_MOVE;
@@ -580,12 +582,30 @@ module pvm_stats (
   // slots
   logic       fill_done;
   logic [1:0] fill_mask;
+  logic [3:0] hold_count;
 
   assign fill_done = fb_write_valid && fb_write_last;
   assign fill_mask = fill_done ? (fb_write_address[7] ? 2'b10 : 2'b01) : 2'b00;
 
+  // the record is held free while the pclk side is seen in reset and for 15 cycles after,
+  // since the pclk side drops slot events until two pclk cycles after presetn rises.
+  // a fill that ends in that time is counted as a dropped frame instead of being reported
+  localparam logic [3:0] SLOT_HOLD_CYCLES = 4'd15;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      hold_count <= '0;
+    end else if (pclk_in_reset) begin
+      hold_count <= SLOT_HOLD_CYCLES;
+    end else if (hold_count != '0) begin
+      hold_count <= hold_count - 1'b1;
+    end
+  end
+
+  assign slot_hold = pclk_in_reset || hold_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset || slot_hold) begin
       slot_busy <= '0;
       slot_filled <= '0;
     end else begin
@@ -651,7 +671,7 @@ module pvm_stats (
       event_dropped <= 1'b0;
     end else begin
       frame_closed_pulse <= frame_closed;
-      frame_dropped <= frame_closed && state == STATE_DROP;
+      frame_dropped <= (frame_closed && state == STATE_DROP) || (fill_done && slot_hold);
       event_dropped <= event_drop;
     end
   end

@@ -189,3 +189,22 @@ the Liberty files that the flow reads. It was run on 2026-12-23:
   types with no flavour, first FOOx1_ASAP7_75t_Q``;
 * on a netlist with an RVT cell that no Liberty file describes:
   ``vt-leakage: FAIL NOPEx1_ASAP7_75t_R is in no RVT TT Liberty file``.
+
+Planned pin positions
+---------------------
+
+``scripts/check_floorplan.tcl`` holds every signal pin to the position that
+``planned_pins`` (``flow/pin_plan.tcl``) computes from the pin plan in
+``flow/settings.tcl``: its edge, the x of its centre within 0.5 nm, layer
+M5 and a fixed placement status, with no pin outside the plan and no planned
+pin missing. It was run on 2026-12-23 on the floorplan database of the
+closure pass:
+
+* as built: ``ok signal pins fixed at their planned positions``, with the
+  other two pin checks passing;
+* on a copy with ``cr_b_data[17]`` moved east by one M5 track (48 nm):
+  ``FAIL signal pins fixed at their planned positions (1:
+  {cr_b_data[17](40.860,74.166 M5, planned top 40.812)})``.
+
+The scan chain checks fail on a floorplan database, since the chains are
+stitched after global placement.

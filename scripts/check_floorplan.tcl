@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/macro_row.tcl
+source flow/pin_plan.tcl
 
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -140,15 +141,13 @@ foreach row [$block getRows] {
 }
 check "no row under a macro or its halo" [expr {$rows_under == 0}] "($rows_under)"
 
-# pins
-set pin_edges {}
-foreach {edge span patterns} $pin_groups {
-  foreach pattern $patterns {
-    dict set pin_edges [string map {[ \\[ ] \\]} $pattern] [list $edge $span]
-  }
+# pins at their planned positions
+set planned {}
+foreach {name edge x} [planned_pins] {
+  dict set planned $name [list $edge $x]
 }
 set misplaced {}
-set unplaced {}
+set unplanned {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -162,31 +161,27 @@ foreach bterm [$block getBTerms] {
       && [llength [lsearch -all -inline -not -exact $layers $supply_pin_layer]] == 0}] "([lsort -unique $layers])"
     continue
   }
-  set rule ""
-  dict for {pattern value} $pin_edges {
-    if {[string match $pattern $name]} {
-      set rule $value
-    }
-  }
   set bpins [$bterm getBPins]
-  if {[llength $bpins] == 0 || $rule eq ""} {
-    lappend unplaced $name
+  if {![dict exists $planned $name] || [llength $bpins] != 1} {
+    lappend unplanned $name
     continue
   }
-  lassign $rule edge span
+  lassign [dict get $planned $name] edge planned_x
+  dict unset planned $name
   set box [$bterm getBBox]
   set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
   set at_edge [expr {$edge eq "top" ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
-  set low [expr {$core_left + [lindex $span 0] * $core_length}]
-  set high [expr {$core_left + [lindex $span 1] * $core_length}]
   set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
-  if {!$at_edge || $x < $low || $x > $high || $layer ne $pin_layer_v} {
-    lappend misplaced [format "%s(%.1f,%.1f %s)" $name $x [um [$box yMin]] $layer]
+  set fixed [expr {[[lindex $bpins 0] getPlacementStatus] in {FIRM LOCKED COVER}}]
+  if {!$at_edge || abs($x - $planned_x) > 0.0005 || $layer ne $pin_layer_v || !$fixed} {
+    lappend misplaced [format "%s(%.3f,%.3f %s, planned %s %.3f)" $name $x [um [$box yMin]] $layer $edge $planned_x]
   }
 }
-check "every signal pin placed under a rule" [expr {[llength $unplaced] == 0}] "($unplaced)"
-check "signal pins on their edge and span" [expr {[llength $misplaced] == 0}] \
+check "every signal pin planned, one shape each" [expr {[llength $unplanned] == 0}] "($unplanned)"
+check "every planned pin in the design" [expr {[dict size $planned] == 0}] "([dict keys $planned])"
+check "signal pins fixed at their planned positions" [expr {[llength $misplaced] == 0}] \
   "([llength $misplaced]: [lrange $misplaced 0 4])"
+
 
 # scan chains
 check "no flop without scan" [expr {[llength $plain_flops] == 0}] \

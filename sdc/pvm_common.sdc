@@ -11,12 +11,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # scan enable by mode
-# Each mode holds scan_en (0 in func, 1 in shift). The flow leaves it free so
-# that the chains' hold paths are repaired, and since the enable switches
-# only in shift, at 10 ns, its own setup paths are left to that mode.
+# func holds scan_en at 0. Shift leaves it free, so that the enable tree and
+# both inputs of every scan flop are timed at the shift clock, where the
+# enable switches between shift and capture. The flow leaves it free at the
+# func clock as well, for hold repair of the chains, and takes its setup
+# paths out there because shift times them.
 if {[info exists scan_enable]} {
   set_case_analysis $scan_enable [get_ports scan_en]
-} else {
+} elseif {![info exists scan_enable_timed]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
@@ -34,7 +36,10 @@ foreach macro {fakeram7_128x64 fakeram_256x64 fakeregfile_128x64} {
 }
 
 # port drive and load
+# the clocks come from the last buffer of the chip's clock tree, which
+# replaces their BUFx2
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core pclk}]
 set_load 10 [all_outputs]
 
 # budgets count from the mean clock arrival at the registers

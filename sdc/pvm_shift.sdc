@@ -1,6 +1,6 @@
-# Scan shift holds scan_en high, so every scan flop takes its chain input and
-# every clock gate is open.
-set scan_enable 1
+# scan_en is left free, so that its tree and both the shift and the
+# capture paths of every scan flop are timed at the shift clock
+set scan_enable_timed 1
 
 set core_period 10000
 set apb_period 10000

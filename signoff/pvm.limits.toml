@@ -66,6 +66,11 @@ modes = ["shift"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+# clock pins, each driven by the last buffer of the chip's clock tree
+[[timing.port]]
+name = ["clk_core", "pclk"]
+driver = "BUFx8_ASAP7_75t_R"
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
@@ -75,3 +80,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 128
+
+# outline fixed at RTL freeze: 4:1 die from 54% starting utilization,
+# 297.00 x 74.25 um
+[[goal]]
+figure = "die_area_um2"
+min = 22050
+max = 22055
