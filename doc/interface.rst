@@ -240,7 +240,8 @@ Register map
      - RO
      - core
      - 0
-     - Statistics frames dropped for want of a free slot
+     - Statistics frames dropped for want of a free slot, or lost to a
+       ``presetn`` pulse during their move
    * - 0x058
      - ``EVENTS_DROPPED``
      - RO
@@ -309,6 +310,10 @@ Requests that meet
        frame and counts it
    * - Release of a slot whose flag is clear
      - No effect, no error
+   * - ``presetn`` pulse against a frame move
+     - A move that ends while the core sees the ``pclk`` side in reset, or
+       in the 15 ``clk_core`` cycles after, sets no slot flag and is counted
+       in ``FRAMES_DROPPED``. The slots are free for the next frames
    * - Control write during a handshake
      - Cannot occur: the APB transfer of the write is the handshake, and a
        second transfer starts only after it ends

@@ -286,7 +286,8 @@ Slots are filled in turn (0, 1, 0, ...). At a close the core fills the next
 slot in turn if its own record shows it free. Otherwise the frame is dropped
 and counted (``FRAMES_DROPPED``), and raises ``FRAME_DROPPED``. A dropped
 frame leaves the turn unchanged, so the next close tries the same slot and
-frames reach the slots in order. The copy
+frames reach the slots in order. A frame lost to a ``pclk`` reset during its
+move is the exception (see Resets). The copy
 reads the 96 SRAM words (96 cycles) and writes them with the six header
 words into the slot, then tells the ``pclk`` side, which sets the slot's
 flag in ``SLOT_STATUS`` and raises ``FRAME_READY``. The ``pclk`` side owns
@@ -390,8 +391,11 @@ interrupt status and enable, the slot flags and the captured peak. The core
 owns the statistics and correlator controls, the correlator status and the
 counters. An access to a core register, the frame buffer or the lag
 accumulators is a request to ``clk_core``, with ``apb_pready`` low until the
-core answers. No register has a copy in the other domain, so the two sides
-cannot disagree after a reset of either.
+core answers. The one state held on both sides is the record of which
+frame-buffer slots are filled: the slot flags on the ``pclk`` side and the
+core's own record, which decides whether a close may use a slot. Each side
+clears its copy when the ``pclk`` side is reset (see Resets), so the two
+agree after a reset of either.
 
 Request channel
 ~~~~~~~~~~~~~~~
@@ -625,6 +629,10 @@ Statistics
      - out
      - 1, 64
      - Read data pulse and word
+   * - ``pclk_in_reset``
+     - in
+     - 1
+     - The ``pclk`` side's reset as the core sees it, synchronized
    * - ``slot_release``
      - in
      - 2

@@ -173,7 +173,7 @@ with one length, frame m starts L·(m−n) windows after frame n, and no frame
 overlaps the previous one. The first frame of an enable starts no more than
 two windows before the enable write began and no more than two after it
 ended. Slots are expected to fill in turn, starting with slot 0 after a core
-reset.
+reset. A ``pclk`` reset keeps the turn.
 
 Correlation
 ~~~~~~~~~~~
@@ -322,15 +322,31 @@ Runs
      - After an odd number of slot fills, frame drops and peaks, with no
        traffic, ``presetn`` for 24 ns: the first read after it, then 20
        windows without any ``INT_STATUS`` bit, slot flag or ``irq``, while
-       the core registers keep their values. After a core reset the events
-       arrive again. Then three rounds with statistics and one-pair
-       correlation frames running: a slot is released so that a frame move
-       follows, frame-buffer words of the other slot are read back to back,
-       and ``presetn`` is pulsed in the first read that is held behind the
-       move (still waiting two cycles past a normal core read). The read of
+       the core registers keep their values. Both slots were full at the
+       reset and neither is released after it, and no core reset follows.
+       Two-window frames are then enabled. Within 12 windows slot 0 and
+       then slot 1 must fill with the next two frame numbers, both frames
+       must equal the model, and ``FRAMES_CLOSED`` − ``FRAMES_DROPPED``
+       must rise by exactly 2, so neither frame is counted as dropped.
+       ``INT_STATUS`` must show FRAME_READY, and FRAME_DROPPED only if a
+       later close was dropped. After a core reset the events arrive
+       again. Then three rounds with statistics and one-pair correlation
+       frames running: a slot is released so that a frame move follows,
+       frame-buffer words of the other slot are read back to back, and
+       ``presetn`` is pulsed in the first read that is held behind the move
+       (still waiting two cycles past a normal core read). The read of
        another word of that slot in the first ``pclk`` cycle after the
        reset must return that word, and the abandoned word must read
-       correctly after it.
+       correctly after it. With no release,
+       the next two frames must then fill both slots, in either order,
+       with consecutive numbers and equal to the model. Last, ``presetn``
+       is pulsed at 27 points 3 ``clk_core`` cycles apart around the end
+       of a move into slot 0, with slot 1 full. Slot 0 must then hold the
+       moved frame, or slot 1 the next one since the turn is kept, both
+       slots must fill without a release, and the counters must show the
+       moved frame either kept or dropped. Each of the three outcomes
+       (frame reported after the reset, counted as dropped, or cleared by
+       the reset) must occur in the sweep.
    * - ``reset_both``
      - Four rounds from a state set by the testbench's own generator (any
        frame length, any correlator source, length and mode, any interrupt
@@ -414,6 +430,14 @@ Review findings
      - ``corr_stop``
      - ``CORR_CFG`` and ENABLE = 1 writes while a stop is pending end with
        an error, change nothing, and the frame equals the model
+   * - R16
+     - ``reset_pclk``
+     - ``presetn`` alone with both slots full, with no release and no core
+       reset after it, then the next two frames fill both slots, equal the
+       model and are not counted as dropped. The same after ``presetn`` in
+       mid-traffic, and swept around the end of a move. On the RTL of
+       commit c2e5470 each of these checks fails, because the slots that
+       were full before the reset stay busy in the core
    * - S1
      - ``corr_stop``
      - Lag reads while running and while a stop is pending end at once,
@@ -444,12 +468,12 @@ Run time
 
 All runs together must stay under 40 s of processor time on Verilator,
 because the gate-level and mutant checks repeat them. They simulate
-1.21 ms, or 1.36 million ``clk_core`` cycles, in all. On a loaded machine
-the design simulates at about 114,000 cycles a second, and the eleven runs
-take 12.0 s of processor time, between 0.2 s (``regs``) and 2.1 s
-(``workload``). The watchdogs are set near twice each run's simulated time,
-2.78 ms in all, so that all runs together stay under about 30 s even when
-every run hangs.
+1.33 ms, or 1.49 million ``clk_core`` cycles, in all. In two passes of a
+Verilator 5.046 build on a loaded machine the eleven runs took 14.7 s and
+15.7 s of processor time, about 100,000 cycles a second. No run took more
+than 2.7 s, and ``reset_pclk`` took about 2 s. The watchdogs are set near
+twice each run's simulated time, 2.96 ms in all, so that all runs together
+stay under about 35 s even when every run hangs.
 
 Coverage
 --------

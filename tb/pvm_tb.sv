@@ -1617,6 +1617,57 @@ module pvm_tb;
       end
     endtask
 
+    // both slots were full when presetn fell, and neither is released after it. the core must
+    // still take the next two frames into the slots, since the reset cleared both slot flags.
+    task automatic refill_check(logic [31:0] closed, logic [31:0] dropped);
+      logic [31:0] status;
+      logic [31:0] first_status;
+      logic [31:0] pending;
+      logic [31:0] closed_after;
+      logic [31:0] dropped_after;
+      int          deadline;
+
+      stats_enable(2);
+      first_status = 0;
+      deadline = window_now() + 12;
+      do begin
+        reg_read(SLOT_STATUS, status);
+        if (first_status == 0) begin
+          first_status = status;
+        end
+      end while (status != 3 && window_now() < deadline);
+      stats_disable();
+      wait_window(window_now() + 4);
+
+      // the frames taken are not counted as dropped
+      reg_read(FRAMES_CLOSED, closed_after);
+      reg_read(FRAMES_DROPPED, dropped_after);
+      $display("after the pclk reset: %0d frames closed, %0d dropped, SLOT_STATUS %h",
+               closed_after - closed, dropped_after - dropped, status);
+      if (closed_after - dropped_after != closed - dropped + 2) begin
+        fail($sformatf("%0d frames closed and %0d dropped after the pclk reset, expected two kept",
+                       closed_after - closed, dropped_after - dropped));
+      end
+      if (status != 3) begin
+        fail($sformatf("SLOT_STATUS reads %h 12 windows after the enable that followed the pclk reset, expected 3", status));
+        return;
+      end
+      if (first_status != 1) begin
+        fail($sformatf("SLOT_STATUS first read %h after the pclk reset, expected slot 0 to fill first", first_status));
+      end
+      reg_read(INT_STATUS, pending);
+      if (pending != (dropped_after != dropped ? 32'h05 : 32'h01)) begin
+        fail($sformatf("INT_STATUS is %h after two frames and %0d drops", pending, dropped_after - dropped));
+      end
+      expect_irq(1);
+
+      check_slot(0, 1, int'(closed));
+      check_slot(1, 0, int'(closed) + 1);
+      release_slot(0);
+      release_slot(1);
+      reg_write(INT_STATUS, 32'h1F);
+    endtask
+
     // presetn after an odd number of every event: nothing is replayed
     task automatic replay_check();
       logic [31:0] closed;
@@ -1681,7 +1732,9 @@ module pvm_tb;
         wait_pclk(6);
       end
 
-      // the core keeps both slots until its own reset, then events arrive again
+      refill_check(closed, dropped);
+
+      // after a core reset the frames start again from number 0
       core_reset_pulse(RESET_MINIMUM);
       reg_read_retry(STATS_CTRL, data);
       if (data != STATS_CTRL_RESET) begin
@@ -1693,6 +1746,35 @@ module pvm_tb;
       expect_irq(1);
       stats_disable();
       reg_write(INT_ENABLE, 32'h0);
+    endtask
+
+    // a close near the pclk reset can move its frame into slot 0 and lose it, which passes the
+    // turn to slot 1. either slot can fill first, but the two frames must follow without a gap.
+    task automatic refill_in_traffic();
+      logic [31:0] status;
+      logic [31:0] first_status;
+      int          deadline;
+      int          first;
+
+      first_status = 0;
+      deadline = window_now() + 12;
+      do begin
+        reg_read(SLOT_STATUS, status);
+        if (first_status == 0) begin
+          first_status = status;
+        end
+      end while (status != 3 && window_now() < deadline);
+      stats_disable();
+      if (status != 3) begin
+        fail($sformatf("SLOT_STATUS reads %h 12 windows after a pclk reset in mid-traffic, expected 3", status));
+        return;
+      end
+      if (first_status == 3) begin
+        fail("both slot flags were set in the first SLOT_STATUS read after the pclk reset");
+      end
+      first = first_status == 2 ? 1 : 0;
+      check_slot(first, 0, -1);
+      check_slot(1 - first, 0, frame_number + 1);
     endtask
 
     // presetn while a frame-buffer read waits behind a frame move, then a read of another word
@@ -1752,6 +1834,7 @@ module pvm_tb;
           expect_reg(STATS_CTRL, {16'd2, 16'h0001});
           expect_reg(frame_address(0, word), slot_words[0][word][31:0]);
           $display("pclk reset during read %0d, held behind a frame move", j);
+          refill_in_traffic();
         end else begin
           if (error || aborted || data != slot_words[0][word][31:0]) begin
             fail($sformatf("frame buffer word %0d reads %h, expected %h", word, data, slot_words[0][word][31:0]));
@@ -1768,13 +1851,139 @@ module pvm_tb;
       reg_write(CORR_CTRL, 32'd0);
     endtask
 
+    // two-window frames after a core reset, slot 1 kept and slot 0 released for frame 2
+    task automatic sweep_setup(output int first_window, output int seen_edge);
+      logic [63:0] word;
+      logic [31:0] status;
+      int          issued;
+      int          slot;
+
+      core_reset_pulse(RESET_MINIMUM);
+      reg_write(SLOT_RELEASE, 32'h3);
+      issued = window_now();
+      reg_write_retry(STATS_CTRL, {16'd2, 16'h0001});
+      stats_enabled(2, issued);
+      first_window = -1;
+      seen_edge = 0;
+      wait_frame(8, slot);
+      if (slot != 0) begin
+        return;
+      end
+      read_word(frame_address(0, 100), word);
+      first_window = int'(word[63:32]);
+      if (word[31:0] != 0) begin
+        fail($sformatf("slot 0 holds frame %0d after a core reset, expected 0", word[31:0]));
+      end
+      do begin
+        reg_read(SLOT_STATUS, status);
+      end while (!status[1] && window_now() < first_window + 12);
+      if (!status[1]) begin
+        fail("frame 1 did not reach slot 1 after a core reset");
+        first_window = -1;
+        return;
+      end
+      seen_edge = core_edges;
+      release_slot(0);
+    endtask
+
+    task automatic expect_header(int slot, int number, int first_window);
+      logic [63:0] word;
+      read_word(frame_address(slot, 100), word);
+      if (word != {32'(first_window + 2 * number), 32'(number)}) begin
+        fail($sformatf("slot %0d word 100 is %h, expected frame %0d of window %0d",
+                       slot, word, number, first_window + 2 * number));
+      end
+      read_word(frame_address(slot, 101), word);
+      if (word != 64'd2) begin
+        fail($sformatf("slot %0d word 101 is %h, expected 2 windows", slot, word));
+      end
+    endtask
+
+    // presetn swept across the end of frame 2's move into slot 0, in steps of 3 clk_core cycles
+    task automatic move_sweep();
+      logic [63:0] word;
+      logic [31:0] status;
+      logic [31:0] first_status;
+      logic [31:0] closed;
+      logic [31:0] dropped;
+      int          outcomes [3] = '{0, 0, 0};
+      int          first_window;
+      int          seen_edge;
+      int          target;
+      int          deadline;
+      int          number;
+      int          kept;
+      int          slot;
+
+      for (int point = 0; point < 27; point++) begin
+        sweep_setup(first_window, seen_edge);
+        if (first_window < 0) begin
+          return;
+        end
+        target = seen_edge + 2 * WINDOW_CYCLES - 95 + 3 * point;
+        if (core_edges >= target) begin
+          fail($sformatf("sweep point %0d was already passed when slot 0 was released", point));
+        end
+        while (core_edges < target) begin
+          @(posedge clk_core);
+        end
+        #(0.37 * (point % 7));
+        pclk_reset_pulse(RESET_MINIMUM);
+
+        first_status = 0;
+        deadline = window_now() + 12;
+        do begin
+          reg_read(SLOT_STATUS, status);
+          if (first_status == 0) begin
+            first_status = status;
+          end
+        end while (status != 3 && window_now() < deadline);
+        stats_disable();
+        if (status != 3) begin
+          fail($sformatf("SLOT_STATUS reads %h 12 windows after a pclk reset %0d cycles from a move's end",
+                         status, target - seen_edge - 2 * WINDOW_CYCLES));
+          continue;
+        end
+
+        // frame 2 in slot 0, or frame 2 lost and frame 3 in slot 1, since the turn is kept
+        slot = first_status == 2 ? 1 : 0;
+        read_word(frame_address(slot, 100), word);
+        number = int'(word[31:0]);
+        if (first_status == 3 || number < 2 || number > 3 || slot != number - 2) begin
+          fail($sformatf("after the pclk reset frame %0d filled slot %0d first, with SLOT_STATUS %h",
+                         number, slot, first_status));
+          continue;
+        end
+        expect_header(slot, number, first_window);
+        expect_header(1 - slot, number + 1, first_window);
+
+        // frames lost to the reset are counted as dropped, unless they landed before it
+        wait_window(window_now() + 4);
+        reg_read(FRAMES_CLOSED, closed);
+        reg_read(FRAMES_DROPPED, dropped);
+        kept = int'(closed - dropped);
+        if (kept != 4 && !(kept == 5 && number == 3)) begin
+          fail($sformatf("%0d frames closed and %0d dropped, with frames %0d and %0d in the slots after the pclk reset",
+                         closed, dropped, number, number + 1));
+          continue;
+        end
+        outcomes[number == 2 ? 0 : kept - 3]++;
+      end
+      $display("pclk reset at 27 points of a frame move: %0d moves reported after it, %0d dropped, %0d cleared by it",
+               outcomes[0], outcomes[1], outcomes[2]);
+      if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0) begin
+        fail("the sweep did not give every outcome of a pclk reset near a move's end");
+      end
+    endtask
+
     task automatic test_reset_pclk();
-      start_test("resets", 120000.0);
+      start_test("resets", 300000.0);
       measure_core_latency();
       replay_check();
       for (int round = 0; round < 3; round++) begin
         move_read_round(round);
       end
+      move_sweep();
       corr_wait_idle(8);
       expect_quiet_counters();
     endtask
