@@ -34,3 +34,12 @@ clock-check:
 VT_NETLIST ?= $(BUILD_DIR)/final.v
 vt-leakage:
 	python3 scripts/vt_leakage.py $(VT_NETLIST) $(PLATFORM_DIR)/lib/NLDM 2>&1 | tee $(BUILD_DIR)/vt_leakage.txt
+
+# hold buffers by the kind of path that they pad, on the final stage unless
+# HOLD_DB names another
+HOLD_DB ?= $(BUILD_DIR)/final.odb
+
+.PHONY: hold-census
+
+hold-census:
+	CHECK_DB=$(HOLD_DB) $(OPENROAD) scripts/hold_census.tcl 2>&1 | tee $(BUILD_DIR)/hold_census_$(notdir $(basename $(HOLD_DB))).txt

@@ -160,6 +160,13 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   if {$count == 0} break
 }
 
+# scan chains by clock leaf
+# Chains stitched by location before the tree hop between leaves at every
+# other flop, and each such hop needs a hold buffer, so each chain is
+# stitched again leaf by leaf.
+source flow/scan_reorder.tcl
+reorder_scan_chains
+
 # clock wires keep twice the spacing on their layers. The width stays, since
 # the kit's width table has no step between the minimum and five times it.
 set widths {}

@@ -143,6 +143,8 @@ set scan_chains {
   pclk     {7}
 }
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# after the tree, each chain takes the nearest of this many leaves next
+set scan_reorder_window 6
 
 # placement
 # 0.65 against the kit's 0.60, because the macro row leaves less free area

@@ -16,5 +16,7 @@ step floorplan make check-floorplan CHECK_DB=build/pvm/final.odb
 step vt-mix make vt-mix VT_DB=build/pvm/final.odb
 step vt-leakage make vt-leakage
 step clocks make clock-check
+step hold-repair make hold-census HOLD_DB=build/pvm/repair.odb
+step hold-final make hold-census
 
 finish signoff

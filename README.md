@@ -70,10 +70,12 @@ zone 1 and no region holds the bank there. The design is flat, so there is
 no timing across a hierarchy to check beyond the block's own.
 
 Surviving mutants that no port can show are listed with their reasons in
-*Verification*. The locked cell count of 100,000 is twice the
-requirements' estimate of about 50,000, and the locked limits have no
-maximum-delay bound for the crossings and no crossing entry for the resets
-(the project's configuration has them).
+*Verification*. Three of the specification's limits are its own choices.
+The cell ceiling of 100,000 is twice the estimate of about 50,000. The
+crossings and their bounds are left to the project's constraints and
+sign-off configuration, which hold them. The hold uncertainty of 8 ps
+applies to both clocks, since the requirements give one for `clk_core`
+only.
 
 ## Layout of the repository
 
