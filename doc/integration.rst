@@ -340,3 +340,134 @@ Not checked: the models against flat timing of the netlist and SPEF at a
 top, the written SDC files in a flat timing run, placement and routing of
 the abstract in a chip, the connection of the chip grid to the M9 straps,
 and the GDS, which is copied as the flow wrote it.
+
+Checks on the views
+-------------------
+
+``make views-check`` reads the views in ``VIEWS_DIR`` back and compares
+them with the block. ``scripts/check_views.tcl`` runs one OpenSTA session
+for each corner, with only that corner's Liberty files and the macros'
+typical views loaded. It times the netlist flat with its SPEF, then links
+``scripts/pvm_wrapper.v`` with the model as the cell of ``u_pvm``, and reads
+the same constraints for both (``sdc/pvm_wrapper.sdc``, then
+``sdc/pvm_wrapper_resets.sdc``). These have the block's clocks, uncertainty,
+derates, drivers and 10 fF loads. The budgets count from the mean clock
+arrival at the registers of the flat reading, given as a number from the
+clock edge at the port in both readings, because the model has no register
+to refer to. The model's own delays are not derated again. Each reset is
+given a delay at the mean arrival of each clock, since a model cannot carry
+the block's bound without a clock, and the resets are timed last, so that
+the path from ``presetn`` to the APB outputs does not hide their
+clock-to-output. The flat reading links the netlist as its top. Read under a
+wrapper with ``read_spef -path``, OpenSTA left 228 port nets partly
+annotated.
+
+For every port the check compares the worst setup and hold slack at each
+clock, and the latest and earliest arrival at each output, and fails when
+the model and flat timing differ by more than 10 ps at SS or 6 ps at FF,
+when either reading lacks a path that the other has, when a port group
+has no path, or when a file is missing or reading it prints an unknown line.
+The tolerance covers what a model written with an ideal edge at every pin
+cannot see. Behind a pin, the kit's buffers slow by about 0.3 ps for each ps
+of input slew, and the check fails if the slew at an input pin exceeds the
+35 ps (SS) or 20 ps (FF) that the tolerance assumes. ``scripts/check_lef.tcl``
+reads ``pvm.lef`` in OpenROAD with the technology LEF and checks the pins
+against the netlist's ports, the signal pins on M5 at the north and south
+edges and at their planned positions, the ``VDD`` and ``VSS`` straps on M9,
+and obstructions over the core on M1 to M7. The planned positions come from
+the floorplan's plan, or from a file named by ``PLANNED_PINS`` with one
+line of pin, edge and x for each pin.
+
+On clone-Y's views the timing check fails at both corners, and each corner
+took about 90 s with four threads. The largest differences per port group,
+model less flat, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Compared
+     - SS
+     - FF
+   * - ``cr_a_*``, ``cr_b_*``: setup, hold slack
+     - 130
+     - +33.2, +30.3 ps
+     - +18.6, +14.6 ps
+   * - APB inputs: setup, hold slack
+     - 42
+     - +74.9, +22.9 ps
+     - +37.1, +10.8 ps
+   * - APB outputs and ``irq``: latest, earliest arrival
+     - 35
+     - +12.8, +120.5 ps
+     - +5.3, +61.2 ps
+   * - ``scan_in[6:0]``: setup, hold slack
+     - 7
+     - +24.2, +27.3 ps
+     - +15.5, +12.8 ps
+   * - ``scan_out[6:0]``: latest, earliest arrival
+     - 7
+     - +3.1, +71.8 ps
+     - −2.1, +39.2 ps
+   * - ``scan_in[7]``: setup, hold slack
+     - 1
+     - +11.0, +13.4 ps
+     - +7.7, +5.5 ps
+   * - ``scan_out[7]``: latest, earliest arrival
+     - 1
+     - +12.6, +51.5 ps
+     - +5.0, +28.2 ps
+   * - ``rst_core_n``, ``presetn``: setup, hold slack at either clock
+     - 2
+     - +17.3, +20.7 ps
+     - +11.8, +10.0 ps
+   * - ``presetn`` to the APB outputs: latest, earliest arrival
+     - 34
+     - +19.7, +50.8 ps
+     - +8.4, +26.0 ps
+
+The ``scan_en`` input and the 14 unused inputs have no path in either
+reading. Two faults of the models account for the differences. Their setup
+and hold values leave out the block's on-chip variation, while their
+clock-to-output arcs carry it. An SS run with the derates taken out of a
+copy of the constraints brought every input within 5.7 ps of flat timing,
+and the outputs' latest arrival then differed by about 30 ps. A Liberty arc
+also has one delay table for each edge, so the earliest arrival at an
+output is the delay of its latest path. Both errors are optimistic, the
+first for setup and hold at the inputs and the second for hold at the
+outputs.
+
+The models therefore cannot be used alone for hold at the block's outputs
+or for the margins at its inputs. Until models that pass the check exist,
+the chip must time those paths flat with the netlist and SPEF, or take the
+differences above as margins at each corner. Other limits of the models
+remain whatever the check finds:
+
+* Clock-pin slew. The models' values are scalars taken with an ideal edge,
+  so the clock tree inside the block is timed as if the chip's clock had
+  none. The check ran with ``BUFx8_ASAP7_75t_R`` at the clock pins, which
+  gave at most 30.5 ps at SS and 14.4 ps at FF at an input pin. A weaker
+  driver or a longer wire at ``clk_core`` or ``pclk`` must be timed flat.
+* Scan shift. The models are written with ``scan_en`` held at 0, so shift
+  at 10 ns and the ``scan_en`` tree are not in them. The chip must time
+  shift flat with the shift constraints.
+* Macros. The SRAM and register file macros have a typical view only,
+  derated by 10%, in the models and in the flat reading alike, so paths
+  through them are estimates at both corners.
+
+The LEF check passed on clone-Y's abstract against that abstract's own pin
+positions, with 242 signal pins on M5 at the north and south edges, 27
+``VDD`` and 28 ``VSS`` straps on M9 at a 10.8 µm pitch, and M1 to M7
+obstructed over the core. Against the floorplan's current plan every one of
+the 242 pins is elsewhere, because that database was placed before the plan
+existed. On copies of the views that were damaged on purpose, the timing
+check reported the removed setup arc of ``cr_a_data[7]`` as a path missing
+in the model reading and the 20 ps added to the clock-to-output of
+``scan_out[3]`` as a difference of +23.1 ps, and the LEF check reported a
+missing pin, a pin on M4, a moved pin, a missing strap and an unobstructed
+M3.
+
+Not checked: the written SDC files in a flat run, a passing run of the
+timing check, since no models pass it yet, access to the abstract's pins,
+which the obstruction on M5 covers, placement and routing of the abstract
+in a chip, and the GDS.

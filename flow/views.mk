@@ -21,3 +21,26 @@ views-files:
 	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/pvm.spef
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/pvm.gds
 	python3 scripts/vt_leakage.py $(BUILD_DIR)/final.v $(PLATFORM_DIR)/lib/NLDM > $(VIEWS_DIR)/pvm_vt_leakage.txt
+
+# The views against flat timing of the netlist and SPEF, one session a
+# corner, and the abstract read back. Every check runs, one after the
+# other, before the target fails.
+PLANNED_PINS ?=
+
+.PHONY: views-check views-check-ss views-check-ff views-check-lef
+
+views-check:
+	status=0; \
+	VIEWS_DIR=$(VIEWS_DIR) PLANNED_PINS=$(PLANNED_PINS) $(OPENROAD) scripts/check_lef.tcl 2>&1 \
+	  | tee $(VIEWS_DIR)/check_lef.log || status=1; \
+	for corner in ss ff; do \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner sta -no_init -exit scripts/check_views.tcl 2>&1 \
+	    | tee $(VIEWS_DIR)/check_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+views-check-ss views-check-ff: views-check-%:
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* sta -no_init -exit scripts/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/check_$*.log
+
+views-check-lef:
+	VIEWS_DIR=$(VIEWS_DIR) PLANNED_PINS=$(PLANNED_PINS) $(OPENROAD) scripts/check_lef.tcl 2>&1 | tee $(VIEWS_DIR)/check_lef.log

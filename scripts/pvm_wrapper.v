@@ -1,0 +1,51 @@
+module pvm_wrapper (
+  input         clk_core,
+  input         rst_core_n,
+  input         pclk,
+  input         presetn,
+  input         cr_a_valid,
+  input  [63:0] cr_a_data,
+  input         cr_b_valid,
+  input  [63:0] cr_b_data,
+  input         apb_psel,
+  input         apb_penable,
+  input         apb_pwrite,
+  input  [13:0] apb_paddr,
+  input  [31:0] apb_pwdata,
+  input  [3:0]  apb_pstrb,
+  input  [2:0]  apb_pprot,
+  output [31:0] apb_prdata,
+  output        apb_pready,
+  output        apb_pslverr,
+  output        irq,
+  input         scan_en,
+  input  [7:0]  scan_in,
+  output [7:0]  scan_out
+);
+
+  pvm u_pvm (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .cr_a_valid(cr_a_valid),
+    .cr_a_data(cr_a_data),
+    .cr_b_valid(cr_b_valid),
+    .cr_b_data(cr_b_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+endmodule
