@@ -51,7 +51,7 @@ $(BUILD_DIR)/place_global.odb: $(BUILD_DIR)/pdn.odb flow/place_global.tcl flow/s
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place_global.odb flow/place.tcl flow/report.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
 
 $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/cts.odb flow/repair.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
