@@ -362,25 +362,51 @@ clock-to-output. The flat reading links the netlist as its top. Read under a
 wrapper with ``read_spef -path``, OpenSTA left 228 port nets partly
 annotated.
 
-For every port the check compares the worst setup and hold slack at each
-clock, and the latest and earliest arrival at each output, and fails when
-the model and flat timing differ by more than 10 ps at SS or 6 ps at FF,
-when either reading lacks a path that the other has, when a port group
-has no path, or when a file is missing or reading it prints an unknown line.
-The tolerance covers what a model written with an ideal edge at every pin
-cannot see. Behind a pin, the kit's buffers slow by about 0.3 ps for each ps
-of input slew, and the check fails if the slew at an input pin exceeds the
-35 ps (SS) or 20 ps (FF) that the tolerance assumes. ``scripts/check_lef.tcl``
-reads ``pvm.lef`` in OpenROAD with the technology LEF and checks the pins
-against the netlist's ports, the signal pins on M5 at the north and south
-edges and at their planned positions, the ``VDD`` and ``VSS`` straps on M9,
-and obstructions over the core on M1 to M7. The planned positions come from
-the floorplan's plan, or from a file named by ``PLANNED_PINS`` with one
-line of pin, edge and x for each pin.
+For every port and each edge at that port, the check compares the worst
+setup and hold slack at each clock at both corners. It compares the latest
+arrival at each output at SS and the earliest at FF. The SS model serves
+setup at the top and the FF model hold, and a Liberty arc has one delay
+table for each edge, so each model holds only the path that its use needs. A
+model cannot carry both, because OpenSTA used only the first of two
+clock-to-output arcs between the same pins in a test with a small library.
+The check fails when the model and flat timing differ by more than 10 ps at
+SS or 6 ps at FF, when either reading lacks a path that the other has, when
+a port group has no path, or when a file is missing or reading it prints an
+unknown line. The tolerance covers what a model written with an ideal edge
+at every pin cannot see. Behind a pin, the kit's buffers slow by about 0.3
+ps for each ps of input slew, and the check fails if the slew at an input
+pin exceeds the 35 ps (SS) or 20 ps (FF) that the tolerance assumes.
+``scripts/check_lef.tcl`` reads ``pvm.lef`` in OpenROAD with the technology
+LEF and checks the pins against the netlist's ports, the signal pins on M5
+at the north and south edges and at their planned positions, the ``VDD`` and
+``VSS`` straps on M9, and obstructions over the core on M1 to M7. The
+planned positions come from the floorplan's plan, or from a file named by
+``PLANNED_PINS`` with one line of pin, edge and x for each pin.
 
-On clone-Y's views the timing check fails at both corners, and each corner
-took about 90 s with four threads. The largest differences per port group,
-model less flat, were:
+Models from ``write_timing_model`` alone failed the check on clone-Y's
+views by up to 74.9 ps at SS (setup at the APB inputs) and 120.5 ps
+(earliest arrival at the APB outputs). Their setup and hold values leave out
+the block's derates, and each clock-to-output table holds the latest path.
+``views-ss`` and ``views-ff`` therefore keep the written model
+(``pvm_ss_written.lib``, ``pvm_ff_written.lib``) only for its pins,
+capacitances, arcs and clock tree arcs. A second OpenROAD session,
+``scripts/port_timing.tcl``, times the final database and SPEF under the
+view constraints with an ideal edge at every pin and no port delay, load,
+uncertainty or delay bound. It writes the setup and hold of each input for
+each clock and data edge, and the latest (SS) or earliest (FF) arrival and
+slew at each output for every load of the tables, to ``pvm_ss_ports.txt``
+or ``pvm_ff_ports.txt``. ``scripts/timing_model.tcl`` writes those values
+into the model, whose comment names the database and SPEF. It fails when an
+arc has no value, a value has no arc, or a line of either file is not
+understood, and it did so on a table with one setup value removed, on a
+table with a value replaced by text, and on the FF table given with the SS
+model. ``scripts/port_timing.tcl`` failed on an unknown corner and on a
+missing written model.
+
+On the views that ``make views`` wrote from clone-Y's database in this way,
+the timing check passed at both corners. ``make views`` took 492 s with
+four threads, and each corner of the check about 110 s. The largest
+differences per port group, model less flat, were:
 
 .. list-table::
    :header-rows: 1
@@ -390,64 +416,58 @@ model less flat, were:
      - SS
      - FF
    * - ``cr_a_*``, ``cr_b_*``: setup, hold slack
-     - 130
-     - +33.2, +30.3 ps
-     - +18.6, +14.6 ps
+     - 260
+     - +6.6, +3.5 ps
+     - +3.5, −2.5 ps
    * - APB inputs: setup, hold slack
-     - 42
-     - +74.9, +22.9 ps
-     - +37.1, +10.8 ps
-   * - APB outputs and ``irq``: latest, earliest arrival
-     - 35
-     - +12.8, +120.5 ps
-     - +5.3, +61.2 ps
+     - 84
+     - +2.8, +2.2 ps
+     - +2.3, −1.7 ps
+   * - APB outputs and ``irq``: latest (SS), earliest (FF) arrival
+     - 70
+     - −6.5 ps
+     - −1.7 ps
    * - ``scan_in[6:0]``: setup, hold slack
-     - 7
-     - +24.2, +27.3 ps
-     - +15.5, +12.8 ps
-   * - ``scan_out[6:0]``: latest, earliest arrival
-     - 7
-     - +3.1, +71.8 ps
-     - −2.1, +39.2 ps
+     - 14
+     - −1.6, +3.9 ps
+     - +1.9, −1.2 ps
+   * - ``scan_out[6:0]``: latest (SS), earliest (FF) arrival
+     - 14
+     - −7.6 ps
+     - −1.3 ps
    * - ``scan_in[7]``: setup, hold slack
-     - 1
-     - +11.0, +13.4 ps
-     - +7.7, +5.5 ps
-   * - ``scan_out[7]``: latest, earliest arrival
-     - 1
-     - +12.6, +51.5 ps
-     - +5.0, +28.2 ps
-   * - ``rst_core_n``, ``presetn``: setup, hold slack at either clock
      - 2
-     - +17.3, +20.7 ps
-     - +11.8, +10.0 ps
-   * - ``presetn`` to the APB outputs: latest, earliest arrival
-     - 34
-     - +19.7, +50.8 ps
-     - +8.4, +26.0 ps
+     - +0.5, +2.0 ps
+     - +1.5, −0.9 ps
+   * - ``scan_out[7]``: latest (SS), earliest (FF) arrival
+     - 2
+     - −5.6 ps
+     - −0.9 ps
+   * - ``rst_core_n``, ``presetn``: setup, hold slack at either clock
+     - 4
+     - −1.9, +4.1 ps
+     - +1.8, −1.2 ps
+   * - ``presetn`` to the APB outputs: latest (SS), earliest (FF) arrival
+     - 68
+     - −7.2 ps
+     - −2.8 ps
 
 The ``scan_en`` input and the 14 unused inputs have no path in either
-reading. Two faults of the models account for the differences. Their setup
-and hold values leave out the block's on-chip variation, while their
-clock-to-output arcs carry it. An SS run with the derates taken out of a
-copy of the constraints brought every input within 5.7 ps of flat timing,
-and the outputs' latest arrival then differed by about 30 ps. A Liberty arc
-also has one delay table for each edge, so the earliest arrival at an
-output is the delay of its latest path. Both errors are optimistic, the
-first for setup and hold at the inputs and the second for hold at the
-outputs.
+reading. At SS the models' outputs switch 5 to 8 ps before flat timing. The
+models take an ideal edge at the clock pins, and the tolerance's estimate of
+what the chip's clock driver adds is of that size, but no run has confirmed
+the cause. The limits of the models are these:
 
-The models therefore cannot be used alone for hold at the block's outputs
-or for the margins at its inputs. Until models that pass the check exist,
-the chip must time those paths flat with the netlist and SPEF, or take the
-differences above as margins at each corner. Other limits of the models
-remain whatever the check finds:
-
+* Hold at SS and setup at FF against the outputs. Each model holds one path
+  for each output edge, so those analyses must use the other corner's model
+  or flat timing.
 * Clock-pin slew. The models' values are scalars taken with an ideal edge,
   so the clock tree inside the block is timed as if the chip's clock had
-  none. The check ran with ``BUFx8_ASAP7_75t_R`` at the clock pins, which
-  gave at most 30.5 ps at SS and 14.4 ps at FF at an input pin. A weaker
-  driver or a longer wire at ``clk_core`` or ``pclk`` must be timed flat.
+  none. The check ran with ``BUFx8_ASAP7_75t_R`` at the clock pins. A
+  weaker driver or a longer wire at ``clk_core`` or ``pclk`` must be timed
+  flat.
+* Clock tree arcs. These are kept from ``write_timing_model`` and carry no
+  derate.
 * Scan shift. The models are written with ``scan_en`` held at 0, so shift
   at 10 ns and the ``scan_en`` tree are not in them. The chip must time
   shift flat with the shift constraints.
@@ -455,19 +475,25 @@ remain whatever the check finds:
   derated by 10%, in the models and in the flat reading alike, so paths
   through them are estimates at both corners.
 
-The LEF check passed on clone-Y's abstract against that abstract's own pin
-positions, with 242 signal pins on M5 at the north and south edges, 27
-``VDD`` and 28 ``VSS`` straps on M9 at a 10.8 µm pitch, and M1 to M7
-obstructed over the core. Against the floorplan's current plan every one of
-the 242 pins is elsewhere, because that database was placed before the plan
-existed. On copies of the views that were damaged on purpose, the timing
-check reported the removed setup arc of ``cr_a_data[7]`` as a path missing
-in the model reading and the 20 ps added to the clock-to-output of
-``scan_out[3]`` as a difference of +23.1 ps, and the LEF check reported a
-missing pin, a pin on M4, a moved pin, a missing strap and an unobstructed
-M3.
+On a copy of the FF model with the setup arc of ``cr_a_data[7]`` removed,
+20 ps added to the rise clock-to-output of ``scan_out[3]`` and 10 ps taken
+from the rise hold of ``apb_psel``, the check reported both edges of the
+setup of ``cr_a_data[7]`` as missing in the model reading, +19.5 ps at
+``scan_out[3]`` and +8.8 ps at ``apb_psel``. Before the edges were compared
+apart, only the missing arc was reported, because the fall edge gave the
+earliest arrival and the worst hold at those ports. The SS model that ``write_timing_model`` wrote failed the same check with
+830 of its 890 compared edges out of tolerance, the largest being +74.9 ps
+at the setup of ``apb_paddr[4]``.
 
-Not checked: the written SDC files in a flat run, a passing run of the
-timing check, since no models pass it yet, access to the abstract's pins,
-which the obstruction on M5 covers, placement and routing of the abstract
-in a chip, and the GDS.
+The LEF check failed on the same views, so ``make views-check`` failed as a
+whole. Every one of the 242 pins is away from the floorplan's current plan,
+because clone-Y's database was placed before the plan existed. Against that
+abstract's own pin positions it had passed, with 242 signal pins on M5 at
+the north and south edges, 27 ``VDD`` and 28 ``VSS`` straps on M9 at a
+10.8 µm pitch, and M1 to M7 obstructed over the core. On copies of the
+abstract that were damaged on purpose it reported a missing pin, a pin on
+M4, a moved pin, a missing strap and an unobstructed M3.
+
+Not checked: the written SDC files in a flat run, access to the abstract's
+pins, which the obstruction on M5 covers, placement and routing of the
+abstract in a chip, and the GDS.

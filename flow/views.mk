@@ -11,9 +11,14 @@ views-abstract:
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER= $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
 
+# write_timing_model leaves the block's derates out of the setup and hold
+# values and fills each clock-to-output table from the latest path, so a
+# second session measures every port arc flat and the model takes those.
 views-ss views-ff: views-%:
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/timing_$*.log
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* $(OPENROAD) scripts/port_timing.tcl 2>&1 | tee $(VIEWS_DIR)/ports_$*.log
+	tclsh scripts/timing_model.tcl $(VIEWS_DIR)/pvm_$*_written.lib $(VIEWS_DIR)/pvm_$*_ports.txt $(VIEWS_DIR)/pvm_$*.lib
 
 views-files:
 	mkdir -p $(VIEWS_DIR)

@@ -29,6 +29,7 @@ if {$corner eq ""} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
-  write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+  # scripts/timing_model.tcl replaces its port timing with flat values
+  write_timing_model -library_name ${design}_$corner $views/${design}_${corner}_written.lib
   write_sdc -no_timestamp $views/${design}_$corner.sdc
 }

@@ -33,6 +33,12 @@ set tolerance [dict get $tolerances $corner]
 set slew_limits {ss 35.0 ff 20.0}
 set slew_limit [dict get $slew_limits $corner]
 
+# The SS model serves setup at the top and the FF model hold. A Liberty arc
+# has one table for each edge, which holds the latest path in the SS model
+# and the earliest in the FF model, so the arrival at an output is compared
+# only for that path.
+set arrival_kind [dict get {ss max ff min} $corner]
+
 # files
 set netlist $views/$design.v
 set parasitics $views/$design.spef
@@ -66,29 +72,30 @@ proc run_quietly {command {allowed {}}} {
 }
 
 # worst slack at each input and clock, and the arrival at each output
-# Keys are {kind port clock output}. Kinds setup and hold carry a slack, and
-# max and min the arrival at an output, from the launching clock edge or,
-# with an output named, from the input port.
+# Keys are {kind port clock output edge}. Kinds setup and hold carry a
+# slack, and max and min the arrival at an output, from the launching clock
+# edge or, with an output named, from the input port. The edge is that of
+# the port searched from or to, so that a wrong table of either edge shows.
 proc port_paths {direction ports} {
   set found {}
   foreach port $ports {
     set name [get_full_name $port]
-    foreach min_max {max min} {
-      foreach end [find_timing_paths -$direction $port -path_delay $min_max -group_path_count 1000 -endpoint_path_count 1] {
+    foreach {edge min_max} {rise max rise min fall max fall min} {
+      foreach end [find_timing_paths -${edge}_$direction $port -path_delay $min_max -group_path_count 1000 -endpoint_path_count 1] {
         set clock [get_name [$end target_clk]]
         if {[$end is_output_delay]} {
           set value [sta::time_sta_ui [$end data_arrival_time]]
           set start [get_property $end startpoint]
           if {$direction eq "from"} {
-            set key [list $min_max $name $clock [get_full_name [$end pin]]]
+            set key [list $min_max $name $clock [get_full_name [$end pin]] $edge]
           } elseif {[$start is_top_level_port]} {
-            set key [list $min_max [get_full_name $start] $clock $name]
+            set key [list $min_max [get_full_name $start] $clock $name $edge]
           } else {
-            set key [list $min_max $name $clock {}]
+            set key [list $min_max $name $clock {} $edge]
           }
         } elseif {[$end is_check]} {
           set value [sta::time_sta_ui [$end slack]]
-          set key [list [expr {$min_max eq "max" ? "setup" : "hold"}] $name $clock {}]
+          set key [list [expr {$min_max eq "max" ? "setup" : "hold"}] $name $clock {} $edge]
         } else {
           fail "$name: a path end of a kind that is not compared ([get_full_name [$end pin]])"
         }
@@ -269,14 +276,17 @@ puts "model: $model, [dict size $model_paths] port paths"
 set failures {}
 set rows {}
 foreach key [lsort -unique [concat [dict keys $flat_paths] [dict keys $model_paths]]] {
-  lassign $key kind port clock output
+  lassign $key kind port clock output edge
   set group [dict get $group_of $port]
+  if {$kind in {max min} && $kind ne $arrival_kind && $group ni {held clocks}} {
+    continue
+  }
   set row [list $group $kind $clock [expr {$output eq "" ? "" : "to outputs"}]]
   if {![dict exists $rows $row]} {
     dict set rows $row {0 {} {} 0.0 {} 0}
   }
   lassign [dict get $rows $row] count worst_flat worst_model largest largest_port over
-  set label [join [concat $kind $port $clock [expr {$output eq "" ? "" : "to $output"}]]]
+  set label [join [concat $kind $port $edge $clock [expr {$output eq "" ? "" : "to $output"}]]]
 
   if {![dict exists $flat_paths $key] || ![dict exists $model_paths $key]} {
     set reading [expr {[dict exists $flat_paths $key] ? "model" : "flat"}]
@@ -311,6 +321,9 @@ set expected {
   resets setup resets hold resets max resets min
 }
 foreach {group kind} $expected {
+  if {$kind in {max min} && $kind ne $arrival_kind} {
+    continue
+  }
   set found 0
   dict for {row values} $rows {
     if {[lrange $row 0 1] eq [list $group $kind] && [lindex $values 0] > 0} {
@@ -344,7 +357,7 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 
 }
 puts ""
 puts "port timing at $corner, model against flat (ps)"
-puts [format "%-14s %-6s %-9s %-10s %5s %5s %10s %10s %10s  %s" group kind clock path ports over flat model difference "at port"]
+puts [format "%-14s %-6s %-9s %-10s %5s %5s %10s %10s %10s  %s" group kind clock path edges over flat model difference "at port"]
 foreach row $sorted {
   lassign $row group kind clock path
   lassign [dict get $rows $row] count worst_flat worst_model largest largest_port over
@@ -354,7 +367,7 @@ foreach row $sorted {
   }
   puts [format "%-14s %-6s %-9s %-10s %5d %5d %10.1f %10.1f %+10.1f  %s" $group $kind $clock $path $count $over $worst_flat $worst_model $largest $largest_port]
 }
-puts "setup and hold give the worst slack, max and min the latest and earliest arrival at the outputs"
+puts "setup and hold give the worst slack, $arrival_kind the [expr {$arrival_kind eq "max" ? "latest" : "earliest"}] arrival at the outputs"
 puts "run time [expr {[clock seconds] - $started}] s with $threads threads"
 
 if {[llength $failures] > 0} {
