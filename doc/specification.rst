@@ -53,7 +53,10 @@ Sizing
 The lane count is a parameter from 6 to 8, each lane adding 128 lags and
 40 bits of accumulator width. It was set from the first full synthesis to
 bring the cell count nearest the planned 50,000: eight lanes gave 60,557
-logic cells and six gave 53,748, so LANES is 6. A lane count below 8 keeps
+logic cells and six gave 53,748, so LANES is 6. Since the block stays above
+50,000 with LANES at its minimum, the planned size is the measured one,
+and the function is kept whole. With the RTL of the closure pass, synthesis
+gives 57,855 cells and placement, with scan and the repair buffers, 62,101. A lane count below 8 keeps
 the 128-cycle update and shortens the history word to six samples, and the
 accumulator word to 240 bits in four macros.
 

@@ -24,6 +24,15 @@ proc net_pins {} {
   return $pins
 }
 
+# each cell's master and place
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
 set setup_before [worst_slack max ss]
 set hold_before [expr {min([worst_slack min ss], [worst_slack min ff])}]
 set file [open $out/eco.rpt w]
@@ -37,6 +46,7 @@ set slew_before [sta::max_slew_violation_count]
 puts $file [format "%-22s %d" slew_violations_before $slew_before]
 if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   set pins_before [net_pins]
+  set cells_before [cell_places]
   global_route -start_incremental
   puts $file [format "%-22s %d" chain_buffers_removed [remove_buffer_chains $buffer_chain_length]]
 
@@ -64,6 +74,52 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   # parasitics crashed the resizer (signal 11 after RSZ-0075)
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+  # late clock for the last failing registers
+  # A register that still misses setup after sizing takes its clock through
+  # one more buffer, where the paths that it launches have room for the delay
+  # and its own inputs keep their hold margin. Sizing alone left the lane
+  # adders' product registers short, behind a launch leaf 46 ps late.
+  set skewed {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port] || [get_property $endpoint lib_pin_name] ne "D"} continue
+    set register [get_cells -of_objects $endpoint]
+    set launched 1e9
+    set hold 1e9
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $register] {
+      set name [get_property $pin lib_pin_name]
+      if {$name eq "CLK"} {
+        set clock_pin $pin
+      } elseif {[get_property $pin direction] eq "output"} {
+        set launched [expr {min($launched, [get_property $pin slack_max])}]
+      } else {
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+      }
+    }
+    if {$clock_pin eq "" || [dict exists $skewed [get_full_name $register]]} continue
+    if {$launched > $eco_skew_room && $hold > $eco_skew_hold} {
+      dict set skewed [get_full_name $register] $clock_pin
+    }
+  }
+  set leaves {}
+  dict for {register clock_pin} $skewed {
+    dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  set index 0
+  dict for {leaf pins} $leaves {
+    insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_$primary_vt \
+      -buffer_name clkskew_$index -net_name clknet_skew_$index
+    incr index
+  }
+  puts $file [format "%-22s %d on %d leaves" registers_delayed [dict size $skewed] $index]
+  if {$index > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
+
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
 
@@ -78,12 +134,49 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
       incr touched
     }
   }
+
+  # A pin beside a resized or moved cell can lose its access points while its
+  # own wire stays, and the detailed router then stops (DRT-1231) on a net
+  # that was not touched. The nets of every cell within about a micron of a
+  # changed one are routed again too.
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($eco_access_reach * $dbu)}]
+  set bins {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [list [expr {[$box yMin] / $reach}] [expr {[$box xMin] / $reach}]] $inst
+  }
+  set neighbours 0
+  dict for {name entry} [cell_places] {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $entry} continue
+    set box [[$block findInst $name] getBBox]
+    set row [expr {[$box yMin] / $reach}]
+    set column [expr {[$box xMin] / $reach}]
+    foreach key [list {*}[lmap dx {-1 0 1} {list $row [expr {$column + $dx}]}] \
+        {*}[lmap dx {-1 0 1} {list [expr {$row - 1}] [expr {$column + $dx}]}] \
+        {*}[lmap dx {-1 0 1} {list [expr {$row + 1}] [expr {$column + $dx}]}]] {
+      if {![dict exists $bins $key]} continue
+      foreach neighbour [dict get $bins $key] {
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+          odb::dbWire_destroy [$net getWire]
+          incr neighbours
+        }
+      }
+    }
+  }
   puts $file [format "%-22s %d" nets_rerouted $touched]
+  puts $file [format "%-22s %d" neighbour_nets_rerouted $neighbours]
   puts $file [format "%-22s %.1f ps" setup_ss_estimate [worst_slack max ss]]
   puts $file [format "%-22s %.1f ps" hold_ss_estimate [worst_slack min ss]]
   puts $file [format "%-22s %.1f ps" hold_ff_estimate [worst_slack min ff]]
 
-  global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+  # The incremental route counts the routed wires around the changed nets,
+  # and one track of overflow among a few dozen nets stopped the stage there
+  # although the detailed router clears it. Detailed routing and sign-off's
+  # routing check judge the result.
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/eco_congestion.rpt
   detailed_route -output_drc $out/eco_drc.rpt -verbose 1
 }
 close $file

@@ -167,6 +167,12 @@ set eco_setup_margin 20
 set eco_hold_margin 5
 set eco_flop_slew 250
 set eco_flop_sizes {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+# a register still short after sizing gets one clock buffer (about 25 ps
+# at SS and 15 at FF) when its own paths and hold checks have this much (ps)
+set eco_skew_room 45
+set eco_skew_hold 25
+# nets of cells this close to a changed cell are routed again in the ECO (um)
+set eco_access_reach 1.0
 
 # leakage recovery
 # setup slack kept at SS (or the slack before recovery, if lower)

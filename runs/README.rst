@@ -142,6 +142,39 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - 0
      - 10,032
      - 64.5%
+   * - clone-A
+     - 7d184ec
+     - stopped in detailed routing
+     - 72,798
+     - −33.8 (global route)
+     - −103.7
+     - not reached
+     - none
+     - not reached
+     - not reached
+     - not reached
+   * - clone-B
+     - ce66125
+     - ECO (GRT-0116)
+     - 68,895
+     - −18.6
+     - −20.0
+     - not reached
+     - none
+     - not reached
+     - not reached
+     - not reached
+   * - clone-C
+     - e64756c
+     - ECO (DRT-1231)
+     - 66,678 (global route)
+     - −0.2
+     - not recorded
+     - not reached
+     - none
+     - not reached
+     - not reached
+     - not reached
 
 Rows from tree-balanced on use propagated clocks. The scout, clone-1 and
 clone-2 timing is the flow's own after extraction in the final stage;
@@ -162,6 +195,7 @@ Records
 * ``2026-12-23-signoff.rst``: the first full sign-off runs, on clone-1 and clone-2.
 * ``2026-12-23-second-pass.rst``: the fixes of clone-2's failures, and clone-3.
 * ``2026-12-23-third-pass.rst``: tree variants, leakage recovery, clone-4 and clone-Y.
+* ``2026-12-23-closure.rst``: fixed pins, timed scan enable, slot record fix, hold census and scan reorder, the designed clock tree, clones A to C.
 
 ``pvm_final.png`` is the final database of clone-Y drawn by ``make image``
 in the same colours. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``

@@ -47,6 +47,15 @@ figures.
 
 ## Status
 
+
+The closure pass (record `runs/2026-12-23-closure.rst`) changed the RTL
+(the core's slot record after a `presetn` pulse alone), fixed every pin at
+a planned position, timed `scan_en` in shift, stitched the scan chains by
+clock leaf after the tree and replaced the stock clock tree by a designed
+trunk. None of its three full builds (clone-A to clone-C) has reached
+sign-off yet: clone-C routed at −0.2 ps and stopped in the ECO stage. The
+figures below and in the table are still those of clone-Y, built from the
+RTL before this pass, so the current commit is not signed off.
 The block is signed off: `make signoff` on clone-Y (clone-3's stages up to
 the ECO, then leakage recovery and the final stage, record
 `runs/2026-12-23-third-pass.rst`) ended SIGNOFF PASS with 28 checks passed,
