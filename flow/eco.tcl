@@ -177,7 +177,30 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   # although the detailed router clears it. Detailed routing and sign-off's
   # routing check judge the result.
   global_route -end_incremental -allow_congestion -congestion_report_file $out/eco_congestion.rpt
-  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+  # A pin can still lose its access points on a net whose wires stayed, and
+  # the router then stops on it (DRT-1231). Every net of the named cell loses
+  # its wires and the route runs again, a few times at most.
+  for {set attempt 1} {1} {incr attempt} {
+    # the error carries only its code; the router's own log names the pin
+    if {![catch {tee -variable routing {detailed_route -output_drc $out/eco_drc.rpt -verbose 1}}]} break
+    set message [join [lsearch -all -inline [split $routing \n] {*ERROR*}] \n]
+    set cleared 0
+    foreach token [regexp -all -inline {[^ \t\n()]+/[^ \t\n()/]+} $message] {
+      set inst [$block findInst [string range $token 0 [expr {[string last / $token] - 1}]]]
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts $file [format "%-22s %d: %s" route_retry $attempt [string trim $message]]
+    if {$cleared == 0 || $attempt >= $eco_route_attempts} {
+      close $file
+      error "detailed route of the ECO failed after $attempt attempts: $message"
+    }
+  }
 }
 close $file
 puts [exec cat $out/eco.rpt]

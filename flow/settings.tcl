@@ -173,6 +173,9 @@ set eco_skew_room 45
 set eco_skew_hold 25
 # nets of cells this close to a changed cell are routed again in the ECO (um)
 set eco_access_reach 1.0
+# detailed routes of the ECO, each after clearing the nets of a cell whose pin
+# lost its access points
+set eco_route_attempts 4
 
 # leakage recovery
 # setup slack kept at SS (or the slack before recovery, if lower)
