@@ -43,3 +43,9 @@ HOLD_DB ?= $(BUILD_DIR)/final.odb
 
 hold-census:
 	CHECK_DB=$(HOLD_DB) $(OPENROAD) scripts/hold_census.tcl 2>&1 | tee $(BUILD_DIR)/hold_census_$(notdir $(basename $(HOLD_DB))).txt
+
+# worst scan_en paths in shift, setup at SS and hold at FF, on the final stage
+.PHONY: scan-en-timing
+
+scan-en-timing:
+	$(OPENROAD) scripts/scan_en_timing.tcl 2>&1 | tee $(BUILD_DIR)/scan_en_timing.txt

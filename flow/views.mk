@@ -1,9 +1,12 @@
 VIEWS_DIR ?= $(BUILD_DIR)/views
 
-.PHONY: views views-abstract views-ss views-ff views-files
+COMMITTED_VIEWS ?= views
+
+.PHONY: views views-abstract views-ss views-ff views-files views-sdc-func views-sdc-shift views-handoff views-commit
 
 # hand-off views of the final stage
-views: views-abstract views-ss views-ff views-files
+views: views-abstract views-ss views-ff views-files views-sdc-func views-sdc-shift
+	$(MAKE) views-handoff
 
 # None of these depends on the final database, so a missing one fails the
 # target instead of starting the flow.
@@ -19,6 +22,25 @@ views-ss views-ff: views-%:
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/timing_$*.log
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* $(OPENROAD) scripts/port_timing.tcl 2>&1 | tee $(VIEWS_DIR)/ports_$*.log
 	tclsh scripts/timing_model.tcl $(VIEWS_DIR)/pvm_$*_written.lib $(VIEWS_DIR)/pvm_$*_ports.txt $(VIEWS_DIR)/pvm_$*.lib
+
+# each mode's constraints as one flat SDC, a session a mode
+views-sdc-func views-sdc-shift: views-sdc-%:
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=ss VIEWS_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/sdc_$*.log
+
+# The small views, each with a header naming its generator and the last
+# commit that changed the flow's inputs, so that a rebuild of any later
+# commit with the same inputs writes them byte for byte. Sign-off compares
+# the committed copies with these ([[rebuilt]] in signoff/pvm.toml).
+VIEW_INPUTS = Makefile design.json flow models rtl scripts sdc
+views-handoff:
+	python3 scripts/stamp_views.py $(VIEWS_DIR) $(VIEWS_DIR)/handoff \
+	  "$$(git log -1 --format=%h -- $(VIEW_INPUTS))"
+
+# after a release build: the stamped views into the repository
+views-commit:
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS_DIR)/handoff/* $(COMMITTED_VIEWS)/
 
 views-files:
 	mkdir -p $(VIEWS_DIR)

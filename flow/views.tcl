@@ -11,7 +11,18 @@ suppress_message STA 1111
 # A run without a corner writes the abstract, which needs no timing. Each
 # timing model is written in a session with only its own corner loaded,
 # because with two corners the fast model would take the slow clock-to-output.
-if {$corner eq ""} {
+# A run with a mode writes that mode's constraints as one flat SDC, for the
+# hand-off, each mode in a session of its own.
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : ""}]
+if {$mode ne ""} {
+  foreach lib [concat [corner_libs [dict get $corners $corner] $vt_tags] $macro_libs] {
+    read_liberty $lib
+  }
+  read_db $out/final.odb
+  set ::clock_tree_built 1
+  read_sdc sdc/${design}_$mode.sdc
+  write_sdc -no_timestamp $views/${design}_$mode.sdc
+} elseif {$corner eq ""} {
   read_db $out/final.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 } else {
