@@ -181,8 +181,9 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   # the router then stops on it (DRT-1231). Every net of the named cell loses
   # its wires and the route runs again, a few times at most.
   for {set attempt 1} {1} {incr attempt} {
-    # the error carries only its code; the router's own log names the pin
-    if {![catch {tee -variable routing {detailed_route -output_drc $out/eco_drc.rpt -verbose 1}}]} break
+    # the error carries only its code; the router's own log names the pin.
+    # tee takes its command as a list and substitutes nothing in it.
+    if {![catch {tee -variable routing [list detailed_route -output_drc $out/eco_drc.rpt -verbose 1]}]} break
     set message [join [lsearch -all -inline [split $routing \n] {*ERROR*}] \n]
     set cleared 0
     foreach token [regexp -all -inline {[^ \t\n()]+/[^ \t\n()/]+} $message] {
