@@ -32,7 +32,8 @@ views-sdc-func views-sdc-shift: views-sdc-%:
 # commit that changed the flow's inputs, so that a rebuild of any later
 # commit with the same inputs writes them byte for byte. Sign-off compares
 # the committed copies with these ([[rebuilt]] in signoff/pvm.toml).
-VIEW_INPUTS = Makefile design.json flow models rtl scripts sdc
+VIEW_INPUTS = Makefile design.json flow models rtl sdc scripts/port_timing.tcl scripts/timing_model.tcl \
+  scripts/vt_leakage.py scripts/stamp_views.py
 views-handoff:
 	python3 scripts/stamp_views.py $(VIEWS_DIR) $(VIEWS_DIR)/handoff \
 	  "$$(git log -1 --format=%h -- $(VIEW_INPUTS))"
