@@ -137,31 +137,36 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
 
   # A pin beside a resized or moved cell can lose its access points while its
   # own wire stays, and the detailed router then stops (DRT-1231) on a net
-  # that was not touched. The nets of every cell within about a micron of a
-  # changed one are routed again too.
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($eco_access_reach * $dbu)}]
-  set bins {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend bins [list [expr {[$box yMin] / $reach}] [expr {[$box xMin] / $reach}]] $inst
-  }
+  # that was not touched. With a reach set, the nets of every cell that near
+  # a changed one are routed again too. On one build that rerouted 3,460
+  # nets and still missed the pin that failed, and setup there moved by
+  # -12 ps between the stage's estimate and extraction. The reach is
+  # therefore 0, and the retry below clears the named pins instead.
   set neighbours 0
-  dict for {name entry} [cell_places] {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $entry} continue
-    set box [[$block findInst $name] getBBox]
-    set row [expr {[$box yMin] / $reach}]
-    set column [expr {[$box xMin] / $reach}]
-    foreach key [list {*}[lmap dx {-1 0 1} {list $row [expr {$column + $dx}]}] \
-        {*}[lmap dx {-1 0 1} {list [expr {$row - 1}] [expr {$column + $dx}]}] \
-        {*}[lmap dx {-1 0 1} {list [expr {$row + 1}] [expr {$column + $dx}]}]] {
-      if {![dict exists $bins $key]} continue
-      foreach neighbour [dict get $bins $key] {
-        foreach iterm [$neighbour getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-          odb::dbWire_destroy [$net getWire]
-          incr neighbours
+  if {$eco_access_reach > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($eco_access_reach * $dbu)}]
+    set bins {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      dict lappend bins [list [expr {[$box yMin] / $reach}] [expr {[$box xMin] / $reach}]] $inst
+    }
+    dict for {name entry} [cell_places] {
+      if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $entry} continue
+      set box [[$block findInst $name] getBBox]
+      set row [expr {[$box yMin] / $reach}]
+      set column [expr {[$box xMin] / $reach}]
+      foreach key [list {*}[lmap dx {-1 0 1} {list $row [expr {$column + $dx}]}] \
+          {*}[lmap dx {-1 0 1} {list [expr {$row - 1}] [expr {$column + $dx}]}] \
+          {*}[lmap dx {-1 0 1} {list [expr {$row + 1}] [expr {$column + $dx}]}]] {
+        if {![dict exists $bins $key]} continue
+        foreach neighbour [dict get $bins $key] {
+          foreach iterm [$neighbour getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr neighbours
+          }
         }
       }
     }

@@ -8,6 +8,13 @@
 # is lower. A round whose swaps break that floor gives back the swapped cells
 # on the worst path, one path at a time.
 #
+# A routed database that starts under the setup margin first takes faster
+# flavours on its failing paths (RVT to LVT, LVT to SLVT, in place), a round
+# at a time, as long as hold keeps its floor. The ECO's last detailed route
+# changes the wires of the nets it touched, so its own estimate of setup
+# (+11.5 ps on one build) came out at -0.9 ps once extracted, and only a
+# change that moves no wire can close that.
+#
 # Extraction drops the router's patches from the database in memory, so the
 # choice is made in one session (LEAKAGE_STEP=choose), which writes the swaps
 # to leakage_swaps.txt, and applied to a fresh copy of the routed database in
@@ -62,6 +69,15 @@ proc next_master {name} {
   return $next
 }
 
+set flavour_down {R L L SL}
+proc faster_master {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem vt]} { return "" }
+  if {![dict exists $::flavour_down $vt]} { return "" }
+  set next $stem[dict get $::flavour_down $vt]
+  if {[get_lib_cells -quiet */$next] eq ""} { return "" }
+  return $next
+}
+
 if {$step eq "apply"} {
   set file [open $swaps_file]
   set count 0
@@ -98,10 +114,50 @@ set hold_before [worst_hold]
 proc floor_of {before margin} {
   return [expr {min($before, max(0.0, min($before, $margin) - $::leakage_tolerance))}]
 }
-set setup_floor [floor_of $setup_before $leakage_setup_margin]
-set hold_floor [floor_of $hold_before $eco_hold_margin]
 puts $report [format "%-22s %.1f ps" setup_ss_before $setup_before]
 puts $report [format "%-22s %.1f ps" hold_before $hold_before]
+
+# faster flavours on the paths under the margin
+# Each round swaps the data cells and launching flops of the failing paths
+# one step faster; a round that takes hold under its floor is given back
+# whole and ends the step.
+set hold_floor [floor_of $hold_before $eco_hold_margin]
+set sped {}
+for {set round 0} {$round < $leakage_speedup_rounds && [worst max ss] < $leakage_setup_margin} {incr round} {
+  set changes {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count $leakage_paths \
+      -sort_by_slack -slack_max $leakage_setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master] || [dict exists $changes $cell]} continue
+      set faster [faster_master $master]
+      if {$faster eq ""} continue
+      dict set changes $cell $master
+      replace_cell $cell $faster
+    }
+  }
+  if {[dict size $changes] == 0} break
+  if {[worst_hold] < $hold_floor} {
+    dict for {cell master} $changes {
+      replace_cell $cell $master
+    }
+    puts $report [format "speed-up %d: %d swaps given back, hold under %.1f ps" $round [dict size $changes] $hold_floor]
+    break
+  }
+  dict for {cell master} $changes {
+    dict set sped [[sta::sta_to_db_inst $cell] getName] $cell
+  }
+  puts $report [format "speed-up %d: %5d swapped faster, setup %.1f ps, hold %.1f ps" \
+    $round [dict size $changes] [worst max ss] [worst_hold]]
+  flush $report
+}
+set setup_before [worst max ss]
+set setup_floor [floor_of $setup_before $leakage_setup_margin]
+puts $report [format "%-22s %.1f ps" setup_ss_sped_up $setup_before]
+puts $report [format "%-22s %d" cells_sped_up [dict size $sped]]
 puts $report [format "%-22s %.1f ps" setup_floor $setup_floor]
 puts $report [format "%-22s %.1f ps" hold_floor $hold_floor]
 puts $report [format "%-22s %d" slew_violations_before [sta::max_slew_violation_count]]
@@ -253,6 +309,11 @@ foreach threshold $leakage_thresholds {
   puts $report [format "round %5.1f ps: %5d swapped, %4d given back for setup, %4d for hold, setup %.1f ps, hold %.1f ps" \
     $threshold [dict size $round] $setup_back $hold_back [worst max ss] [worst_hold]]
   flush $report
+}
+
+# the flavour that each sped-up cell ends with, after recovery
+dict for {name cell} $sped {
+  dict set swapped $name [get_property $cell ref_name]
 }
 
 set slew_after [sta::max_slew_violation_count]

@@ -171,15 +171,18 @@ set eco_flop_sizes {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
 # at SS and 15 at FF) when its own paths and hold checks have this much (ps)
 set eco_skew_room 45
 set eco_skew_hold 25
-# nets of cells this close to a changed cell are routed again in the ECO (um)
-set eco_access_reach 1.0
+# nets of cells this close to a changed cell are routed again in the ECO (um);
+# 0 routes only the changed nets and those named by a failed route
+set eco_access_reach 0
 # detailed routes of the ECO, each after clearing the nets of a cell whose pin
 # lost its access points
-set eco_route_attempts 4
+set eco_route_attempts 6
 
 # leakage recovery
 # setup slack kept at SS (or the slack before recovery, if lower)
 set leakage_setup_margin 5
+# rounds of faster flavours on the failing paths before recovery
+set leakage_speedup_rounds 6
 # a swap moves the clock leaves and the loads of the paths around it by a
 # few tenths of a ps, which this much of the floor allows (ps)
 set leakage_tolerance 0.3
