@@ -299,8 +299,9 @@ What the views leave out
 Rebuilding the views
 --------------------
 
-``make views`` writes every view of ``build/pvm/final.odb``. Its parts can
-be run alone.
+``make views`` writes every view of ``build/pvm/final.odb``, and
+``make signoff`` runs it after the flow, before the sign-off command. Its
+parts can be run alone.
 
 .. list-table::
    :header-rows: 1
@@ -310,16 +311,33 @@ be run alone.
    * - ``views-abstract``
      - ``pvm.lef``
    * - ``views-ss``, ``views-ff``
-     - ``pvm_ss.lib`` and ``pvm_ss.sdc``, ``pvm_ff.lib`` and ``pvm_ff.sdc``
+     - ``pvm_ss.lib`` and ``pvm_ss.sdc``, ``pvm_ff.lib`` and ``pvm_ff.sdc``,
+       with the port timing that the models take (``pvm_ss_ports.txt``,
+       ``pvm_ff_ports.txt``)
+   * - ``views-sdc-func``, ``views-sdc-shift``
+     - ``pvm_func.sdc`` and ``pvm_shift.sdc``, each mode's constraints
+       written out flat by ``write_sdc`` in a session of its own
    * - ``views-files``
-     - ``pvm.v``, ``pvm.spef``, ``pvm.gds``
+     - ``pvm.v``, ``pvm.spef``, ``pvm.gds``, ``pvm_vt_leakage.txt``
+   * - ``views-handoff``
+     - ``handoff/``: the LEF, both Liberty models, both mode SDC files and
+       the per-Vt report, each with a header that names its generator and
+       the last commit that changed the files the views are built from
+       (``VIEW_INPUTS`` in ``flow/views.mk``)
+   * - ``views-commit``
+     - copies ``handoff/`` into the repository's ``views/`` folder
 
 ``BUILD_DIR`` names the database and ``VIEWS_DIR`` the output folder. The
 targets do not depend on the database, so a missing one fails the target
 instead of starting the flow. ``flow/views.tcl`` takes the corner from
-``VIEWS_CORNER`` (``ss`` or ``ff``) and writes the abstract when it is
-empty. On the clone-2 database ``make views`` took 153 s with four threads,
-about ten of them for the abstract.
+``VIEWS_CORNER`` (``ss`` or ``ff``) and the mode from ``VIEWS_MODE``, and
+writes the abstract when both are empty.
+
+The small views are committed in ``views/``. Sign-off compares each of them
+with the copy that the build has just written (``[[rebuilt]]`` in
+``signoff/pvm.toml``), so a committed view that no longer matches the flow
+fails sign-off. The GDS, the netlist and the SPEF are not committed; they
+are outputs of ``make views``.
 
 Checks made
 -----------

@@ -182,7 +182,7 @@ set eco_route_attempts 6
 # setup slack kept at SS (or the slack before recovery, if lower)
 set leakage_setup_margin 5
 # rounds of faster flavours on the failing paths before recovery
-set leakage_speedup_rounds 6
+set leakage_speedup_rounds 20
 # a swap moves the clock leaves and the loads of the paths around it by a
 # few tenths of a ps, which this much of the floor allows (ps)
 set leakage_tolerance 0.3
