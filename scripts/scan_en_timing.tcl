@@ -24,11 +24,12 @@ foreach {kind corner} {max ss min ff} {
   if {[llength $paths] == 0} {
     fail "no $kind path from scan_en at $corner"
   }
-  report_checks -from [get_ports scan_en] -path_delay $kind -corner $corner -digits 1 \
-    -fields {slew cap fanout}
+  # the path's properties are read before the report, which frees the path
   set path [lindex $paths 0]
   lappend summary [format "%s at %s %.1f ps to %s" [expr {$kind eq "max" ? "setup" : "hold"}] \
     [string toupper $corner] [get_property $path slack] \
     [get_full_name [get_property $path endpoint]]]
+  report_checks -from [get_ports scan_en] -path_delay $kind -corner $corner -digits 1 \
+    -fields {slew cap fanout}
 }
 puts "scan-en: [join $summary {; }]"
