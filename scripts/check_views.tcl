@@ -223,15 +223,23 @@ dict for {name direction} $ports {
   }
 }
 # pin slews that the tolerance covers
+# scan_en, held at 0, has no arc in either reading, so its slew (a BUFx2
+# driving the enable tree) changes nothing that is compared.
 set worst_slew 0.0
+set worst_port ""
 foreach port [get_ports [dict keys $ports]] {
-  if {[get_property $port direction] eq "input"} {
-    set worst_slew [expr {max($worst_slew, [get_property $port slew_max])}]
+  if {[get_property $port direction] ne "input" || [dict get $group_of [get_full_name $port]] eq "held"} {
+    continue
+  }
+  set slew [get_property $port slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_port [get_full_name $port]
   }
 }
-puts [format "largest slew at an input pin: %.1f ps" $worst_slew]
+puts [format "largest slew at an input pin: %.1f ps at %s" $worst_slew $worst_port]
 if {$worst_slew > $slew_limit} {
-  fail "slew at an input pin over the $slew_limit ps that the tolerance covers"
+  fail "slew at $worst_port over the $slew_limit ps that the tolerance covers"
 }
 
 # flat timing, the resets last
