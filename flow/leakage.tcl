@@ -10,10 +10,10 @@
 #
 # A routed database that starts under the setup margin first takes faster
 # flavours on its failing paths (RVT to LVT, LVT to SLVT, in place), a round
-# at a time, as long as hold keeps its floor. The ECO's last detailed route
-# changes the wires of the nets it touched, so its own estimate of setup
-# (+11.5 ps on one build) came out at -0.9 ps once extracted, and only a
-# change that moves no wire can close that.
+# at a time, each swap kept only where hold keeps its floor. The ECO's last
+# detailed route changes the wires of the nets it touched, so its own
+# estimate of setup (+11.5 ps on one build) came out at -0.9 ps once
+# extracted, and only a change that moves no wire can close that.
 #
 # Extraction drops the router's patches from the database in memory, so the
 # choice is made in one session (LEAKAGE_STEP=choose), which writes the swaps
@@ -118,41 +118,86 @@ puts $report [format "%-22s %.1f ps" setup_ss_before $setup_before]
 puts $report [format "%-22s %.1f ps" hold_before $hold_before]
 
 # faster flavours on the paths under the margin
-# Each round swaps the data cells and launching flops of the failing paths
-# one step faster; a round that takes hold under its floor is given back
-# whole and ends the step.
+# Each round takes the data cells and launching flops of the failing paths
+# one step faster, a cell at a time. A cell whose swap takes hold under its
+# floor is swapped back and not tried again, since a faster cell on a setup
+# path can also sit on a short path (one swap did so on clone-G and ended
+# the step there when the round was judged whole).
 set hold_floor [floor_of $hold_before $eco_hold_margin]
 set sped {}
+set refused {}
 for {set round 0} {$round < $leakage_speedup_rounds && [worst max ss] < $leakage_setup_margin} {incr round} {
-  set changes {}
+  set candidates_round {}
   foreach path [find_timing_paths -path_delay max -corner ss -group_path_count $leakage_paths \
       -sort_by_slack -slack_max $leakage_setup_margin] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
       if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      set name [get_full_name $cell]
       set master [get_property $cell ref_name]
-      if {[string match ICG* $master] || [dict exists $changes $cell]} continue
-      set faster [faster_master $master]
-      if {$faster eq ""} continue
-      dict set changes $cell $master
-      replace_cell $cell $faster
+      if {[string match ICG* $master] || [dict exists $candidates_round $name] || [dict exists $refused $name]} continue
+      if {[faster_master $master] eq ""} continue
+      dict set candidates_round $name $cell
     }
   }
-  if {[dict size $changes] == 0} break
-  if {[worst_hold] < $hold_floor} {
-    dict for {cell master} $changes {
+  set swapped_round 0
+  set refused_round 0
+  dict for {name cell} $candidates_round {
+    set master [get_property $cell ref_name]
+    replace_cell $cell [faster_master $master]
+    if {[worst_hold] < $hold_floor} {
       replace_cell $cell $master
+      dict set refused $name 1
+      incr refused_round
+      continue
     }
-    puts $report [format "speed-up %d: %d swaps given back, hold under %.1f ps" $round [dict size $changes] $hold_floor]
-    break
-  }
-  dict for {cell master} $changes {
     dict set sped [[sta::sta_to_db_inst $cell] getName] $cell
+    incr swapped_round
   }
-  puts $report [format "speed-up %d: %5d swapped faster, setup %.1f ps, hold %.1f ps" \
-    $round [dict size $changes] [worst max ss] [worst_hold]]
+  puts $report [format "speed-up %d: %5d swapped faster, %d refused for hold, setup %.1f ps, hold %.1f ps" \
+    $round $swapped_round $refused_round [worst max ss] [worst_hold]]
   flush $report
+  if {$swapped_round > 0} continue
+
+  # later capture clocks
+  # With no data cell left to swap, the clock leaf that captures a failing
+  # path takes the next slower flavour, which delays its registers' clock by
+  # a few ps. The swap stays only where worst setup improves and hold keeps
+  # its floor. On clone-G the one failing path ran through 24 SLVT cells,
+  # and its launching flop was refused for hold.
+  set skewed_round 0
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count $leakage_paths \
+      -endpoint_path_count 1 -sort_by_slack -slack_max $leakage_setup_margin] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} continue
+    set clock_pin ""
+    foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+      if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} { set clock_pin $pin }
+    }
+    if {$clock_pin eq ""} continue
+    set leaf ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+      set leaf [get_cells -of_objects $pin]
+    }
+    if {$leaf eq ""} continue
+    set name [get_full_name $leaf]
+    set master [get_property $leaf ref_name]
+    if {[dict exists $refused $name] || ![string match BUF* $master] || [next_master $master] eq ""} continue
+    set setup_now [worst max ss]
+    replace_cell $leaf [next_master $master]
+    if {[worst max ss] <= $setup_now || [worst_hold] < $hold_floor} {
+      replace_cell $leaf $master
+      dict set refused $name 1
+      continue
+    }
+    dict set sped [[sta::sta_to_db_inst $leaf] getName] $leaf
+    incr skewed_round
+  }
+  puts $report [format "speed-up %d: %5d capture leaves slower, setup %.1f ps, hold %.1f ps" \
+    $round $skewed_round [worst max ss] [worst_hold]]
+  flush $report
+  if {$skewed_round == 0} break
 }
 set setup_before [worst max ss]
 set setup_floor [floor_of $setup_before $leakage_setup_margin]
