@@ -6,10 +6,11 @@ chip team places it as a macro of class BLOCK and times it with the Liberty
 models of the slow and fast corners, or flat with its netlist and SPEF.
 Every view is written from the final database by ``make views``.
 
-The figures below were measured on the views that ``make views`` wrote from
-the final database of clone-Y, the run that signed the block off (record of
-2026-12-23, third pass), except where a paragraph names clone-2. The views
-written from a rebuilt database are the reference for the chip.
+Every figure below comes from clone-G (the closure record of 2026-12-24):
+``make signoff`` in a fresh clone of 62349ec at 8 threads, which wrote the
+views from its own final database and ended SIGNOFF FAIL. The views that a
+rebuild writes are the reference for the chip; sign-off compares the
+committed copies in ``views/`` with them.
 
 Hand-off files
 --------------
@@ -39,8 +40,16 @@ The views are written to ``build/pvm/views/`` (``VIEWS_DIR``).
    * - ``pvm_ss.sdc``, ``pvm_ff.sdc``
      - The block's constraints as the models were written from them, one
        file a corner
-   * - ``abstract.log``, ``timing_ss.log``, ``timing_ff.log``
-     - Logs of the three sessions, with the worst slacks that each timing
+   * - ``pvm_func.sdc``, ``pvm_shift.sdc``
+     - The constraints of each mode (``scan_en`` held at 0 in ``func``,
+       free in ``shift``), written out flat by ``write_sdc``
+   * - ``handoff/``
+     - The LEF, both Liberty models, both mode SDC files and the per-Vt
+       report with a header that names their generator and commit; the
+       same files are committed in ``views/``
+   * - ``abstract.log``, ``timing_ss.log``, ``timing_ff.log``,
+       ``sdc_func.log``, ``sdc_shift.log``
+     - Logs of the sessions, with the worst slacks that each timing
        session reported
 
 Each SDC is written out after the budgets have been resolved for its
@@ -115,19 +124,18 @@ Power
 
 The grid ends on M9, and the block's supply pins ``VDD`` and ``VSS`` are its
 M9 straps, 1.6 µm wide and running north to south. M8 and M9 carry only
-power. The straps of each net stand at a pitch of 10.8 µm; sign-off's
-static drop analysis of clone-Y found 27 ``VDD`` and 28 ``VSS`` straps fed.
-The chip grid must connect to every strap. The abstract obstructs
-every layer from M1 to M9 between x = 1.08 µm and x = 295.92 µm over the
-full height, pins included, so the chip routes nothing across the block.
+power. The straps of each net stand at a pitch of 10.8 µm: 27 ``VDD`` and
+28 ``VSS`` straps. The chip grid must connect to every strap. The abstract
+obstructs every layer from M1 to M9 between x = 1.08 µm and x = 295.92 µm
+over the full height, pins included, so the chip routes nothing across the
+block.
 
-Sign-off's static analysis of clone-Y, with ideal supplies on every M9
-strap and the workload's power at TT (96.47 mW), read a worst drop of
-1.05%. ``scripts/strap_current.py`` on that analysis's segment currents
-gives 137.8 mA into each net. The most loaded straps stand over the
-accumulator register files: 16.1 mA on the ``VDD`` strap at x = 187.9 µm
-and 14.5 mA on the ``VSS`` strap at x = 185.9 µm; straps over the east end
-of the correlator carry under 0.2 mA. The chip's bumps or straps should
+Sign-off's static analysis, with ideal supplies on every M9 strap and the
+workload's power at TT (93.93 mW), read a worst drop of 0.83% (5.84 mV, at clock_macro_3) on
+``VDD`` and 0.90% (6.29 mV, at u_corr.g_acc[3].u_rf.u_rf) on ``VSS``, against 2%. ``scripts/strap_current.py``
+on that analysis's segment currents gives 134.19 mA into
+``VDD`` and 134.19 mA out of ``VSS``. The most loaded straps
+are the ``VDD`` strap at x = 187.9 µm (16.0 mA) and the ``VSS`` strap at x = 185.9 µm (14.4 mA); 12 straps carry under 0.5 mA each. The chip's bumps or straps should
 therefore not be placed for an even share.
 
 Clocks and port budgets
@@ -192,6 +200,92 @@ not from the clock pin. In the models the hold values of the inputs
 therefore include the block's insertion delay, and the chip must clock the
 registers that drive the ``cr_*`` inputs late enough to meet them.
 
+Clock pins and the block's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block was signed off with ``clk_core`` and ``pclk`` driven by
+``BUFx8_ASAP7_75t_R``, the last buffer of the chip's clock tree, and every
+other input by ``BUFx2_ASAP7_75t_R``, with 10 fF on every output. A weaker
+clock driver, or a longer wire between it and the pin, slows the edge at
+the pin, which the models do not carry (see below), so such a chip must
+time the block flat.
+
+Inside the block, ``clk_core`` enters a trunk of ``BUFx16f`` buffers that
+runs along the long axis from the pin at x = 148.476 µm and ends in 8 taps
+at equal wire length; local trees under each tap clock the registers, the
+clock gates and the macros. ``pclk`` has a tree of its own. The project's
+clock check (``make clock-check``) on the final database with its extracted
+parasitics read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS insertion, skew
+     - FF insertion, skew
+   * - ``clk_core``
+     - 9,396
+     - 302.7 ps insertion, 50.7 ps skew
+     - 189.3 ps insertion, 33.5 ps skew
+   * - ``pclk``
+     - 265
+     - 135.3 ps insertion, 13.1 ps skew
+     - 84.3 ps insertion, 11.9 ps skew
+
+Insertion is the latest arrival at a register or macro clock pin after the
+edge at the port, skew the spread of those arrivals. The specification
+plans 300 ps and 40 ps for ``clk_core`` at SS; the tree misses that plan,
+an open item of the block (see the README's Status). The mean arrival at
+the registers that the port budgets count from is 269.7 ps at
+SS and 167.3 ps at FF for ``clk_core``, and 126.3 ps
+and 77.5 ps for ``pclk``. The chip's tree should therefore
+reach the ``clk_core`` pin about 269.7 ps (SS) ahead of the
+clock pins of the chip registers that exchange data with the block, or
+time those paths flat. Sign-off's port-skew check, which holds every
+register behind a port to within 5% of the period of that mean, passed
+with 13.1 ps at SS.
+
+Resets
+------
+
+``rst_core_n`` and ``presetn`` are active low and asynchronous at the pins.
+Each enters a two-flop synchronizer in its own domain, and every other
+flip-flop resets synchronously. Each reset must be held low for at least
+24 ns with both clocks running (four ``pclk`` cycles and four ``clk_core``
+cycles), and may be released at any time. Either reset may be applied
+alone:
+
+* ``rst_core_n`` alone clears the core and restarts its window count. The
+  ``pclk`` side keeps its registers; a core request that is waiting ends
+  with ``apb_pslverr``, slot flags that were set stay set, and the core's
+  record of both slots restarts free.
+* ``presetn`` alone clears the interrupt status and enable, the slot flags
+  and the captured peak, and ends any APB transfer; ``apb_pready`` stays
+  low during it. The core keeps running, drops any event that it has not
+  delivered, and holds its record of both slots free while it sees the
+  ``pclk`` side in reset and for 15 ``clk_core`` cycles after, so the next
+  frames land in the slots.
+
+The ``cr_*`` inputs are ignored while the core is in reset. The
+specification's section Resets gives every case; the testbench's runs
+``reset_core``, ``reset_pclk`` and ``reset_both`` cover them, on the RTL
+and on both netlists.
+
+Vt mix and leakage
+------------------
+
+The final netlist holds 66,679 standard cells: 5,401 LVT
+(8.1%), 59,146 RVT (88.7%) and 2,132 SLVT
+(3.2%), against the requirements' SLVT at most 25% and RVT at least
+35%. The leakage stage first swapped 0 cells on paths under its
+setup margin one flavour faster, then moved cells toward RVT by setup
+slack; 18,809 cells end in another flavour than after the ECO. From
+the kit's Liberty (``pvm_vt_leakage.txt``), the standard cells leak
+63.1 µW at TT, 520.2 µW at SS and 38.9 µW at FF; the
+macros' views give no leakage by flavour. Sign-off's power analysis of the
+workload at TT gives 1.07 mW of leakage in all, macros included.
+
 Timing views
 ------------
 
@@ -199,14 +293,15 @@ Each model is written by ``write_timing_model`` in an OpenROAD session of
 its own, with only that corner's Liberty files, the macros' typical views
 and the final SPEF loaded, because with both corners in one session the fast
 model would take the slow corner's clock-to-output and hide hold misses at
-the top.
-The constraints are ``sdc/pvm_views.sdc``, which reads the functional
-constraints (``scan_en`` held at 0) without the driving cell on the inputs.
-A driving cell on the clock port would be counted into every arc of the
-model.
+the top. The constraints are ``sdc/pvm_views.sdc``, which reads the
+functional constraints (``scan_en`` held at 0) without the driving cell on
+the inputs, since a driving cell on the clock port would be counted into
+every arc of the model. A second session (``scripts/port_timing.tcl``) then
+times every port arc flat, and ``scripts/timing_model.tcl`` writes those
+values into the model (see Checks on the views).
 
 The clock tree arcs give the insertion delay from each clock pin to the
-registers (rise and fall).
+registers (rise, fall):
 
 .. list-table::
    :header-rows: 1
@@ -217,18 +312,19 @@ registers (rise and fall).
      - FF min
      - FF max
    * - ``clk_core``
-     - 275.6, 308.1 ps
-     - 408.1, 434.8 ps
-     - 170.2, 176.1 ps
-     - 243.9, 252.9 ps
+     - 234.1, 250.9 ps
+     - 298.9, 320.3 ps
+     - 147.2, 152.5 ps
+     - 189.2, 197.2 ps
    * - ``pclk``
-     - 99.4, 109.3 ps
-     - 117.9, 127.2 ps
-     - 62.1, 64.3 ps
-     - 76.3, 79.2 ps
+     - 103.6, 113.6 ps
+     - 122.1, 131.6 ps
+     - 65.9, 68.5 ps
+     - 80.6, 83.5 ps
 
 Clock-to-output from the clock pin, the worse of rise and fall at the
-smallest load of the tables (1.44 fF), over the ports of each group:
+smallest load of the tables (1.44 fF), over the ports of each group. The SS
+model holds the latest path of each output and the FF model the earliest:
 
 .. list-table::
    :header-rows: 1
@@ -239,40 +335,32 @@ smallest load of the tables (1.44 fF), over the ports of each group:
      - FF
    * - ``apb_prdata[31:0]``
      - ``pclk``
-     - 323.4 to 355.6 ps
-     - 172.0 to 185.0 ps
+     - 337.7 to 418.4 ps
+     - 156.4 to 187.5 ps
    * - ``apb_pready``
      - ``pclk``
-     - 353.8 ps
-     - 185.6 ps
+     - 375.5 ps
+     - 168.8 ps
+   * - ``apb_pslverr``
+     - ``pclk``
+     - 369.3 ps
+     - 167.7 ps
    * - ``irq``
      - ``pclk``
-     - 552.3 ps
-     - 269.5 ps
+     - 548.4 ps
+     - 205.8 ps
    * - ``scan_out[6:0]``
      - ``clk_core``
-     - 506.3 to 602.5 ps
-     - 284.9 to 323.9 ps
+     - 480.8 to 543.3 ps
+     - 236.2 to 265.4 ps
    * - ``scan_out[7]``
      - ``pclk``
-     - 368.0 ps
-     - 194.2 ps
+     - 375.4 ps
+     - 185.7 ps
 
-The worst FF figure of each group is 0.49 to 0.54 of the SS one, so each
-model carries its own corner's delays. These outputs have slack to spare,
-so leakage recovery moved their logic to RVT, and their clock-to-output
-rose against clone-2 (``irq`` from 378.9 to 552.3 ps at SS). Hold at the
-inputs is large because it includes the insertion delay (clone-2's models
-gave, for example, 190.9 ps at SS and 135.0 ps at FF at ``cr_a_data``; the
-clone-Y models were not read for it).
-
-The sessions that wrote clone-Y's models reported a worst setup slack of
-+3.4 ps at SS and a worst hold slack of +4.1 ps at FF inside the block.
-On clone-2, an SS session set up the same way but with the functional
-constraints, which drive every input with ``BUFx2_ASAP7_75t_R``, read
-−8.1 ps where the models' session read +2.5 ps; the difference comes from
-the slew of the clock edge at the ``clk_core`` pin. That comparison was not
-repeated on clone-Y.
+The sessions that wrote the models reported a worst setup slack of
+−1.0 ps at SS and a worst hold slack of +9.6 ps
+at FF inside the block, under the view constraints.
 
 What the views leave out
 ------------------------
@@ -280,10 +368,12 @@ What the views leave out
 * Slew at the clock pins. The models assume an ideal edge at ``clk_core``
   and ``pclk``. Their setup and hold values are scalars and their output
   tables depend on load only, so the chip's clock and input slews do not
-  change them. The clone-2 comparison above shows what a BUFx2 drive at the
-  clock pin costs inside the block.
+  change them. The chip must time the block flat with the shift or func
+  constraints (``pvm_func.sdc``, ``pvm_shift.sdc``) where its clock driver
+  is weaker than ``BUFx8_ASAP7_75t_R`` or far from the pin.
 * Scan shift. ``scan_en`` is held at 0, so it has no arc, and shift timing
-  at 10 ns is not in the models.
+  at 10 ns, with ``scan_en`` free, is not in the models. The chip must time
+  shift flat with ``pvm_shift.sdc``, the netlist and the SPEF.
 * Unused inputs. ``apb_penable``, ``apb_pprot[2:0]``, ``apb_paddr[1:0]``
   and ``apb_pwdata[15:8]`` drive nothing in the final netlist and have no
   arc.
@@ -339,26 +429,6 @@ with the copy that the build has just written (``[[rebuilt]]`` in
 fails sign-off. The GDS, the netlist and the SPEF are not committed; they
 are outputs of ``make views``.
 
-Checks made
------------
-
-On the clone-2 database both models were read back in OpenSTA, linked under
-a wrapper module and timed from the clock pins to ``apb_prdata[0]``,
-``apb_pready``, ``irq``, ``scan_out[0]`` and ``scan_out[7]`` at a 10 fF
-load (SS 301.9, 326.4, 403.9, 576.6 and 273.6 ps, FF 161.5, 172.8, 207.0,
-319.7 and 150.7 ps). ``report_lib_cell`` on either model crashed OpenSTA
-after listing the cell's pins and arcs. The abstract was read back in
-OpenROAD with the technology LEF, giving one BLOCK master of
-297.00 x 74.25 µm with 242 signal pins, ``VDD``, ``VSS`` and 15 obstruction
-shapes. Both timing sessions found 693 drivers without parasitics and none
-partly without. Listed at SS, they are 631 clock tree dummy loads, 48 unused
-macro outputs and the 14 unused inputs above, none of which drives a load.
-
-Not checked: the models against flat timing of the netlist and SPEF at a
-top, the written SDC files in a flat timing run, placement and routing of
-the abstract in a chip, the connection of the chip grid to the M9 straps,
-and the GDS, which is copied as the flow wrote it.
-
 Checks on the views
 -------------------
 
@@ -394,6 +464,9 @@ unknown line. The tolerance covers what a model written with an ideal edge
 at every pin cannot see. Behind a pin, the kit's buffers slow by about 0.3
 ps for each ps of input slew, and the check fails if the slew at an input
 pin exceeds the 35 ps (SS) or 20 ps (FF) that the tolerance assumes.
+``scan_en`` is left out of that bound, since it is held at 0 and has no arc
+in either reading; with it, the check failed on clone-D's views (80.3 ps at
+SS from its ``BUFx2`` drive into the enable tree).
 ``scripts/check_lef.tcl`` reads ``pvm.lef`` in OpenROAD with the technology
 LEF and checks the pins against the netlist's ports, the signal pins on M5
 at the north and south edges and at their planned positions, the ``VDD`` and
@@ -421,10 +494,9 @@ table with a value replaced by text, and on the FF table given with the SS
 model. ``scripts/port_timing.tcl`` failed on an unknown corner and on a
 missing written model.
 
-On the views that ``make views`` wrote from clone-Y's database in this way,
-the timing check passed at both corners. ``make views`` took 492 s with
-four threads, and each corner of the check about 110 s. The largest
-differences per port group, model less flat, were:
+On the views that ``make views`` wrote from clone-G's final database, the
+timing check passed at both corners. Each corner took about 70 s with
+8 threads. The largest differences per port group, model less flat, were:
 
 .. list-table::
    :header-rows: 1
@@ -433,48 +505,82 @@ differences per port group, model less flat, were:
      - Compared
      - SS
      - FF
-   * - ``cr_a_*``, ``cr_b_*``: setup, hold slack
-     - 260
-     - +6.6, +3.5 ps
-     - +3.5, −2.5 ps
-   * - APB inputs: setup, hold slack
+   * - ``cr_a`` setup slack at ``clk_core``
+     - 130
+     - +2.2 ps (``cr_a_data[21]``)
+     - +1.0 ps (``cr_a_data[39]``)
+   * - ``cr_a`` hold slack at ``clk_core``
+     - 130
+     - +2.4 ps (``cr_a_data[63]``)
+     - +0.4 ps (``cr_a_data[63]``)
+   * - ``cr_b`` setup slack at ``clk_core``
+     - 130
+     - +2.4 ps (``cr_b_data[1]``)
+     - +1.1 ps (``cr_b_data[1]``)
+   * - ``cr_b`` hold slack at ``clk_core``
+     - 130
+     - +2.4 ps (``cr_b_data[61]``)
+     - +0.4 ps (``cr_b_data[61]``)
+   * - ``apb_inputs`` setup slack at ``pclk``
      - 84
-     - +2.8, +2.2 ps
-     - +2.3, −1.7 ps
-   * - APB outputs and ``irq``: latest (SS), earliest (FF) arrival
+     - −0.9 ps (``apb_paddr[5]``)
+     - +2.1 ps (``apb_pstrb[0]``)
+   * - ``apb_inputs`` hold slack at ``pclk``
+     - 84
+     - +2.2 ps (``apb_paddr[5]``)
+     - −1.7 ps (``apb_pwdata[3]``)
+   * - ``apb_outputs`` latest (SS) and earliest (FF) arrival at ``pclk``
      - 70
-     - −6.5 ps
-     - −1.7 ps
-   * - ``scan_in[6:0]``: setup, hold slack
+     - −4.9 ps (``apb_prdata[20]``)
+     - −0.3 ps (``apb_prdata[20]``)
+   * - ``scan_clk_core`` setup slack at ``clk_core``
      - 14
-     - −1.6, +3.9 ps
-     - +1.9, −1.2 ps
-   * - ``scan_out[6:0]``: latest (SS), earliest (FF) arrival
+     - +1.4 ps (``scan_in[4]``)
+     - +0.8 ps (``scan_in[4]``)
+   * - ``scan_clk_core`` hold slack at ``clk_core``
      - 14
-     - −7.6 ps
-     - −1.3 ps
-   * - ``scan_in[7]``: setup, hold slack
+     - +2.6 ps (``scan_in[6]``)
+     - +0.5 ps (``scan_in[6]``)
+   * - ``scan_clk_core`` latest (SS) and earliest (FF) arrival at ``clk_core``
+     - 14
+     - −5.9 ps (``scan_out[1]``)
+     - −1.8 ps (``scan_out[1]``)
+   * - ``scan_pclk`` setup slack at ``pclk``
      - 2
-     - +0.5, +2.0 ps
-     - +1.5, −0.9 ps
-   * - ``scan_out[7]``: latest (SS), earliest (FF) arrival
+     - +0.7 ps (``scan_in[7]``)
+     - +2.0 ps (``scan_in[7]``)
+   * - ``scan_pclk`` hold slack at ``pclk``
      - 2
-     - −5.6 ps
-     - −0.9 ps
-   * - ``rst_core_n``, ``presetn``: setup, hold slack at either clock
+     - +1.4 ps (``scan_in[7]``)
+     - −1.6 ps (``scan_in[7]``)
+   * - ``scan_pclk`` latest (SS) and earliest (FF) arrival at ``pclk``
+     - 2
+     - −4.8 ps (``scan_out[7]``)
+     - −0.3 ps (``scan_out[7]``)
+   * - ``resets`` setup slack at ``clk_core``
      - 4
-     - −1.9, +4.1 ps
-     - +1.8, −1.2 ps
-   * - ``presetn`` to the APB outputs: latest (SS), earliest (FF) arrival
+     - −0.4 ps (``presetn``)
+     - +0.5 ps (``presetn``)
+   * - ``resets`` setup slack at ``pclk``
+     - 4
+     - +0.5 ps (``rst_core_n``)
+     - +2.0 ps (``presetn``)
+   * - ``resets`` hold slack at ``clk_core``
+     - 4
+     - +2.6 ps (``presetn``)
+     - +0.5 ps (``rst_core_n``)
+   * - ``resets`` hold slack at ``pclk``
+     - 4
+     - +1.6 ps (``presetn``)
+     - −1.6 ps (``presetn``)
+   * - ``resets`` latest (SS) and earliest (FF) arrival at ``pclk`` to the outputs
      - 68
-     - −7.2 ps
-     - −2.8 ps
+     - −4.8 ps (``apb_prdata[20]``)
+     - −1.9 ps (``apb_prdata[20]``)
 
 The ``scan_en`` input and the 14 unused inputs have no path in either
-reading. At SS the models' outputs switch 5 to 8 ps before flat timing. The
-models take an ideal edge at the clock pins, and the tolerance's estimate of
-what the chip's clock driver adds is of that size, but no run has confirmed
-the cause. The limits of the models are these:
+reading. The largest input-pin slew was 31.0 ps (``pclk``) at SS and
+13.5 ps (``pclk``) at FF. The limits of the models are these:
 
 * Hold at SS and setup at FF against the outputs. Each model holds one path
   for each output edge, so those analyses must use the other corner's model
@@ -493,7 +599,7 @@ the cause. The limits of the models are these:
   derated by 10%, in the models and in the flat reading alike, so paths
   through them are estimates at both corners.
 
-On a copy of the FF model with the setup arc of ``cr_a_data[7]`` removed,
+On a copy of clone-Y's FF model with the setup arc of ``cr_a_data[7]`` removed,
 20 ps added to the rise clock-to-output of ``scan_out[3]`` and 10 ps taken
 from the rise hold of ``apb_psel``, the check reported both edges of the
 setup of ``cr_a_data[7]`` as missing in the model reading, +19.5 ps at
@@ -503,15 +609,24 @@ earliest arrival and the worst hold at those ports. The SS model that ``write_ti
 830 of its 890 compared edges out of tolerance, the largest being +74.9 ps
 at the setup of ``apb_paddr[4]``.
 
-The LEF check failed on the same views, so ``make views-check`` failed as a
-whole. Every one of the 242 pins is away from the floorplan's current plan,
-because clone-Y's database was placed before the plan existed. Against that
-abstract's own pin positions it had passed, with 242 signal pins on M5 at
-the north and south edges, 27 ``VDD`` and 28 ``VSS`` straps on M9 at a
-10.8 µm pitch, and M1 to M7 obstructed over the core. On copies of the
-abstract that were damaged on purpose it reported a missing pin, a pin on
-M4, a moved pin, a missing strap and an unobstructed M3.
+The LEF check on clone-G's abstract passed: 242 signal pins on M5
+at the north and south edges, each at its planned position, 27 ``VDD`` and
+28 ``VSS`` straps on M9 at a 10.8 µm pitch, and M1 to M7 obstructed over
+the core. On clone-Y's abstract, whose pins predate the plan, it failed on
+every pin, and on copies of an abstract that were damaged on purpose it
+reported a missing pin, a pin on M4, a moved pin, a missing strap and an
+unobstructed M3.
 
-Not checked: the written SDC files in a flat run, access to the abstract's
-pins, which the obstruction on M5 covers, placement and routing of the
-abstract in a chip, and the GDS.
+Checks not made, each with its reason:
+
+* The written SDC files in a flat timing run of their own: sign-off and
+  the view check time the block with the project's SDC files, of which
+  ``pvm_func.sdc`` and ``pvm_shift.sdc`` are ``write_sdc`` copies.
+* Access to the abstract's pins, placement and routing of the abstract in a
+  chip, and the connection of the chip grid to the M9 straps: there is no
+  chip in this project.
+* The GDS beyond sign-off's checks: ``pvm.gds`` is a copy of the GDS that
+  sign-off's DRC and LVS checks read. The macros are empty abstracts in it,
+  because the kit has no layout for them.
+* Hold at SS and setup at FF against the outputs, and the macros' corners:
+  the models cannot carry them (see above).

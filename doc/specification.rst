@@ -516,8 +516,17 @@ bank's 84 gated branches overflowed the global routing around them.
 Leakage recovery
 ----------------
 
-After the ECO, cells move toward RVT by setup slack at SS on the extracted
-wires of the routed database: SLVT to LVT and LVT to RVT, one step a round,
+After the ECO, on the extracted wires of the routed database, the cells of
+every path under 5 ps of setup slack at SS first move one flavour faster
+(RVT to LVT, LVT to SLVT), one cell at a time in rounds of up to 20, each
+swap kept only where hold stays at its level (or 5 ps, if that is lower);
+clock tree cells and clock gates are left out. When no such cell is left,
+the clock buffer that drives the capturing register of a path under the
+margin moves one flavour slower, kept only where the worst setup slack
+improves and hold stays at its level. The ECO's last detailed route changes
+the wires of the nets that it touched, so setup can come out below the
+ECO's estimate, and only a change that moves no wire can close it there.
+Then cells move toward RVT by setup slack at SS: SLVT to LVT and LVT to RVT, one step a round,
 in rounds that take the cells whose worst slack is above 250, 160, 110, 80,
 60, 45, 35, 25, 18 and 12 ps. Clock tree cells and clock gates keep their
 flavour. After each round, the round's swaps on the worst failing paths, or
@@ -548,6 +557,14 @@ Changes after the freeze:
        accumulate path, where synthesis had merged the six lanes' equal
        select registers into one that drove 240 gating inputs
        (record of 2026-12-23, sign-off).
+   * - ``pvm_stats`` holds its record of both frame-buffer slots free while
+       the core sees the ``pclk`` side in reset, and for 15 ``clk_core``
+       cycles after (see Resets).
+     - Review finding R16 (*Design review*): two frames fill both slots, and
+       ``presetn`` alone is pulsed; the register file then reports both
+       slots free while the core keeps them filled and drops every later
+       frame. The run ``reset_pclk`` failed on the RTL before the change
+       (record of 2026-12-23, closure pass).
 
 Unit interfaces
 ---------------

@@ -175,12 +175,46 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - not reached
      - not reached
      - not reached
+   * - clone-D
+     - 93d1538 (ECO stage of 76828d9)
+     - sign-off (FAIL on setup)
+     - 66,679
+     - −0.9
+     - −10.3
+     - +9.0
+     - none
+     - clean
+     - 9,448.9
+     - 61.8%
+   * - clone-E
+     - 93d1538 and a patch, from clone-D's placement
+     - detailed route
+     - not recorded
+     - −2.4
+     - −3.7
+     - not reached
+     - none
+     - not run
+     - not recorded
+     - not recorded
+   * - clone-G
+     - 62349ec
+     - sign-off (FAIL on setup)
+     - 66,679
+     - −1.0
+     - −14.7
+     - +9.6
+     - none
+     - clean
+     - 9,448.9
+     - 61.8%
 
 Rows from tree-balanced on use propagated clocks. The scout, clone-1 and
 clone-2 timing is the flow's own after extraction in the final stage;
 sign-off read −6.5 ps for clone-1, −8.1 ps for clone-2 and +3.7 ps for
-clone-3. The clone-4 and clone-Y setup and hold figures are sign-off's.
-Sign-off's figures for clone-Y are in ``signoff.csv``; the others' are in
+clone-3. The clone-4, clone-Y, clone-D and clone-G setup and hold figures
+are sign-off's; clone-E's are the flow's own after detailed routing.
+Sign-off's figures for clone-G are in ``signoff.csv``; the others' are in
 their records.
 
 Records
@@ -196,8 +230,9 @@ Records
 * ``2026-12-23-second-pass.rst``: the fixes of clone-2's failures, and clone-3.
 * ``2026-12-23-third-pass.rst``: tree variants, leakage recovery, clone-4 and clone-Y.
 * ``2026-12-23-closure.rst``: fixed pins, timed scan enable, slot record fix, hold census and scan reorder, the designed clock tree, clones A to C.
+* ``2026-12-24-closure.rst``: the ECO's route retry, setup after the last route, a third tree structure (two rows of taps), clones D to G; ``2026-12-24-trunk-rows.patch`` is clone-E's change to ``flow/cts.tcl``.
 
-``pvm_final.png`` is the final database of clone-Y drawn by ``make image``
+``pvm_final.png`` is the final database of clone-G drawn by ``make image``
 in the same colours. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
 dark blue, front end B cyan, bank green, statistics orange, correlator red,

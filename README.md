@@ -13,62 +13,65 @@ and eight SRAM macros.
 
 ## Targets and results
 
-Figures name the run in `runs/README.rst` and the commit that made them.
-The sign-off figures come from clone-Y (record `runs/2026-12-23-third-pass.rst`):
-`make signoff` in a fresh clone of 3bb7467 with the tree of clone-3
-(c2df2f7 to 1f21bc2, whose databases up to the ECO it took), the leakage
-stage and the final stage. Its `signoff run signoff/pvm.toml --record`
-ended SIGNOFF PASS (28 checks passed), and `runs/signoff.csv` holds its
-figures.
+Every figure below comes from clone-G (record
+`runs/2026-12-24-closure.rst`): `make signoff` in a fresh clone of
+62349ec with an empty home folder at 8 threads, from synthesis to GDS with
+no database taken from another run. Its `signoff run signoff/pvm.toml
+--record` ended SIGNOFF FAIL, and `runs/signoff.csv` holds its figures.
+Rows marked "own check" come from the project's checks in the same run.
 
-| Target | Specification | Measured | Run, commit | State |
+| Target | Specification | Measured (clone-G, 62349ec) | Source | State |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +3.4 ps at SS, +248.5 ps at TT, +320.0 ps at FF | sign-off on clone-Y | met |
-| Hold, every mode and corner | no violation | +4.1 ps | sign-off on clone-Y | met |
-| `pclk` and shift | 5 ns, 10 ns | met, +5.4 ns in shift at SS | sign-off on clone-Y | met |
-| Slew, capacitance | Liberty and SDC limits | no violation | sign-off on clone-Y | met |
-| Static IR drop | 2% per rail | 1.05% | sign-off on clone-Y | met |
-| Final netlist against the RTL | proved | passed; 691 of 30,206 compare points rest on random runs, not on a proof | sign-off on clone-Y | met |
-| DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off on clone-Y | met |
+| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | −1.0 ps at SS, +239.7 ps at TT, +363.3 ps at FF | sign-off | missed |
+| Hold, every mode and corner | no violation | +9.6 ps (FF) | sign-off | met |
+| `pclk` and shift | 5 ns, 10 ns | shift setup +5.42 ns at SS | sign-off | met |
+| `scan_en` in shift | timed at 10 ns, 30% outside | setup +5,801.0 ps at SS, hold +26.1 ps at FF | own check (`make scan-en-timing`) | met |
+| Slew, capacitance | Liberty and SDC limits | no violation | sign-off | met |
+| Static IR drop | 2% per rail | 0.90% | sign-off | met |
+| Final netlist against the RTL | proved | passed; 164 of 30,218 compare points rest on 20,000 random cycles, not on a proof | sign-off | met |
+| DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off | met |
 | Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
-| Power (workload, TT) | reported | 96.47 mW, 1.07 mW leakage (macros about 1.0 mW) | sign-off on clone-Y | reported |
-| Cell count | about 50,000 | 58,761 synthesized, 72,571 routed | sign-off on clone-Y | above the estimate |
-| Outline | 4:1 die from 54% | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 64.5% after routing | clone-Y, b6371aa | set at freeze |
-| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 456.6 ps, 119.9 ps at SS; 260.3 ps, 65.7 ps at FF | `make clock-check` on clone-Y | open |
-| Port skew | 5% of the period or 30 ps | 19.7 ps at SS | sign-off on clone-Y | met |
-| SLVT share | at most 25% | 1.9% | `make vt-mix` on clone-Y | met |
-| RVT share | at least 35% | 89.1% | `make vt-mix` on clone-Y | met |
-| Leakage recovery, per-Vt report | recovered after closure, reported by flavour | 17,408 cells moved up one Vt step; standard-cell leakage 100.2 to 58.0 µW at TT | `make vt-leakage` on clone-3 and clone-Y | met |
-| Signal layers | M2 to M7 | no net above M7 | sign-off on clone-Y | met |
-| Testbench | every run passes | bench 15 of 15 items on the RTL, gatesim 22 of 22 on the netlists | sign-off on clone-Y | met |
-| Coverage | 90% of lines and branches | 97.8%, 96.7% | `signoff --only coverage`, be5b237 | met |
-| Mutants | 26 of 30, 14 of 20 in control | pass, survivors listed | sign-off on clone-Y | met |
-| Scan | full scan, chains by domain | 8 chains, 9,645 flops flushed | `make scan-shift` on clone-Y | met |
+| Power (workload, TT) | reported | 93.93 mW, 1.07 mW leakage (macros about 1.0 mW) | sign-off | reported |
+| Cell count | about 50,000 | 57,847 synthesized, 66,679 in the final netlist | sign-off, own check (`make vt-mix`) | above the estimate |
+| Outline | 4:1 die, fixed at RTL freeze | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 61.8% utilization | sign-off | met |
+| Pins | planned positions | 242 signal pins at their planned positions | own check (`make check-floorplan`) | met |
+| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 302.7 ps insertion, 50.7 ps skew at SS; 189.3 ps insertion, 33.5 ps skew at FF | own check (`make clock-check`) | open |
+| Port skew | 5% of the period or 30 ps | 13.1 ps at SS | sign-off | met |
+| SLVT share | at most 25% | 3.2% | own check (`make vt-mix`) | met |
+| RVT share | at least 35% | 88.7% | own check (`make vt-mix`) | met |
+| Leakage recovery, per-Vt report | recovered after closure, reported by flavour | 18,809 cells moved toward RVT; standard-cell leakage 63.1 µW at TT | own check (`make vt-leakage`) | met |
+| Hold buffers | (closure review) | 2,037 after repair, 2,070 in the final netlist (7,380 after repair before the closure pass) | own check (`make hold-census`) | reported |
+| Signal layers | M2 to M7 | no net above M7 | sign-off | met |
+| Testbench | every run passes | bench 15 of 15 items on the RTL, gatesim 22 of 22 on the netlists | sign-off | met |
+| Coverage | 90% of lines and branches | 97.9%, 96.7% | sign-off | met |
+| Mutants | 85% of all, 70% in control | 27 of 30 caught, 20 of 20 in control | sign-off | met, survivors listed |
+| Scan | full scan, chains by domain | 8 chains, 9,649 flops flushed | own check (`make scan-shift`) | met |
 
 ## Status
 
+The current commit is not signed off. Clone-G, the build that the table
+names, ended SIGNOFF FAIL on setup alone: sign-off read −0.985 ps at SS,
+26 of 20,039 endpoints short by 14.7 ps in all, and every other check
+passed (27 of 28). The ECO left −1.0 ps on its extracted wires, and the
+leakage stage's speed-up found one cell to swap, whose swap broke the hold
+floor, so recovery held −1.0 ps as its floor. Clone-H (7ecda0f) judges each
+swap on its own and delays the capturing clock leaf of a failing path by a
+slower flavour of its buffer; on a copy of clone-G's ECO database that gave
++7.7 ps. The record of 2026-12-24 gives the runs.
 
-The closure pass (record `runs/2026-12-23-closure.rst`) changed the RTL
-(the core's slot record after a `presetn` pulse alone), fixed every pin at
-a planned position, timed `scan_en` in shift, stitched the scan chains by
-clock leaf after the tree and replaced the stock clock tree by a designed
-trunk. None of its three full builds (clone-A to clone-C) has reached
-sign-off yet: clone-C routed at −0.2 ps and stopped in the ECO stage. The
-figures below and in the table are still those of clone-Y, built from the
-RTL before this pass, so the current commit is not signed off.
-The block is signed off: `make signoff` on clone-Y (clone-3's stages up to
-the ECO, then leakage recovery and the final stage, record
-`runs/2026-12-23-third-pass.rst`) ended SIGNOFF PASS with 28 checks passed,
-setup +3.4 ps and hold +4.1 ps. Leakage recovery moved 17,408 cells one Vt
-step toward RVT (LVT 31.0% to 9.1%, RVT 65.8% to 89.1%) and took the
-standard cells' leakage at TT from 100.2 to 58.0 µW. One target is not met:
-the own clock tree check reads an insertion of 456.6 ps and a skew of
-119.9 ps at SS, against the plan's 300 ps and 40 ps, and is the one row in
-`signoff/pending`. A changed tree (clone-4, in the same record) cut the
-insertion to 405.9 ps but left the skew at 120.8 ps and failed the
-command's clock slew check, so it was reverted. The RTL changed once after
-the freeze at ec57be3 (see *Specification*, section RTL freeze). The
-macros have typical views only, so their paths are estimates. Hand-off
+The block is not yet released: release 1.0 is built from a fresh clone of
+one commit that also holds the committed views (`views/`), and that build
+has not been run.
+
+The closure pass changed the RTL after the freeze at ec57be3, a second
+time (see *Specification*, section RTL freeze): the core's record of both slots
+restarts free while the `pclk` side is in reset, and for 15 cycles after.
+Every pin stands at a planned position, `scan_en` is timed in shift, the
+scan chains are stitched again by clock leaf after the tree, and the clock
+tree is a designed trunk. The one open row is the clock tree's plan figures
+(`signoff/pending`): three tree structures were taken to a routed database,
+and the best reached 300.5 ps and 42.4 ps at SS, against 300 ps and 40 ps.
+The macros have typical views only, so their paths are estimates. Hand-off
 views are written by `make views` (see *Integration*).
 
 The correlator runs with six lanes (768 lags) and eight macros, because six
@@ -127,14 +130,20 @@ line, `ci: N passed, N failed`.
     make signoff
 
 rebuilds the block from a clean checkout to GDS (about two hours on 8
-threads), runs `signoff run signoff/pvm.toml --record` in every mode at
-every corner, and then the project's own checks: the scan shift through
-every chain (`make scan-shift`), the four-state check, the floorplan and
-scan check on the final database, the Vt mix (`make vt-mix`), the per-Vt
-cell count and leakage (`make vt-leakage`) and the clock tree's insertion
-and skew at SS and FF (`make clock-check`). It ends with one line,
-`signoff: N passed, N failed`. Each stage keeps its database under
-`build/pvm/` (synthesis, floorplan, pdn, place_global, place, cts, repair,
-route_global, route, eco, leakage, final), and `make image` draws the final
-one. The leakage stage moves cells toward RVT by setup slack on the routed
-database (see *Specification*, section Leakage recovery).
+threads), writes the hand-off views (`make views`), runs `signoff run
+signoff/pvm.toml --record` in every mode at every corner, and then the
+project's own checks: the scan shift through every chain (`make
+scan-shift`), the four-state check, the floorplan, pin and scan check on
+the final database, the Vt mix (`make vt-mix`), the per-Vt cell count and
+leakage (`make vt-leakage`), the clock tree's insertion and skew at SS and
+FF (`make clock-check`), the hold buffers by kind after repair and on the
+final database (`make hold-census`), and the views against flat timing and
+the pin plan (`make views-check`). It ends with one line, `signoff: N
+passed, N failed`. Each stage keeps its database under `build/pvm/`
+(synthesis, floorplan, pdn, place_global, place, cts, repair, route_global,
+route, eco, leakage, final), and `make image` draws the final one. The
+leakage stage first swaps the paths under its setup margin to faster
+flavours in place, then moves cells toward RVT by setup slack on the routed
+database (see *Specification*, section Leakage recovery). `make
+scan-en-timing` reports the worst `scan_en` paths in shift on the final
+database.
