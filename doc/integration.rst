@@ -6,9 +6,9 @@ chip team places it as a macro of class BLOCK and times it with the Liberty
 models of the slow and fast corners, or flat with its netlist and SPEF.
 Every view is written from the final database by ``make views``.
 
-Every figure below comes from clone-G (the closure record of 2026-12-24):
-``make signoff`` in a fresh clone of 62349ec at 8 threads, which wrote the
-views from its own final database and ended SIGNOFF FAIL. The views that a
+Every figure below comes from clone-H (the closure record of 2026-12-24):
+``make signoff`` in a fresh clone of 7ecda0f at 8 threads, which wrote the
+views from its own final database and ended SIGNOFF PASS. The views that a
 rebuild writes are the reference for the chip; sign-off compares the
 committed copies in ``views/`` with them.
 
@@ -131,10 +131,10 @@ over the full height, pins included, so the chip routes nothing across the
 block.
 
 Sign-off's static analysis, with ideal supplies on every M9 strap and the
-workload's power at TT (93.93 mW), read a worst drop of 0.83% (5.84 mV, at clock_macro_3) on
-``VDD`` and 0.90% (6.29 mV, at u_corr.g_acc[3].u_rf.u_rf) on ``VSS``, against 2%. ``scripts/strap_current.py``
-on that analysis's segment currents gives 134.19 mA into
-``VDD`` and 134.19 mA out of ``VSS``. The most loaded straps
+workload's power at TT (93.94 mW), read a worst drop of 0.83% (5.84 mV, at ``clock_macro_3``) on
+``VDD`` and 0.90% (6.29 mV, at ``u_corr.g_acc[3].u_rf.u_rf``) on ``VSS``, against 2%. ``scripts/strap_current.py``
+on that analysis's segment currents gives 134.21 mA into
+``VDD`` and 134.21 mA out of ``VSS``. The most loaded straps
 are the ``VDD`` strap at x = 187.9 µm (16.0 mA) and the ``VSS`` strap at x = 185.9 µm (14.4 mA); 12 straps carry under 0.5 mA each. The chip's bumps or straps should
 therefore not be placed for an even share.
 
@@ -244,7 +244,7 @@ reach the ``clk_core`` pin about 269.7 ps (SS) ahead of the
 clock pins of the chip registers that exchange data with the block, or
 time those paths flat. Sign-off's port-skew check, which holds every
 register behind a port to within 5% of the period of that mean, passed
-with 13.1 ps at SS.
+with 13.2 ps at SS.
 
 Resets
 ------
@@ -275,16 +275,17 @@ and on both netlists.
 Vt mix and leakage
 ------------------
 
-The final netlist holds 66,679 standard cells: 5,401 LVT
-(8.1%), 59,146 RVT (88.7%) and 2,132 SLVT
-(3.2%), against the requirements' SLVT at most 25% and RVT at least
-35%. The leakage stage first swapped 0 cells on paths under its
-setup margin one flavour faster, then moved cells toward RVT by setup
-slack; 18,809 cells end in another flavour than after the ECO. From
+The final netlist holds 66,679 standard cells: 5,612 LVT
+(8.4%), 58,831 RVT (88.2%) and 2,236 SLVT
+(3.4%), against the requirements' SLVT at most 25% and RVT at least
+35%. The leakage stage first changed the flavour of 1 cells to
+bring setup on the extracted wires over its margin (faster data cells, or a
+slower buffer at a capturing clock leaf), then moved cells toward RVT by
+setup slack; 18,463 cells end in another flavour than after the ECO. From
 the kit's Liberty (``pvm_vt_leakage.txt``), the standard cells leak
-63.1 µW at TT, 520.2 µW at SS and 38.9 µW at FF; the
+65.4 µW at TT, 535.0 µW at SS and 40.4 µW at FF; the
 macros' views give no leakage by flavour. Sign-off's power analysis of the
-workload at TT gives 1.07 mW of leakage in all, macros included.
+workload at TT gives 1.08 mW of leakage in all, macros included.
 
 Timing views
 ------------
@@ -322,9 +323,10 @@ registers (rise, fall):
      - 65.9, 68.5 ps
      - 80.6, 83.5 ps
 
-Clock-to-output from the clock pin, the worse of rise and fall at the
-smallest load of the tables (1.44 fF), over the ports of each group. The SS
-model holds the latest path of each output and the FF model the earliest:
+Clock-to-output from the clock pin at the smallest load of the tables
+(1.44 fF), over the ports of each group: the later of rise and fall in the
+SS model, which holds the latest path of each output, and the earlier in
+the FF model, which holds the earliest:
 
 .. list-table::
    :header-rows: 1
@@ -336,30 +338,30 @@ model holds the latest path of each output and the FF model the earliest:
    * - ``apb_prdata[31:0]``
      - ``pclk``
      - 337.7 to 418.4 ps
-     - 156.4 to 187.5 ps
+     - 156.0 to 183.7 ps
    * - ``apb_pready``
      - ``pclk``
      - 375.5 ps
-     - 168.8 ps
+     - 168.7 ps
    * - ``apb_pslverr``
      - ``pclk``
      - 369.3 ps
-     - 167.7 ps
+     - 167.5 ps
    * - ``irq``
      - ``pclk``
      - 548.4 ps
-     - 205.8 ps
+     - 193.8 ps
    * - ``scan_out[6:0]``
      - ``clk_core``
      - 480.8 to 543.3 ps
-     - 236.2 to 265.4 ps
+     - 235.8 to 263.1 ps
    * - ``scan_out[7]``
      - ``pclk``
      - 375.4 ps
-     - 185.7 ps
+     - 180.2 ps
 
 The sessions that wrote the models reported a worst setup slack of
-−1.0 ps at SS and a worst hold slack of +9.6 ps
++4.7 ps at SS and a worst hold slack of +9.6 ps
 at FF inside the block, under the view constraints.
 
 What the views leave out
@@ -494,8 +496,8 @@ table with a value replaced by text, and on the FF table given with the SS
 model. ``scripts/port_timing.tcl`` failed on an unknown corner and on a
 missing written model.
 
-On the views that ``make views`` wrote from clone-G's final database, the
-timing check passed at both corners. Each corner took about 70 s with
+On the views that ``make views`` wrote from clone-H's final database, the
+timing check passed at both corners. Each corner took about 60 s with
 8 threads. The largest differences per port group, model less flat, were:
 
 .. list-table::
@@ -609,7 +611,7 @@ earliest arrival and the worst hold at those ports. The SS model that ``write_ti
 830 of its 890 compared edges out of tolerance, the largest being +74.9 ps
 at the setup of ``apb_paddr[4]``.
 
-The LEF check on clone-G's abstract passed: 242 signal pins on M5
+The LEF check on clone-H's abstract passed: 242 signal pins on M5
 at the north and south edges, each at its planned position, 27 ``VDD`` and
 28 ``VSS`` straps on M9 at a 10.8 µm pitch, and M1 to M7 obstructed over
 the core. On clone-Y's abstract, whose pins predate the plan, it failed on

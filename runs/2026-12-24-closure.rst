@@ -3,7 +3,7 @@ Closure pass, second part: ECO retries, setup after the last route, a third tree
 
 The closure pass (record of 2026-12-23) left three untested changes in the
 ECO stage and no build that had reached sign-off. This record covers the
-builds that followed. Each full build ran ``make signoff`` in a fresh clone
+builds that followed. Clone-H (7ecda0f) ended SIGNOFF PASS. Each full build ran ``make signoff`` in a fresh clone
 with an empty home folder at 8 threads; the tree experiment ran on a copy of
 a placed database at 4 threads.
 
@@ -36,7 +36,7 @@ a placed database at 4 threads.
    * - clone-H
      - 7ecda0f
      - speed-up judged a cell at a time, capture leaves slower
-     - started from a fresh clone; not finished when this record was written
+     - flow to GDS, views, SIGNOFF PASS (setup +4.7 ps, hold +9.6 ps)
 
 ECO stage
 ---------
@@ -207,7 +207,7 @@ Records of clone-G
 
 ``signoff.csv`` holds clone-G's sign-off figures (``--record``), and
 ``2026-12-24-clone-G-setup-ss.txt`` and ``2026-12-24-clone-G-hold-ff.txt``
-are the first paths of sign-off's setup report at SS and hold report at FF
+are the paths with the least slack in sign-off's setup report at SS and hold report at FF
 in mode ``func``. Sign-off's worst setup path, from
 ``u_stokes_a.g_pair[0].g_product[2].nibble_high[1]`` to
 ``u_stokes_a.partial_high[0][69]``, differs from the flow's, since
@@ -221,3 +221,29 @@ both corners on the pin-slew bound, which then still counted ``scan_en``
 same views afterwards, the view check passed at both corners and the LEF
 check passed. ``make scan-en-timing`` on the final database read +5,801.0
 ps of setup at SS and +26.1 ps of hold at FF.
+
+Clone-H
+-------
+
+Clone-H, a fresh clone of 7ecda0f with an empty home folder at 8 threads,
+took 79 minutes from synthesis to GDS and repeated clone-G's stages up to
+the ECO to the figure (2,037 hold buffers after repair, −0.2 ps after
+routing, +11.5 ps estimated in the ECO, the same DRT-1231 retry). Its
+leakage stage read −1.0 ps, refused the launching flop for hold, moved the
+capturing leaf buffer of lane 1's ``product[31]`` from LVT to RVT (+7.7 ps)
+and held a floor of 4.7 ps through recovery. ``signoff run signoff/pvm.toml
+--record`` ended SIGNOFF PASS with 28 checks passed: setup +4.7 ps at SS
+(worst path ``u_bank.slot_stage[1]`` to ``u_bank.read_state[11]``), hold
++9.6 ps at FF, IR drop 0.90%. Of the project's own checks, the scan shift
+(8 chains, 9,649 flops), four-state check, floorplan and pins, Vt mix
+(SLVT 3.4%, RVT 88.2%), per-Vt leakage, both hold censuses (2,037 and
+2,070) and the view check at SS and FF with the LEF check passed; the
+clock check failed on the plan's figures (302.7 ps and 50.7 ps at SS, the
+pending row). ``make scan-en-timing`` read +5,800.9 ps of setup at SS and
++26.1 ps of hold at FF. The final netlist holds 66,679 standard cells.
+
+``signoff.csv``, ``pvm_final.png``, ``2026-12-24-clone-H-setup-ss.txt`` and
+``2026-12-24-clone-H-hold-ff.txt`` come from clone-H. Its stamped views
+(``make views-handoff``, commit 7ecda0f) are committed in ``views/``, and
+``signoff run --only rebuilt`` in clone-H's checkout with them passed 6 of
+6 items. Clone-G's path excerpts stay beside them for its record.

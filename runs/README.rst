@@ -208,13 +208,24 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - clean
      - 9,448.9
      - 61.8%
+   * - clone-H
+     - 7ecda0f
+     - sign-off (PASS)
+     - 66,679
+     - +4.7
+     - 0
+     - +9.6
+     - none
+     - clean
+     - 9,448.9
+     - 61.8%
 
 Rows from tree-balanced on use propagated clocks. The scout, clone-1 and
 clone-2 timing is the flow's own after extraction in the final stage;
 sign-off read −6.5 ps for clone-1, −8.1 ps for clone-2 and +3.7 ps for
-clone-3. The clone-4, clone-Y, clone-D and clone-G setup and hold figures
-are sign-off's; clone-E's are the flow's own after detailed routing.
-Sign-off's figures for clone-G are in ``signoff.csv``; the others' are in
+clone-3. The clone-4, clone-Y, clone-D, clone-G and clone-H setup and hold
+figures are sign-off's; clone-E's are the flow's own after detailed routing.
+Sign-off's figures for clone-H are in ``signoff.csv``; the others' are in
 their records.
 
 Records
@@ -230,9 +241,9 @@ Records
 * ``2026-12-23-second-pass.rst``: the fixes of clone-2's failures, and clone-3.
 * ``2026-12-23-third-pass.rst``: tree variants, leakage recovery, clone-4 and clone-Y.
 * ``2026-12-23-closure.rst``: fixed pins, timed scan enable, slot record fix, hold census and scan reorder, the designed clock tree, clones A to C.
-* ``2026-12-24-closure.rst``: the ECO's route retry, setup after the last route, a third tree structure (two rows of taps), clones D to G; ``2026-12-24-trunk-rows.patch`` is clone-E's change to ``flow/cts.tcl``.
+* ``2026-12-24-closure.rst``: the ECO's route retry, setup after the last route, a third tree structure (two rows of taps), clones D to H; ``2026-12-24-trunk-rows.patch`` is clone-E's change to ``flow/cts.tcl``.
 
-``pvm_final.png`` is the final database of clone-G drawn by ``make image``
+``pvm_final.png`` is the final database of clone-H drawn by ``make image``
 in the same colours. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
 dark blue, front end B cyan, bank green, statistics orange, correlator red,

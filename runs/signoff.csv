@@ -8,8 +8,8 @@ pvm,exceptions,7
 pvm,hold_slack_ns,0.009571
 pvm,max_delays_ns,27.278
 pvm,period_ns,0.889
-pvm,power_mw,93.933
-pvm,setup_slack_ns,-0.000985
+pvm,power_mw,93.9438
+pvm,setup_slack_ns,0.004718
 pvm,synth_cells,57847
 pvm,timed_endpoints,50019
 pvm,wire_length_um,333829

@@ -90,3 +90,29 @@ reason = "a transfer starts in the setup phase on apb_psel and ends with apb_pre
 what = "unread_input"
 names = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]"]
 reason = "no writable field uses write-data bits 15 to 8"
+
+# hand-off views: each committed copy equals the one that make views has just
+# written (make views-commit copies them after a build)
+[[rebuilt]]
+committed = "views/pvm.lef"
+built = "build/pvm/views/handoff/pvm.lef"
+
+[[rebuilt]]
+committed = "views/pvm_ss.lib"
+built = "build/pvm/views/handoff/pvm_ss.lib"
+
+[[rebuilt]]
+committed = "views/pvm_ff.lib"
+built = "build/pvm/views/handoff/pvm_ff.lib"
+
+[[rebuilt]]
+committed = "views/pvm_func.sdc"
+built = "build/pvm/views/handoff/pvm_func.sdc"
+
+[[rebuilt]]
+committed = "views/pvm_shift.sdc"
+built = "build/pvm/views/handoff/pvm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/pvm_vt_leakage.txt"
+built = "build/pvm/views/handoff/pvm_vt_leakage.txt"

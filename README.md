@@ -13,33 +13,33 @@ and eight SRAM macros.
 
 ## Targets and results
 
-Every figure below comes from clone-G (record
+Every figure below comes from clone-H (record
 `runs/2026-12-24-closure.rst`): `make signoff` in a fresh clone of
-62349ec with an empty home folder at 8 threads, from synthesis to GDS with
+7ecda0f with an empty home folder at 8 threads, from synthesis to GDS with
 no database taken from another run. Its `signoff run signoff/pvm.toml
---record` ended SIGNOFF FAIL, and `runs/signoff.csv` holds its figures.
+--record` ended SIGNOFF PASS, and `runs/signoff.csv` holds its figures.
 Rows marked "own check" come from the project's checks in the same run.
 
-| Target | Specification | Measured (clone-G, 62349ec) | Source | State |
+| Target | Specification | Measured (clone-H, 7ecda0f) | Source | State |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | −1.0 ps at SS, +239.7 ps at TT, +363.3 ps at FF | sign-off | missed |
+| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +239.7 ps at TT, +363.3 ps at FF | sign-off | met |
 | Hold, every mode and corner | no violation | +9.6 ps (FF) | sign-off | met |
 | `pclk` and shift | 5 ns, 10 ns | shift setup +5.42 ns at SS | sign-off | met |
-| `scan_en` in shift | timed at 10 ns, 30% outside | setup +5,801.0 ps at SS, hold +26.1 ps at FF | own check (`make scan-en-timing`) | met |
+| `scan_en` in shift | timed at 10 ns, 30% outside | setup +5,800.9 ps at SS, hold +26.1 ps at FF | own check (`make scan-en-timing`) | met |
 | Slew, capacitance | Liberty and SDC limits | no violation | sign-off | met |
 | Static IR drop | 2% per rail | 0.90% | sign-off | met |
 | Final netlist against the RTL | proved | passed; 164 of 30,218 compare points rest on 20,000 random cycles, not on a proof | sign-off | met |
 | DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off | met |
 | Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
-| Power (workload, TT) | reported | 93.93 mW, 1.07 mW leakage (macros about 1.0 mW) | sign-off | reported |
+| Power (workload, TT) | reported | 93.94 mW, 1.08 mW leakage (macros about 1.0 mW) | sign-off | reported |
 | Cell count | about 50,000 | 57,847 synthesized, 66,679 in the final netlist | sign-off, own check (`make vt-mix`) | above the estimate |
 | Outline | 4:1 die, fixed at RTL freeze | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 61.8% utilization | sign-off | met |
 | Pins | planned positions | 242 signal pins at their planned positions | own check (`make check-floorplan`) | met |
 | Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 302.7 ps insertion, 50.7 ps skew at SS; 189.3 ps insertion, 33.5 ps skew at FF | own check (`make clock-check`) | open |
-| Port skew | 5% of the period or 30 ps | 13.1 ps at SS | sign-off | met |
-| SLVT share | at most 25% | 3.2% | own check (`make vt-mix`) | met |
-| RVT share | at least 35% | 88.7% | own check (`make vt-mix`) | met |
-| Leakage recovery, per-Vt report | recovered after closure, reported by flavour | 18,809 cells moved toward RVT; standard-cell leakage 63.1 µW at TT | own check (`make vt-leakage`) | met |
+| Port skew | 5% of the period or 30 ps | 13.2 ps at SS | sign-off | met |
+| SLVT share | at most 25% | 3.4% | own check (`make vt-mix`) | met |
+| RVT share | at least 35% | 88.2% | own check (`make vt-mix`) | met |
+| Leakage recovery, per-Vt report | recovered after closure, reported by flavour | 18,463 cells moved toward RVT; standard-cell leakage 65.4 µW at TT | own check (`make vt-leakage`) | met |
 | Hold buffers | (closure review) | 2,037 after repair, 2,070 in the final netlist (7,380 after repair before the closure pass) | own check (`make hold-census`) | reported |
 | Signal layers | M2 to M7 | no net above M7 | sign-off | met |
 | Testbench | every run passes | bench 15 of 15 items on the RTL, gatesim 22 of 22 on the netlists | sign-off | met |
@@ -49,19 +49,19 @@ Rows marked "own check" come from the project's checks in the same run.
 
 ## Status
 
-The current commit is not signed off. Clone-G, the build that the table
-names, ended SIGNOFF FAIL on setup alone: sign-off read −0.985 ps at SS,
-26 of 20,039 endpoints short by 14.7 ps in all, and every other check
-passed (27 of 28). The ECO left −1.0 ps on its extracted wires, and the
-leakage stage's speed-up found one cell to swap, whose swap broke the hold
-floor, so recovery held −1.0 ps as its floor. Clone-H (7ecda0f) judges each
-swap on its own and delays the capturing clock leaf of a failing path by a
-slower flavour of its buffer; on a copy of clone-G's ECO database that gave
-+7.7 ps. The record of 2026-12-24 gives the runs.
+The block is signed off: `make signoff` on clone-H (a fresh clone of
+7ecda0f, 8 threads, record `runs/2026-12-24-closure.rst`) ended SIGNOFF
+PASS with 28 checks passed, setup +4.7 ps and hold +9.6 ps. Of the
+project's own checks, every one passed but the clock check, which reads
+the plan's figures: that is the one row in `signoff/pending`. The leakage
+stage closed the −1.0 ps that the ECO left on its extracted wires by
+moving one capturing clock leaf buffer from LVT to RVT, and then moved
+cells toward RVT by setup slack. The hand-off views in `views/` were
+written by that build and are compared by sign-off with each rebuild.
 
 The block is not yet released: release 1.0 is built from a fresh clone of
-one commit that also holds the committed views (`views/`), and that build
-has not been run.
+one commit that holds the committed views, and that build has not been
+run. Clone-H was built from 7ecda0f, before the views were committed.
 
 The closure pass changed the RTL after the freeze at ec57be3, a second
 time (see *Specification*, section RTL freeze): the core's record of both slots
