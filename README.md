@@ -104,6 +104,7 @@ only.
 | `signoff/` | Sign-off configuration, the specification's locked limits, open items |
 | `doc/` | Specification, interface, numerics, constraints, verification, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `views/` | The committed hand-off views (LEF, SS and FF Liberty, mode SDC files, per-Vt report), written by `make views` and compared by sign-off with each rebuild |
 
 ## Tools
 
