@@ -7,8 +7,16 @@ Writes OUT_DIR/pvm.lef, pvm_ss.lib, pvm_ff.lib, pvm_func.sdc, pvm_shift.sdc
 and pvm_vt_leakage.txt from the files that 'make views' wrote in VIEWS_DIR.
 COMMIT is the last commit that changed the flow's inputs. Fails on a missing
 view, an empty one, or an empty commit.
+
+write_sdc gives the derates on library cells (the macros' typical views) in
+the order of a hash table, which changes from one session to the next: two
+'make views' of one database wrote them in two orders. Each run of such
+lines is written sorted by cell, so that a rebuild repeats the view byte for
+byte. Derates on different cells don't override each other, so the order
+carries no meaning.
 """
 import os
+import re
 import sys
 
 # file, generator, comment style
@@ -18,8 +26,10 @@ VIEWS = [
                    "by scripts/timing_model.tcl", "/*"),
     ("pvm_ff.lib", "write_timing_model in flow/views.tcl, port arcs from scripts/port_timing.tcl "
                    "by scripts/timing_model.tcl", "/*"),
-    ("pvm_func.sdc", "write_sdc of sdc/pvm_func.sdc in flow/views.tcl", "#"),
-    ("pvm_shift.sdc", "write_sdc of sdc/pvm_shift.sdc in flow/views.tcl", "#"),
+    ("pvm_func.sdc", "write_sdc of sdc/pvm_func.sdc in flow/views.tcl, derates on library cells "
+                     "sorted by scripts/stamp_views.py", "#"),
+    ("pvm_shift.sdc", "write_sdc of sdc/pvm_shift.sdc in flow/views.tcl, derates on library cells "
+                      "sorted by scripts/stamp_views.py", "#"),
     ("pvm_vt_leakage.txt", "scripts/vt_leakage.py on the final netlist", "#"),
 ]
 
@@ -42,6 +52,24 @@ def header(name, generator, commit, style):
     return "".join(f"# {line}\n" for line in lines)
 
 
+LIB_CELL_DERATE = re.compile(r"^set_timing_derate .*\[get_lib_cells \{([^}]*)\}\]$")
+
+
+def sort_lib_cell_derates(text):
+    """Sorts each run of consecutive derates on library cells by cell."""
+    out, run = [], []
+    for line in text.splitlines(keepends=True):
+        match = LIB_CELL_DERATE.match(line.rstrip("\n"))
+        if match:
+            run.append((match.group(1), line))
+            continue
+        out.extend(line for _, line in sorted(run))
+        run = []
+        out.append(line)
+    out.extend(line for _, line in sorted(run))
+    return "".join(out)
+
+
 def main():
     if len(sys.argv) != 4:
         fail("usage: stamp_views.py VIEWS_DIR OUT_DIR COMMIT")
@@ -55,6 +83,8 @@ def main():
             fail(f"missing or empty view {path}")
         with open(path) as source:
             text = source.read()
+        if name.endswith(".sdc"):
+            text = sort_lib_cell_derates(text)
         with open(os.path.join(out, name), "w") as target:
             target.write(header(name, generator, commit.strip(), style) + text)
         print(f"stamp-views: {name} from commit {commit.strip()}")
