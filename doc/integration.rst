@@ -6,9 +6,11 @@ chip team places it as a macro of class BLOCK and times it with the Liberty
 models of the slow and fast corners, or flat with its netlist and SPEF.
 Every view is written from the final database by ``make views``.
 
-Every figure below comes from clone-H (the closure record of 2026-12-24):
-``make signoff`` in a fresh clone of 7ecda0f at 8 threads, which wrote the
-views from its own final database and ended SIGNOFF PASS. The views that a
+Every figure below comes from the release 1.0 build (run record *Release
+1.0 build*): ``make signoff`` in a fresh clone of 4f552a7 with an empty
+build folder and an empty home folder at 8 threads, which wrote the views
+from its own final database and ended SIGNOFF PASS, and then ``make
+views``. The views that a
 rebuild writes are the reference for the chip; sign-off compares the
 committed copies in ``views/`` with them.
 
@@ -46,7 +48,9 @@ The views are written to ``build/pvm/views/`` (``VIEWS_DIR``).
    * - ``handoff/``
      - The LEF, both Liberty models, both mode SDC files and the per-Vt
        report with a header that names their generator and commit; the
-       same files are committed in ``views/``
+       same files are committed in ``views/``. In the mode SDC files the
+       derates on the macros' library cells are sorted by cell, because
+       ``write_sdc`` gives them in an order that changes between sessions
    * - ``abstract.log``, ``timing_ss.log``, ``timing_ff.log``,
        ``sdc_func.log``, ``sdc_shift.log``
      - Logs of the sessions, with the worst slacks that each timing
@@ -496,9 +500,9 @@ table with a value replaced by text, and on the FF table given with the SS
 model. ``scripts/port_timing.tcl`` failed on an unknown corner and on a
 missing written model.
 
-On the views that ``make views`` wrote from clone-H's final database, the
-timing check passed at both corners. Each corner took about 60 s with
-8 threads. The largest differences per port group, model less flat, were:
+On the views that ``make views`` wrote from the release build's final
+database, the timing check passed at both corners. Each corner took about
+50 s with 8 threads. The largest differences per port group, model less flat, were:
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +615,7 @@ earliest arrival and the worst hold at those ports. The SS model that ``write_ti
 830 of its 890 compared edges out of tolerance, the largest being +74.9 ps
 at the setup of ``apb_paddr[4]``.
 
-The LEF check on clone-H's abstract passed: 242 signal pins on M5
+The LEF check on the release build's abstract passed: 242 signal pins on M5
 at the north and south edges, each at its planned position, 27 ``VDD`` and
 28 ``VSS`` straps on M9 at a 10.8 µm pitch, and M1 to M7 obstructed over
 the core. On clone-Y's abstract, whose pins predate the plan, it failed on

@@ -57,7 +57,7 @@ logic cells and six gave 53,748, so LANES is 6. Since the block stays above
 50,000 with LANES at its minimum, the planned size is the measured one,
 and the function is kept whole. With the RTL of the closure pass, synthesis
 gives 57,855 cells and placement, with scan and the repair buffers, 62,101;
-the signed-off build (clone-H, 7ecda0f) counts 57,847 synthesized cells in
+the release 1.0 build (4f552a7) counts 57,847 synthesized cells in
 sign-off and 66,679 standard cells in its final netlist. A lane count below 8 keeps
 the 128-cycle update and shortens the history word to six samples, and the
 accumulator word to 240 bits in four macros.

@@ -242,8 +242,10 @@ clock check failed on the plan's figures (302.7 ps and 50.7 ps at SS, the
 pending row). ``make scan-en-timing`` read +5,800.9 ps of setup at SS and
 +26.1 ps of hold at FF. The final netlist holds 66,679 standard cells.
 
-``signoff.csv``, ``pvm_final.png``, ``2026-12-24-clone-H-setup-ss.txt`` and
-``2026-12-24-clone-H-hold-ff.txt`` come from clone-H. Its stamped views
-(``make views-handoff``, commit 7ecda0f) are committed in ``views/``, and
+``signoff.csv``, ``pvm_final.png`` and the worst-path excerpts came from
+clone-H. The release 1.0 build (record *Release 1.0 build*) repeated each
+of them byte for byte, so they now name that build
+(``2026-12-24-release-setup-ss.txt``, ``2026-12-24-release-hold-ff.txt``). Clone-H's stamped views
+(``make views-handoff``, commit 7ecda0f) were committed in ``views/``, and
 ``signoff run --only rebuilt`` in clone-H's checkout with them passed 6 of
-6 items. Clone-G's path excerpts stay beside them for its record.
+6 items; for the release they were stamped again (see *Release 1.0 build*). Clone-G's path excerpts stay beside them for its record.

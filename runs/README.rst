@@ -219,13 +219,25 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - clean
      - 9,448.9
      - 61.8%
+   * - release 1.0
+     - 4f552a7
+     - sign-off (PASS), release run
+     - 66,679
+     - +4.7
+     - 0
+     - +9.6
+     - none
+     - clean
+     - 9,448.9
+     - 61.8%
 
 Rows from tree-balanced on use propagated clocks. The scout, clone-1 and
 clone-2 timing is the flow's own after extraction in the final stage;
 sign-off read −6.5 ps for clone-1, −8.1 ps for clone-2 and +3.7 ps for
-clone-3. The clone-4, clone-Y, clone-D, clone-G and clone-H setup and hold
+clone-3. The clone-4, clone-Y, clone-D, clone-G, clone-H and release 1.0 setup and hold
 figures are sign-off's; clone-E's are the flow's own after detailed routing.
-Sign-off's figures for clone-H are in ``signoff.csv``; the others' are in
+Sign-off's figures for the release 1.0 build are in ``signoff.csv`` (the
+same as clone-H's); the others' are in
 their records.
 
 Records
@@ -242,9 +254,11 @@ Records
 * ``2026-12-23-third-pass.rst``: tree variants, leakage recovery, clone-4 and clone-Y.
 * ``2026-12-23-closure.rst``: fixed pins, timed scan enable, slot record fix, hold census and scan reorder, the designed clock tree, clones A to C.
 * ``2026-12-24-closure.rst``: the ECO's route retry, setup after the last route, a third tree structure (two rows of taps), clones D to H; ``2026-12-24-trunk-rows.patch`` is clone-E's change to ``flow/cts.tcl``.
+* ``2026-12-24-release.rst``: the release 1.0 build (*Release 1.0 build*), with its worst-path excerpts ``2026-12-24-release-setup-ss.txt`` and ``2026-12-24-release-hold-ff.txt``.
 
-``pvm_final.png`` is the final database of clone-H drawn by ``make image``
-in the same colours. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
+``pvm_final.png`` is the final database of the release 1.0 build drawn by
+``flow/image.tcl`` and ``flow/image.py`` as ``make image`` does, 1,600
+pixels wide, in the same colours; it equals clone-H's picture byte for byte. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
 dark blue, front end B cyan, bank green, statistics orange, correlator red,
 register file purple, macros grey, M9 straps yellow.

@@ -13,14 +13,16 @@ and eight SRAM macros.
 
 ## Targets and results
 
-Every figure below comes from clone-H (record
-`runs/2026-12-24-closure.rst`): `make signoff` in a fresh clone of
-7ecda0f with an empty home folder at 8 threads, from synthesis to GDS with
-no database taken from another run. Its `signoff run signoff/pvm.toml
---record` ended SIGNOFF PASS, and `runs/signoff.csv` holds its figures.
-Rows marked "own check" come from the project's checks in the same run.
+Every figure below comes from the release build of release 1.0 (the run
+record *Release 1.0 build* in `runs/`): a fresh clone of 4f552a7 with an empty
+build folder and an empty home folder at 8 threads, which ran `make
+signoff` from synthesis to GDS with no database taken from another run, and
+then `make views` and `signoff run signoff/pvm.toml --release`. Its
+`signoff run signoff/pvm.toml --record` ended SIGNOFF PASS, and
+`runs/signoff.csv` holds its figures. Rows marked "own check" come from the
+project's checks in the same `make signoff`.
 
-| Target | Specification | Measured (clone-H, 7ecda0f) | Source | State |
+| Target | Specification | Measured (release build, 4f552a7) | Source | State |
 | --- | --- | --- | --- | --- |
 | `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +239.7 ps at TT, +363.3 ps at FF | sign-off | met |
 | Hold, every mode and corner | no violation | +9.6 ps (FF) | sign-off | met |
@@ -49,19 +51,17 @@ Rows marked "own check" come from the project's checks in the same run.
 
 ## Status
 
-The block is signed off: `make signoff` on clone-H (a fresh clone of
-7ecda0f, 8 threads, record `runs/2026-12-24-closure.rst`) ended SIGNOFF
-PASS with 28 checks passed, setup +4.7 ps and hold +9.6 ps. Of the
-project's own checks, every one passed but the clock check, which reads
-the plan's figures: that is the one row in `signoff/pending`. The leakage
-stage closed the −1.0 ps that the ECO left on its extracted wires by
-moving one capturing clock leaf buffer from LVT to RVT, and then moved
-cells toward RVT by setup slack. The hand-off views in `views/` were
-written by that build and are compared by sign-off with each rebuild.
-
-The block is not yet released: release 1.0 is built from a fresh clone of
-one commit that holds the committed views, and that build has not been
-run. Clone-H was built from 7ecda0f, before the views were committed.
+Release 1.0, commit 4f552a7; see the release note, *Emerita-PVM release
+1.0*, in `doc/`. The release build ended SIGNOFF PASS with 29 checks passed,
+among them the committed hand-off views in `views/`, each equal to the one
+the build wrote (`[[rebuilt]]`). Setup is +4.7 ps at SS and hold +9.6 ps at
+FF. `signoff run signoff/pvm.toml --release` in the same build ended SIGNOFF
+PASS as well, with 30 checks passed, `record` included. Of the project's own
+checks, every one passed but the clock check, which reads the plan's
+figures: that is the one row in `signoff/pending`, and the release's one
+open item. The leakage stage closed the −1.0 ps that the ECO left on its
+extracted wires by moving one capturing clock leaf buffer from LVT to RVT,
+and then moved cells toward RVT by setup slack.
 
 The closure pass changed the RTL after the freeze at ec57be3, a second
 time (see *Specification*, section RTL freeze): the core's record of both slots
@@ -102,7 +102,7 @@ only.
 | `sdc/` | Constraints by mode (`func`, `shift`) |
 | `flow/` | Synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO and final stages |
 | `signoff/` | Sign-off configuration, the specification's locked limits, open items |
-| `doc/` | Specification, interface, numerics, constraints, verification, design review |
+| `doc/` | Specification, interface, numerics, constraints, verification, design review, integration notes, release note |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `views/` | The committed hand-off views (LEF, SS and FF Liberty, mode SDC files, per-Vt report), written by `make views` and compared by sign-off with each rebuild |
 
