@@ -86,3 +86,21 @@ check's run time. The final picture, drawn by ``flow/image.tcl`` and
 ``pvm_final.png`` byte for byte, and the worst setup (SS) and hold (FF)
 paths equal clone-H's excerpts; they are committed as
 ``2026-12-24-release-setup-ss.txt`` and ``2026-12-24-release-hold-ff.txt``.
+
+After the documents were committed (35772f2)
+--------------------------------------------
+
+In the release checkout, updated to 35772f2, whose flow inputs are those
+of a170520:
+
+* ``signoff run signoff/pvm.toml --only rebuilt,record`` stopped ``record``
+  with an error, since ``rebuilt`` alone gives no figure.
+* With ``--only design,bench,size,slack,power,exceptions,constrained,goals,record``,
+  ``record`` passed 11 of 11. ``goals`` failed, on ``die_area_um2``, which
+  none of those checks measures.
+* With ``--only design,bench,size,placement,routing,slack,power,exceptions,constrained,record``,
+  every check passed, ``record`` 15 of 15, SIGNOFF PARTIAL. The full
+  ``--release`` run above had passed ``record`` 16 of 16.
+
+``.ci/run`` from a fresh clone of 35772f2 with an empty home folder ended
+``ci: 5 passed, 0 failed``, exit 0.
