@@ -471,8 +471,9 @@ at every pin cannot see. Behind a pin, the kit's buffers slow by about 0.3
 ps for each ps of input slew, and the check fails if the slew at an input
 pin exceeds the 35 ps (SS) or 20 ps (FF) that the tolerance assumes.
 ``scan_en`` is left out of that bound, since it is held at 0 and has no arc
-in either reading; with it, the check failed on clone-D's views (80.3 ps at
-SS from its ``BUFx2`` drive into the enable tree).
+in either reading; with it, the check failed on an earlier build's views
+from the ``BUFx2`` drive into the enable tree (run record *Closure pass,
+second part*).
 ``scripts/check_lef.tcl`` reads ``pvm.lef`` in OpenROAD with the technology
 LEF and checks the pins against the netlist's ports, the signal pins on M5
 at the north and south edges and at their planned positions, the ``VDD`` and
@@ -480,9 +481,11 @@ at the north and south edges and at their planned positions, the ``VDD`` and
 planned positions come from the floorplan's plan, or from a file named by
 ``PLANNED_PINS`` with one line of pin, edge and x for each pin.
 
-Models from ``write_timing_model`` alone failed the check on clone-Y's
-views by up to 74.9 ps at SS (setup at the APB inputs) and 120.5 ps
-(earliest arrival at the APB outputs). Their setup and hold values leave out
+The models as ``write_timing_model`` wrote them failed the check on the
+release build's views: at SS, 813 of the 890 compared edges were out of
+tolerance, the largest +71.2 ps at the setup of ``apb_paddr[3]``; at FF,
+828, the largest +68.6 ps at the earliest arrival at ``irq``. Their setup
+and hold values leave out
 the block's derates, and each clock-to-output table holds the latest path.
 ``views-ss`` and ``views-ff`` therefore keep the written model
 (``pvm_ss_written.lib``, ``pvm_ff_written.lib``) only for its pins,
@@ -605,23 +608,32 @@ reading. The largest input-pin slew was 31.0 ps (``pclk``) at SS and
   derated by 10%, in the models and in the flat reading alike, so paths
   through them are estimates at both corners.
 
-On a copy of clone-Y's FF model with the setup arc of ``cr_a_data[7]`` removed,
-20 ps added to the rise clock-to-output of ``scan_out[3]`` and 10 ps taken
-from the rise hold of ``apb_psel``, the check reported both edges of the
-setup of ``cr_a_data[7]`` as missing in the model reading, +19.5 ps at
-``scan_out[3]`` and +8.8 ps at ``apb_psel``. Before the edges were compared
-apart, only the missing arc was reported, because the fall edge gave the
-earliest arrival and the worst hold at those ports. The SS model that ``write_timing_model`` wrote failed the same check with
-830 of its 890 compared edges out of tolerance, the largest being +74.9 ps
-at the setup of ``apb_paddr[4]``.
+On a copy of the release build's FF model with the setup arc of
+``cr_a_data[7]`` removed, 20 ps added to the rise clock-to-output of
+``scan_out[3]`` and 10 ps taken from the rise hold of ``apb_psel``, the
+check reported both edges of the setup of ``cr_a_data[7]`` as missing in
+the model reading, +18.2 ps at ``scan_out[3]`` and +8.5 ps at ``apb_psel``.
+In an earlier version of the check, which did not compare the edges apart,
+only the missing arc was reported, because the fall edge gave the earliest
+arrival and the worst hold at those ports.
 
 The LEF check on the release build's abstract passed: 242 signal pins on M5
 at the north and south edges, each at its planned position, 27 ``VDD`` and
 28 ``VSS`` straps on M9 at a 10.8 µm pitch, and M1 to M7 obstructed over
-the core. On clone-Y's abstract, whose pins predate the plan, it failed on
-every pin, and on copies of an abstract that were damaged on purpose it
-reported a missing pin, a pin on M4, a moved pin, a missing strap and an
-unobstructed M3.
+the core. On copies of that abstract damaged on purpose it reported a
+missing pin (``apb_psel``), a pin on M4 (``cr_a_data[3]``), a pin moved by
+one pin step (``irq``, 0.432 µm), the east-most ``VDD`` strap missing, and
+M3 unobstructed. The check as the release build ran it held only the pitch
+between straps, so a strap missing at either end passed it; it now also
+holds each net's outer straps to the grid's offset and to the core's east
+edge, and it passes the release build's abstract.
+
+``tests/views/faults.sh VIEWS_DIR OUT_DIR`` writes each of these damaged
+views with ``tests/views/damage.py``, runs the check on it, and passes only
+when every damaged view fails and the undamaged abstract passes. On the
+release build's views it passed, at 4 threads.
+With the LEF check of the release commit it failed, on the missing end
+strap.
 
 Checks not made, each with its reason:
 

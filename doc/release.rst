@@ -281,3 +281,10 @@ Weaknesses listed
   port is held at 0 and has no arc in either reading.
 * ``make signoff`` ends with one failed step, the clock check, which is the
   open item above.
+* The LEF check of the release commit held only the pitch between each
+  net's M9 straps, so an abstract missing its first or last strap passed
+  it. A damaged copy of the release build's abstract showed this after the
+  build. The check now also holds the outer straps to the grid, and it
+  passes the release build's abstract (27 ``VDD`` and 28 ``VSS`` straps);
+  the fix came after the release commit, which still holds the weaker
+  check.

@@ -104,3 +104,47 @@ of a170520:
 
 ``.ci/run`` from a fresh clone of 35772f2 with an empty home folder ended
 ``ci: 5 passed, 0 failed``, exit 0.
+
+View checks on damaged views
+----------------------------
+
+``tests/views/faults.sh`` (new, with ``tests/views/damage.py``) ran on the
+release build's views at 4 threads, with the scripts as committed together
+with this section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Damage
+     - Check's result
+   * - FF model: setup arc of ``cr_a_data[7]`` removed, rise clock-to-output
+       of ``scan_out[3]`` +20 ps, rise hold of ``apb_psel`` −10 ps
+     - FAIL, 4 port paths: both edges of the setup of ``cr_a_data[7]``
+       missing, +18.2 ps at ``scan_out[3]``, +8.5 ps at ``apb_psel``
+   * - SS model as ``write_timing_model`` wrote it
+     - FAIL, 813 of 890 edges, the largest +71.2 ps (setup of
+       ``apb_paddr[3]``)
+   * - FF model as ``write_timing_model`` wrote it
+     - FAIL, 828 of 890 edges, the largest +68.6 ps (earliest arrival at
+       ``irq``)
+   * - abstract undamaged
+     - PASS
+   * - abstract without ``apb_psel``
+     - FAIL, 2 checks (ports, planned positions)
+   * - ``cr_a_data[3]`` on M4
+     - FAIL, 1 check
+   * - ``irq`` moved east by 0.432 µm
+     - FAIL, 1 check (at 112.188, planned 111.756)
+   * - east-most ``VDD`` strap removed
+     - FAIL, 1 check (last strap at 274.28, one more fits at 285.08)
+   * - no obstruction on M3
+     - FAIL, 1 check
+
+With ``scripts/check_lef.tcl`` of 4f552a7 (a worktree of that commit with
+the two test scripts copied in), ``faults.sh`` failed: the abstract without
+its east-most ``VDD`` strap passed the LEF check, which held only the pitch
+between straps. The check now holds each net's first strap to the grid's
+offset and its last to the core's east edge. On hand-made copies it failed
+on the west-most ``VDD`` strap removed (first strap at 15.08, the grid's at
+2.28 or 4.28) and on a ``VSS`` strap removed at 142.68 (a step of 21.6),
+and passed the undamaged abstract.

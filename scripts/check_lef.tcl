@@ -212,9 +212,16 @@ check "$compared signal pins at their planned positions ($source)" $position_pro
 
 # supply straps
 # Each net's straps run north to south on the supply layer at the M9 pitch
-# and width of the power grid.
+# and width of the power grid, and fill the core: the grid's first strap
+# stands at its offset from the core's west edge, less half a width, and the
+# other net's first strap one width and spacing east of it. A net's last
+# strap is the last that fits inside the core. A strap missing at either end
+# keeps the pitch between the others, so only these bounds show it.
 set strap_width [dict get $m9_strap width]
 set strap_pitch [dict get $m9_strap pitch]
+set strap_step [expr {$strap_width + [dict get $m9_strap spacing]}]
+set grid_first [expr {$die_margin + [dict get $m9_strap offset] - $strap_width / 2.0}]
+set grid_right [expr {$die_margin + $core_width}]
 foreach {net use} {VDD POWER VSS GROUND} {
   set problems {}
   set lefts {}
@@ -249,6 +256,18 @@ foreach {net use} {VDD POWER VSS GROUND} {
     set step [expr {[lindex $lefts $i] - [lindex $lefts $i-1]}]
     if {abs($step - $strap_pitch) > 0.0005} {
       lappend problems [format "step %.3f at x %.3f" $step [lindex $lefts $i]]
+    }
+  }
+  if {[llength $lefts] > 0} {
+    set first [lindex $lefts 0]
+    if {abs($first - $grid_first) > 0.0005 && abs($first - $grid_first - $strap_step) > 0.0005} {
+      lappend problems [format "first strap at x %.3f, the grid's at %.3f or %.3f" \
+        $first $grid_first [expr {$grid_first + $strap_step}]]
+    }
+    set last [lindex $lefts end]
+    if {$last + $strap_pitch + $strap_width <= $grid_right + 0.0005} {
+      lappend problems [format "last strap at x %.3f, and one more fits at %.3f" \
+        $last [expr {$last + $strap_pitch}]]
     }
   }
   check "$net: [llength $lefts] straps on $supply_pin_layer, $strap_width um at a $strap_pitch um pitch" $problems

@@ -148,3 +148,11 @@ flavours in place, then moves cells toward RVT by setup slack on the routed
 database (see *Specification*, section Leakage recovery). `make
 scan-en-timing` reports the worst `scan_en` paths in shift on the final
 database.
+
+    tests/views/faults.sh build/pvm/views build/views-faults
+
+runs the view check and the LEF check on damaged copies of the views that
+`make views` wrote (a removed arc, shifted arcs, the models without their
+flat port values, a missing, moved or misplaced pin, a missing strap, an
+open layer), and passes only when each of them fails (see *Integration*,
+section Checks on the views).
