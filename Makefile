@@ -1,14 +1,15 @@
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-BUILD_DIR ?= build/pvm
+DESIGN ?= pvm
+BUILD_DIR ?= build/$(DESIGN)
 SDC_FLOW ?= sdc/pvm_flow.sdc
-SIGNOFF_CONFIG ?= signoff/pvm.toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 CHECK_DB ?= $(BUILD_DIR)/place_global.odb
 GLOBAL_PLACE_MODES ?=
-CI_BUILD_DIR ?= build/ci
+CI_BUILD_DIR ?= build/ci/$(DESIGN)
 
-export THREADS FLOW_HOME BUILD_DIR SDC_FLOW GLOBAL_PLACE_MODES
+export DESIGN THREADS FLOW_HOME BUILD_DIR SDC_FLOW GLOBAL_PLACE_MODES
 export TMPDIR = /tmp
 
 SHELL = bash
@@ -16,10 +17,10 @@ SHELL = bash
 .DELETE_ON_ERROR:
 
 OPENROAD = openroad -no_init -exit
-RTL = $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON = flow/settings.tcl flow/load.tcl
+RTL = $(sort $(wildcard rtl/*.sv rtl/*.svh))
+FLOW_COMMON = flow/settings.tcl flow/load.tcl $(wildcard flow/$(DESIGN).tcl)
 
-.PHONY: ci synth floorplan pdn place_global place cts repair route_global route eco leakage final gds signoff ci-flow check-floorplan early image clean-flow
+.PHONY: ci synth floorplan pdn place_global place cts repair route_global route balance eco leakage final gds signoff ci-flow check-floorplan early image clean-flow
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -30,6 +31,7 @@ cts: $(BUILD_DIR)/cts.odb
 repair: $(BUILD_DIR)/repair.odb
 route_global: $(BUILD_DIR)/route_global.odb
 route: $(BUILD_DIR)/route.odb
+balance: $(BUILD_DIR)/balance.odb
 eco: $(BUILD_DIR)/eco.odb
 leakage: $(BUILD_DIR)/leakage.odb
 final: $(BUILD_DIR)/final.odb
@@ -63,7 +65,17 @@ $(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/repair.odb flow/route_global.tcl flo
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route_global.odb flow/route.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+# pvm_l8 balances its clock leaves again on the routed database before the ECO
+ifeq ($(DESIGN),pvm_l8)
+ROUTED_STAGE = balance
+else
+ROUTED_STAGE = route
+endif
+
+$(BUILD_DIR)/balance.odb: $(BUILD_DIR)/route.odb flow/clock_balance.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+	$(OPENROAD) flow/clock_balance.tcl 2>&1 | tee $(BUILD_DIR)/balance.log
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/eco.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 
 # leakage recovery: the swaps are chosen on extracted wires in one session and
@@ -87,7 +99,7 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pvm -rd in_def=$(BUILD_DIR)/final.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/gds.log

@@ -17,7 +17,9 @@
     "rtl/pvm_regs.sv",
     "rtl/pvm.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk_core",

@@ -1,9 +1,9 @@
 source flow/load.tcl
 source flow/buffer_chains.tcl
-load_design route
+load_design $routed_stage
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef $out/route.spef
+read_spef $out/$routed_stage.spef
 
 proc worst_slack {kind corner} {
   set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack]

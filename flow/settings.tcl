@@ -1,5 +1,8 @@
 # platform
 set design pvm
+if {[info exists ::env(DESIGN)]} {
+  set design $::env(DESIGN)
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
@@ -134,7 +137,9 @@ if {[info exists ::env(CTS_OPTIONS)]} {
   set cts_options $::env(CTS_OPTIONS)
 }
 # stages whose database holds a built clock tree
-set tree_stages {cts repair route_global route eco leakage final}
+set tree_stages {cts repair route_global route balance eco leakage final}
+# the stage that the ECO starts from
+set routed_stage route
 set route_adjustment 0.25
 
 # scan, chains 0 to 6 on clk_core, 7 on pclk
@@ -199,4 +204,9 @@ set leakage_paths 200
 set fill_cells {}
 foreach vt $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# the derivative's own floorplan and stages
+if {$design ne "pvm"} {
+  source flow/$design.tcl
 }

@@ -27,7 +27,7 @@ foreach lib $all_libs {
 # kit cells and macros as black boxes
 read_liberty -overwrite -setattr liberty_cell -lib {*}$all_libs
 
-read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
+read_slang -D SYNTHESIS --ignore-assertions -I rtl --top $design {*}$rtl_files
 hierarchy -check -top $design
 
 # registers declared keep stay apart, since synthesis merges equal registers

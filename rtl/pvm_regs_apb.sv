@@ -29,7 +29,8 @@ module pvm_regs_apb #(
   input  logic [31:0] peak_window
 );
 
-  localparam logic [31:0] IDENTIFICATION = 32'h50564D01;
+  // the six-lane block keeps its released value, others read their lag count
+  localparam logic [31:0] IDENTIFICATION = LAGS == 768 ? 32'h50564D01 : {16'h5056, 16'(LAGS)};
 
   // crossings from the core
   logic       core_running;

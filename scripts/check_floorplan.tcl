@@ -182,6 +182,43 @@ check "every planned pin in the design" [expr {[dict size $planned] == 0}] "([di
 check "signal pins fixed at their planned positions" [expr {[llength $misplaced] == 0}] \
   "([llength $misplaced]: [lrange $misplaced 0 4])"
 
+# carrier-recovery side as in pvm
+# The abutting block serves both blocks, so a derivative keeps pvm's cr_* pins
+# and the west edge of its statistics SRAM, which ends zone 1.
+if {$design ne "pvm"} {
+  set own_design $design
+  set ::env(DESIGN) pvm
+  source flow/settings.tcl
+  set reference_pins [planned_pins]
+  set reference_zone [expr {$die_margin + [lindex $macro_row 0 4] * $core_width}]
+  set ::env(DESIGN) $own_design
+  source flow/settings.tcl
+
+  set moved {}
+  set compared 0
+  foreach {name edge x} $reference_pins {
+    if {![string match cr_* $name]} continue
+    incr compared
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend moved "$name(missing)"
+      continue
+    }
+    set box [$bterm getBBox]
+    set actual [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    if {$edge ne "top" || [$box yMax] != [$die yMax] || abs($actual - $x) > 0.0005} {
+      lappend moved [format "%s(%.3f, pvm %.3f)" $name $actual $x]
+    }
+  }
+  check "cr_* pins at pvm's positions" [expr {$compared > 0 && [llength $moved] == 0}] \
+    "($compared compared, [llength $moved] moved: [lrange $moved 0 4])"
+
+  set first [$block findInst [lindex [macro_row_slots] 0 0]]
+  set first_left [um [[$first getBBox] xMin]]
+  check "zone 1 ends where it ends in pvm" [expr {abs($first_left - $reference_zone) < 0.001}] \
+    [format "(%.3f, pvm %.3f)" $first_left $reference_zone]
+}
+
 
 # scan chains
 check "no flop without scan" [expr {[llength $plain_flops] == 0}] \
@@ -306,7 +343,7 @@ dict for {clock counts} $lengths {
 
 # routing layers: signals M2 to M7, M8 and M9 for power only
 lassign [split $signal_layers -] bottom_layer top_layer
-set limits [open signoff/pvm.limits.toml]
+set limits [open signoff/$design.limits.toml]
 set text [read $limits]
 close $limits
 regexp {top_layer\s*=\s*"(\w+)"} $text -> limit_top

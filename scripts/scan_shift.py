@@ -114,8 +114,9 @@ def read_chain_map(work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Scan shift simulation of the placed pvm netlist")
-    parser.add_argument("--db", default=os.environ.get("SCAN_DB", "build/pvm/place.odb"))
+    design = os.environ.get("DESIGN", "pvm")
+    parser = argparse.ArgumentParser(description="Scan shift simulation of a placed block's netlist")
+    parser.add_argument("--db", default=os.environ.get("SCAN_DB", f"build/{design}/place.odb"))
     parser.add_argument("--netlist", help="simulate this netlist in place of the one written from the database")
     parser.add_argument("--work", default=os.environ.get("SCAN_WORK", "build/scan"))
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
@@ -183,13 +184,13 @@ def main():
         build = work / "verilator"
         shutil.rmtree(build, ignore_errors=True)
         seconds = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                       "-Wno-UNOPTFLAT", "--top-module", "pvm_scan_tb", "-j", str(args.jobs),
+                       "-Wno-UNOPTFLAT", f"-DSCAN_DUT={design}", "--top-module", "pvm_scan_tb", "-j", str(args.jobs),
                        "--Mdir", str(build), "-o", "scan_sim"] + sources,
                       work / "build.log", args.timeout)
         simulation = [str(build / "scan_sim")] + plusargs
     else:
         image = work / "scan.vvp"
-        seconds = run(["iverilog", "-g2012", "-s", "pvm_scan_tb", "-o", str(image)] + sources,
+        seconds = run(["iverilog", "-g2012", f"-DSCAN_DUT={design}", "-s", "pvm_scan_tb", "-o", str(image)] + sources,
                       work / "build.log", args.timeout)
         simulation = ["vvp", "-n", str(image)] + plusargs
     print(f"scan: {args.simulator} build in {seconds:.0f} s")

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef SCAN_DUT
+`define SCAN_DUT pvm
+`endif
+
 module pvm_scan_tb;
 
   localparam int CHAINS = 8;
@@ -17,7 +21,7 @@ module pvm_scan_tb;
   logic        apb_pslverr;
   logic        irq;
 
-  pvm dut (
+  `SCAN_DUT dut (
     .clk_core    (clk_core),
     .rst_core_n  (1'b1),
     .pclk        (pclk),
