@@ -190,8 +190,10 @@ and the specification settles each one.
 Review of the signed-off database
 ---------------------------------
 
-A reading of the first signed-off database, as a block to be handed to chip
-integration, found the cases below.
+A reading of the first signed-off database (clone-Y), as a block to be
+handed to chip integration, found the cases below. It covered the
+constraints, the floorplan and pins, the clock tree, the views and the
+records. No flow was run for it.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +204,66 @@ integration, found the cases below.
      - Failing case
      - Fix
      - Covered by
+   * - R13
+     - high
+     - The clock check on clone-Y's final database read 456.6 ps of
+       insertion and 119.9 ps of skew for ``clk_core`` at SS, against the
+       plan's 300 ps and 40 ps. The tree builder put the 165 clock gates on
+       a tree of their own and balanced them with delay buffers, which
+       pushed the register tree back by about 100 ps. The ``BUFx2`` assumed
+       at the clock pin took 52 ps at the port and 47 ps in the first
+       buffer, against about 25 ps for a normal stage. Repair then inserted
+       7,380 hold buffers, a tenth of the block's cells, 5,039 of them on
+       scan hops.
+     - ``flow/cts.tcl`` builds the tree from the outline. A trunk of
+       ``BUFx16f`` buffers runs along the long axis from above the
+       ``clk_core`` pin, now at the middle of the south edge, and ends in
+       8 taps at equal wire length. Each clock gate is placed at the
+       centroid of its registers, and local trees under each tap clock the
+       registers, gates and macros. ``flow/scan_reorder.tcl`` stitches the
+       chains again by clock leaf after the tree. The locked limits drive
+       ``clk_core`` and ``pclk`` with ``BUFx8_ASAP7_75t_R``, as the chip's
+       last clock buffer would.
+     - Clock check (``make clock-check``) on the final database with its
+       extracted parasitics, and hold buffers by path kind (``make
+       hold-census``). The release build read 302.7 ps and 50.7 ps at SS
+       (189.3 ps and 33.5 ps at FF), so the finding is still open and
+       stands in ``signoff/pending``. Its repair inserted 2,037 hold
+       buffers. See also R18.
+   * - R14
+     - high
+     - The pin placer put the 130 carrier-recovery pins within 12.4 µm,
+       about 95 nm apart, and moved every pin with each new database, as
+       the integration notes then said. The abutting carrier recovery, on
+       which the 355 ps input delay rests, cannot line up with pins that
+       move.
+     - Every signal pin has a computed position (``pin_plan`` in
+       ``flow/settings.tcl``), one every nine M5 tracks (0.432 µm), and is
+       placed fixed. ``cr_a_*`` start at x = 3.036 µm and ``cr_b_*`` at
+       33.036 µm on the north edge, over the two front ends. Every
+       position is listed in *Emerita-PVM integration*, section Outline and
+       pins.
+     - Floorplan check (``make check-floorplan``, in CI and in ``make
+       signoff``), which holds each pin to its plan within 0.5 nm and
+       failed on a copy with ``cr_b_data[17]`` moved by one M5 track. The
+       release build passed it with 242 pins. Placed timing of the
+       ``cr_*`` inputs on the closure RTL gave at least +430.1 ps of setup
+       at SS.
+   * - R15
+     - medium
+     - ``scan_en`` was held constant in both modes, and the flow gave it a
+       setup false path, so its tree to the 9,645 scan-enable pins and the
+       165 clock-gate test enables was timed in no mode. It switches
+       between shift and capture at the 100 MHz scan clock.
+     - ``shift`` leaves ``scan_en`` free (``scan_enable_timed`` in
+       ``sdc/pvm_shift.sdc``) with 30% of the 10 ns period outside the
+       block, so its tree and both inputs of every scan flip-flop are timed
+       there. ``func`` still holds it at 0, and the flow removes only its
+       setup paths at the functional period.
+     - Sign-off's ``shift`` mode at SS and FF, and the worst ``scan_en``
+       paths on the final database with its extracted parasitics (``make
+       scan-en-timing``). On the release build they read +5,800.9 ps of
+       setup at SS and +26.1 ps of hold at FF.
    * - R16
      - medium
      - Two frames fill both slots, then ``presetn`` is pulsed alone.
@@ -216,3 +278,153 @@ integration, found the cases below.
      - ``reset_pclk``: after ``presetn`` alone, with no release and no core
        reset, the next two frames fill slots 0 and 1 in turn, none is
        dropped, and both equal the model.
+   * - R17
+     - medium
+     - The timing models had never been compared with flat timing of the
+       netlist and SPEF, and those of the signed-off database had not been
+       read back. The integration notes carried pin positions from an
+       older database, and the README took its figures from databases of
+       several commits.
+     - The models take every port arc from flat timing
+       (``scripts/port_timing.tcl``). The view check (``make views-check``)
+       times the netlist and SPEF flat and through each model, and fails
+       on a difference over 10 ps at SS or 6 ps at FF or on a path that
+       one reading lacks. ``scripts/check_lef.tcl`` reads the abstract
+       back. The small views are committed with a stamp, and sign-off
+       compares each with the one that the build has just written
+       (``[[rebuilt]]``). The README, the release note and the integration
+       notes take every figure from one release build, a fresh clone of
+       4f552a7.
+     - ``tests/views/faults.sh`` on the release build's views. Every
+       damaged model and abstract failed its check, the models as
+       ``write_timing_model`` wrote them failed on 813 (SS) and 828 (FF)
+       of 890 edges, and the undamaged abstract passed. The LEF check of
+       the release commit passed an abstract without its east-most strap,
+       and was tightened after the release. The release build passed the
+       view check at both corners, and ``signoff run --release`` with
+       ``rebuilt`` 6 of 6 and ``record`` 16 of 16.
+
+Review of release 1.0
+---------------------
+
+A reading of release 1.0 as a hand-off (the README, the release note, the
+record of the release build, the open item, the constraints, the worst
+setup and hold paths and the layout picture) found the case below. No flow
+was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R18
+     - medium
+     - The worst setup path of the release build at SS,
+       ``u_bank.slot_stage[1]`` to ``u_bank.read_state[11]`` with 4.7 ps of
+       slack, launches from a register whose clock passes a trunk tap and a
+       delay buffer (300.1 ps) and captures at a register behind a clock
+       gate driven straight from a trunk buffer (241.1 ps). The 59 ps of
+       skew against the path is twelve times its slack. The gated branches
+       arrive early because the leaves were balanced on placement
+       parasitics.
+     - ``pvm`` keeps its released tree. In ``pvm_l8`` the leaves are
+       balanced again on the routed database, and the latest branches are
+       sped up to bring insertion down.
+     - Clock check on ``pvm_l8`` (``make clock-check DESIGN=pvm_l8``):
+       insertion, skew, and the launch and capture arrival of the worst
+       setup path. ``pvm`` rebuilt, with its committed views equal to the
+       rebuilt ones (``rebuilt`` in ``signoff run --release``).
+
+Review of the derivative plan
+-----------------------------
+
+The plan for ``pvm_l8`` (eight lanes, 1,024 lags, nine macros) was read
+against the requirements, the plan and the released specification,
+interface and RTL. The released RTL already handles eight lanes in the five
+accumulator macros, the 10-bit lags, the address decode, the tie rule and
+the history write cycle. The cases below held for the plan, which was
+changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - The plan passed each history word's eight samples straight to the
+       lanes. At pair n = 9 the staging word 1 holds b[8] and b[9] in slots
+       0 and 1. Lane 0 would take b[8] where lag 0 needs b[9], and lane 2
+       would take b[2], left in slot 2 from the word before, where lag 2
+       needs b[7] from word 0. Seven updates in eight would add into the
+       wrong lags.
+     - At every lane count the funnel rotates the word by the slot of the
+       newest sample and joins it with the previous word, as the released
+       RTL does. The specification derives the eight-lane case.
+     - Testbench at eight lanes: correlations whose pair counts cover every
+       residue modulo 8, with all 1,024 lag sums compared with the model.
+   * - D2
+     - medium
+     - LANES was a local parameter in the body of ``pvm``, so
+       ``pvm #(.LANES(8))`` did not elaborate. A wrapper around ``pvm``
+       adds a level to every name, so the crossings named in the sign-off
+       configuration (``u_regs.request``, ``u_regs.answer_data``,
+       ``peak_lag``) and the flow's path queries would match nothing in
+       ``pvm_l8``, and CI would stop on a constraint that matches nothing.
+     - LANES is a parameter of ``pvm`` with a default of 6. ``pvm_l8`` is a
+       top module of its own that fixes LANES at 8 and includes the same
+       ports and body, so every name is the same in both blocks.
+     - CI on both blocks with no constraint that matches nothing, and
+       ``signoff run --early`` on ``pvm_l8``. ``pvm`` rebuilt from the same
+       commit, with its figures as released.
+   * - D3
+     - medium
+     - Balancing the leaves again on the routed database was planned for
+       both blocks. In ``pvm`` it changes the clock arrivals and with them
+       the timing models, so the committed views no longer rebuild equal
+       and ``pvm`` is no longer as released. Delaying early leaves also
+       lowers skew only, not insertion.
+     - The step runs in ``pvm_l8`` only, before its RTL freeze. Insertion is
+       taken down separately, by trunk sizing and fewer levels on the
+       latest branches. Until the step reaches 40 ps, the timing budget of
+       ``pvm_l8`` carries the skew measured in ``pvm``.
+     - Clock check on ``pvm_l8``. ``pvm`` rebuilt, with its committed views
+       equal to the rebuilt ones.
+   * - D4
+     - medium
+     - The ``cr_*`` pins lie within 1% to 21% of the 297 µm length of
+       ``pvm`` (2.97 to 62.37 µm). Placed by the same shares on a die about
+       309 µm long, they move by up to 2.5 µm, and again whenever the share
+       of zone 1 is derived again. The abutting carrier-recovery block, on
+       which the 355 ps input delay rests, then no longer lines up.
+     - Zone 1 and the ``cr_*`` pins keep the absolute positions of ``pvm``
+       from the west edge. Only zones 2 and 3 are derived again.
+     - Floorplan check on ``pvm_l8`` (``make check-floorplan
+       DESIGN=pvm_l8``): every ``cr_*`` pin at the coordinates of ``pvm``.
+       Placed timing of the ``cr_*`` input paths.
+   * - D5
+     - low
+     - The ``ID`` register is the constant 0x50564D01 with no lane field.
+       A lane field in both blocks would change the netlist of ``pvm`` and
+       the value that its software matches.
+     - ``pvm`` keeps 0x50564D01. ``pvm_l8`` reads 0x5056 above its lag
+       count, 0x50560400, and the interface lists both values.
+     - ``regs`` at six and at eight lanes: the ``ID`` read returns each
+       block's value.
+   * - D6
+     - low
+     - The plan said that a lag accumulator read during an update waits
+       with ``apb_pready`` low. The released specification, interface and
+       RTL end it at once with ``apb_pslverr``.
+     - The plan states the released behaviour, which ``pvm_l8`` inherits.
+       The specification and interface are unchanged on this point.
+     - ``corr_stop`` at six and at eight lanes: lag reads while an update
+       runs end at once with an error.

@@ -1,9 +1,31 @@
 Emerita-PVM interface
 =====================
 
-This document gives every port and register of ``pvm`` and the outcome
-wherever two requests can meet on one address or resource. The function
-behind them is in *Emerita-PVM specification*.
+This document gives every port and register of ``pvm`` and of its
+eight-lane derivative ``pvm_l8``, and the outcome wherever two requests can
+meet on one address or resource. The function behind them is in
+*Emerita-PVM specification*.
+
+Blocks
+------
+
+Both blocks have the same ports, clocks, register map and transfer rules.
+They differ in the number of correlator lags (N), which sets the lag
+ranges, the mapped part of the lag accumulator window and the
+identification value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Lanes
+     - Lags (N)
+   * - ``pvm``
+     - 6
+     - 768
+   * - ``pvm_l8``
+     - 8
+     - 1,024
 
 Ports
 -----
@@ -149,8 +171,9 @@ Register map
      - ``ID``
      - RO
      - pclk
-     - 0x50564D01
-     - Block identification
+     - 0x50564D01 (``pvm``), 0x50560400 (``pvm_l8``)
+     - Block identification. In ``pvm_l8`` bits 31 to 16 read 0x5056 and
+       bits 15 to 0 the lag count N
    * - 0x004
      - ``INT_STATUS``
      - RW1C
@@ -181,8 +204,8 @@ Register map
      - RO
      - pclk
      - 0
-     - Bits 9 to 0 lag (0 to 767) of the latest peak, bit 31 set once a peak has been
-       published since the ``pclk`` reset. The read captures the magnitude
+     - Bits 9 to 0 lag (0 to N − 1) of the latest peak, bit 31 set once a
+       peak has been published since the ``pclk`` reset. The read captures the magnitude
        and window of the same peak
    * - 0x018
      - ``PEAK_MAG_LO``
@@ -267,13 +290,15 @@ Register map
      - n/a
      - Word i of slot s: low half at 0x1000 + 8(128s + i), high half at
        4 more
-   * - 0x2000 to 0x37FF
+   * - 0x2000 to 0x2000 + 8N − 1
      - Lag accumulators
      - RO
      - core
      - n/a
-     - Lag L (0 to 767): bits 31 to 0 at 0x2000 + 8L, bits 39 to 32
-       sign-extended at 4 more. 0x3800 to 0x3FFF is unmapped
+     - Lag L (0 to N − 1): bits 31 to 0 at 0x2000 + 8L, bits 39 to 32
+       sign-extended at 4 more. In ``pvm`` the lags end at 0x37FF and
+       0x3800 to 0x3FFF is unmapped. In ``pvm_l8`` the window 0x2000 to
+       0x3FFF is fully mapped
 
 Counters are 32 bits and wrap. A ``STATS_CTRL`` or ``CORR_CTRL`` write
 completes when the core has taken the value. Reads of the core registers

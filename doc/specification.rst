@@ -8,7 +8,8 @@ accumulates per-band energy and cross statistics over programmable frames,
 and correlates one band of port A against port B to find the lag of a
 disturbance. It is one flat block, ``pvm``, in ASAP7, clocked at 1.125 GHz
 (``clk_core``) with an APB4 register file on its own 200 MHz clock
-(``pclk``).
+(``pclk``). A second block, ``pvm_l8``, is built from the same RTL with eight
+correlator lanes instead of six (see Eight-lane block).
 
 The ports and registers are specified in the interface document
 (*Emerita-PVM interface*). This document gives the function, the numerics,
@@ -58,9 +59,12 @@ logic cells and six gave 53,748, so LANES is 6. Since the block stays above
 and the function is kept whole. With the RTL of the closure pass, synthesis
 gives 57,855 cells and placement, with scan and the repair buffers, 62,101;
 the release 1.0 build (4f552a7) counts 57,847 synthesized cells in
-sign-off and 66,679 standard cells in its final netlist. A lane count below 8 keeps
-the 128-cycle update and shortens the history word to six samples, and the
-accumulator word to 240 bits in four macros.
+sign-off and 66,679 standard cells in its final netlist.
+
+Every lane count keeps the 128-cycle update. The history word holds one
+sample for each lane, and the accumulator word 40 bits for each lane, so six
+lanes give a six-sample history word and a 240-bit accumulator word in four
+macros.
 
 Windows
 -------
@@ -907,3 +911,176 @@ a 5.4 µm pitch take the macros' current up to M8. With M7 only at 21.6 µm,
 the register files' current ran sideways along M6 and the static drop was
 3.8%. M8 and M9 carry only power, and signals route on M2 to M7. The vias between M6 and M9 use spread cut
 pitches, because the default via arrays break the kit's via spacing rules.
+
+Eight-lane block ``pvm_l8``
+---------------------------
+
+``pvm_l8`` is the block with its correlator at the planned size, eight lanes
+and 1,024 lags, built from the RTL, reference model and testbench of
+``pvm``. Its top
+module fixes LANES at 8 and includes the ports and the body that ``pvm``
+includes (``rtl/pvm_ports.svh`` and ``rtl/pvm_body.svh``), so every instance
+and register has the same name in both blocks and one set of constraints
+finds its objects in either. ``pvm`` is the same body with the parameter
+LANES at its default of 6.
+
+The ports, clocks, modes, timing budget and targets are those of ``pvm``.
+The front end, the bank, the statistics, the register file, the crossings
+and the resets are unchanged, and so are the correlator's source selection,
+frame length, control, drop rule and the update period of 128 cycles for
+each pair. The block holds nine macros: the statistics SRAM, the frame
+buffer, two history SRAMs and five lag accumulator macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ``pvm``
+     - ``pvm_l8``
+   * - Lanes
+     - 6
+     - 8
+   * - Lags
+     - 0 to 767
+     - 0 to 1,023
+   * - History word
+     - 6 samples, 1,536 in the buffer
+     - 8 samples, 2,048 in the buffer
+   * - Lag accumulator macros
+     - 4 (240 of 256 bits used)
+     - 5 (320 of 320 bits used)
+   * - Lanes that span two macros
+     - 1, 3, 4
+     - 1, 3, 4, 6
+   * - Macros in the block
+     - 8
+     - 9
+
+Correlation
+~~~~~~~~~~~
+
+For each pair the correlator forms c[L] += a[n] · b[n − L] for every lag L
+from 0 to 1,023, with b[m] = 0 for m < 0, as in ``pvm``. The product, the
+40-bit sum, the first update of a frame and the frame of 1 to 256 pairs are
+unchanged, so no sum can overflow. An update still takes 128 cycles, and in
+cycle k the eight lanes serve lags 8k to 8k+7.
+
+History and funnel
+~~~~~~~~~~~~~~~~~~
+
+Port B's history is the circular buffer of 256 words in the two 256x64
+SRAMs. Word w holds samples 8w to 8w+7, slots 0 to 3 in history 0 and slots
+4 to 7 in history 1, so both macros are full and the buffer holds 2,048
+samples. The newest partial word stays in an eight-slot staging register.
+The clear at the start of a correlation zeroes the 256 words and the staging
+register.
+
+Let b[n] be the newest sample, in slot s = n mod 8 of word w = ⌊n/8⌋. An
+update reads words w−1 down to w−128, one a cycle. In cycle k the funnel
+joins word w−k (the staging word for k = 0) with word w−k−1, the word read
+in that cycle. Lane l takes slot s − l of word w−k when l ≤ s, and slot
+8 + s − l of word w−k−1 otherwise. Either way the sample is b[n − 8k − l], so
+lane l serves lag 8k + l. The rotation follows the slot of the newest
+sample, so it changes from one update to the next.
+
+For example, at n = 9 the staging word 1 holds b[8] and b[9] in slots 0 and
+1. In cycle 0, lane 0 takes b[9] (lag 0), lane 1 takes b[8] (lag 1), and
+lanes 2 to 7 take slots 7 down to 2 of word 0, which are b[7] down to b[2]
+(lags 2 to 7).
+
+When s = 7 the staging word is full and no lag needs word w−128, so the
+last cycle of the update writes the staging word to word w instead of
+reading. The history SRAMs are therefore busy in every cycle of an update.
+
+Lag accumulators
+~~~~~~~~~~~~~~~~
+
+The five 128x64 1R1W macros form a 320-bit word, and every bit is used. Lane
+l holds bits 40l+39 to 40l, accumulator macro m (``u_corr.g_acc[m].u_rf``)
+holds bits 64m+63 to 64m, and lag L is field L mod 8 of word ⌊L/8⌋. Lanes
+0 to 5 sit as in ``pvm``, where bits 63 to 48 of macro 3 are unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Word bits
+     - Macro
+     - Macro bits
+     - Second macro
+     - Its bits
+   * - 0
+     - 39 to 0
+     - 0
+     - 39 to 0
+     -
+     -
+   * - 1
+     - 79 to 40
+     - 0
+     - 63 to 40
+     - 1
+     - 15 to 0
+   * - 2
+     - 119 to 80
+     - 1
+     - 55 to 16
+     -
+     -
+   * - 3
+     - 159 to 120
+     - 1
+     - 63 to 56
+     - 2
+     - 31 to 0
+   * - 4
+     - 199 to 160
+     - 2
+     - 63 to 32
+     - 3
+     - 7 to 0
+   * - 5
+     - 239 to 200
+     - 3
+     - 47 to 8
+     -
+     -
+   * - 6
+     - 279 to 240
+     - 3
+     - 63 to 48
+     - 4
+     - 23 to 0
+   * - 7
+     - 319 to 280
+     - 4
+     - 63 to 24
+     -
+     -
+
+Lanes 1, 3, 4 and 6 span two macros. All five macros share one read
+address and one write address, so a lane that spans two macros reads and
+writes both parts of its sum in the same cycle. An accumulator read
+over APB takes lag L from field L mod 8 of word ⌊L/8⌋, with the latency of
+``pvm``.
+
+Peak search
+~~~~~~~~~~~
+
+During a frame's last update the peak search takes the 39-bit magnitude
+``|c[L]|`` of all 1,024 lags. In each cycle a comparison tree over the eight
+lanes keeps the lower lane on a tie, and the running maximum over the 128
+cycles is replaced only by a strictly larger magnitude, so the lowest lag
+wins a tie. The published lag is 8k plus the winning lane, 0 to 1,023,
+which fills the 10-bit lag field. The tree has three levels at both lane
+counts, so the peak is published the same number of cycles after the last
+update as in ``pvm``.
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` keeps its released value 0x50564D01 in ``pvm``, so that software
+written for that block still matches it. In ``pvm_l8`` it reads 0x50560400,
+which is 0x5056 in bits 31 to 16 and the lag count (1,024 = 0x400) in bits
+15 to 0. The register file takes this value, and the end of the lag
+accumulator window, from its LAGS parameter (128 · LANES).
