@@ -35,8 +35,8 @@ STATS_WORDS = PORTS * BANDS * TERMS
 HEADER_WORDS = 6
 ACCUMULATOR_BITS = 64
 
-LANES = 6
-LAGS = 128 * LANES
+LANE_COUNTS = (6, 8)
+LAGS_PER_LANE = 128
 LAG_BITS = 40
 MAGNITUDE_BITS = 39
 MAX_PAIRS = 256
@@ -429,6 +429,12 @@ def to_signed(value, bits):
 
 # lag correlator
 
+def lag_count(lanes):
+    if lanes not in LANE_COUNTS:
+        raise ValueError("lanes must be 6 (pvm) or 8 (pvm_l8)")
+    return LAGS_PER_LANE * lanes
+
+
 def corr_source(band, component):
     band = UNDIVIDED if band > UNDIVIDED else band
     component = 0 if component == 3 else component
@@ -451,14 +457,15 @@ def correlation_pairs(events, start, band, component):
     return pairs
 
 
-def correlate(pairs, length, frames=None):
+def correlate(pairs, length, lanes, frames=None):
+    lags = lag_count(lanes)
     if not 1 <= length <= MAX_PAIRS:
         raise ValueError("frame length must be 1 to 256 pairs")
     count = len(pairs)
-    history = np.zeros(count + LAGS - 1, dtype=np.int64)
-    history[LAGS - 1:] = [pair[2] for pair in pairs]
+    history = np.zeros(count + lags - 1, dtype=np.int64)
+    history[lags - 1:] = [pair[2] for pair in pairs]
     limit = 1 << (LAG_BITS - 1)
-    sums = np.zeros(LAGS, dtype=np.int64)
+    sums = np.zeros(lags, dtype=np.int64)
     completed = None
     peaks = []
 
@@ -468,7 +475,7 @@ def correlate(pairs, length, frames=None):
             break
         if position == 0:
             first_window = window
-        products = a * history[index:index + LAGS][::-1]
+        products = a * history[index:index + lags][::-1]
         sums = products if position == 0 else sums + products
         if position == length - 1:
             magnitudes = np.abs(sums)
@@ -568,6 +575,8 @@ def parse_arguments(argv):
     stats.add_argument("--stats-length", type=int, default=2, help="STATS_CTRL.LENGTH")
 
     corr = parser.add_argument_group("correlator")
+    corr.add_argument("--lanes", type=int, choices=LANE_COUNTS, default=6,
+                      help="correlator lanes, 128 lags each (6 in pvm, 8 in pvm_l8)")
     corr.add_argument("--corr-start", type=int, default=0, help="window of the first pair")
     corr.add_argument("--corr-band", type=int, default=8, help="CORR_CFG.BAND")
     corr.add_argument("--corr-component", type=int, default=0, help="CORR_CFG.COMPONENT")
@@ -636,7 +645,7 @@ def main(argv=None):
     if arguments.corr or arguments.lags:
         pairs = correlation_pairs(events, arguments.corr_start, arguments.corr_band, arguments.corr_component)
         frames = 1 if arguments.corr_single else None
-        peaks, sums = correlate(pairs, arguments.corr_length + 1, frames)
+        peaks, sums = correlate(pairs, arguments.corr_length + 1, arguments.lanes, frames)
         if arguments.corr:
             with open_output(arguments.corr) as handle:
                 for peak in peaks:

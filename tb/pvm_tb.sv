@@ -41,7 +41,11 @@ module pvm_tb;
   logic [7:0]  scan_in     = '0;
   logic [7:0]  scan_out;
 
+`ifdef PVM_L8
+  pvm_l8 dut (
+`else
   pvm dut (
+`endif
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .pclk        (pclk),
@@ -896,13 +900,15 @@ module pvm_tb;
       corr_wait_idle(8 + band_step(corr_band_now > UNDIVIDED ? UNDIVIDED : corr_band_now) * (corr_length_now + 2));
     endtask
 
-    // compare the lag sums with the frame last passed to check_peak
-    task automatic check_lag_sums(bit all_lags);
+    // compare the lag sums with the frame last passed to check_peak, and with a frame of the model's
+    task automatic check_lag_sums(bit all_lags, int model_frame = -1);
       logic [31:0] low;
       logic [31:0] high;
       longint      expected;
+      longint      modelled;
       int          lag;
       int          wrong;
+      int          model_wrong;
       int          lanes;
       int          count;
 
@@ -910,6 +916,7 @@ module pvm_tb;
       lanes = LAGS / WINDOW_CYCLES;
       count = all_lags ? LAGS : WINDOW_CYCLES;
       wrong = 0;
+      model_wrong = 0;
       for (int k = 0; k < count; k++) begin
         lag = all_lags ? k : lanes * k + k % lanes;
         reg_read(LAG_SUMS + 14'(8 * lag), low);
@@ -921,8 +928,22 @@ module pvm_tb;
           end
           wrong++;
         end
+        if (model_frame >= 0) begin
+          modelled = model_lag_sum(model_frame, lag);
+          if (modelled != expected || low != modelled[31:0] || high != 32'(modelled >>> 32)) begin
+            if (model_wrong < 3) begin
+              fail($sformatf("lag %0d reads %h_%h, the model's frame %0d has %h_%h", lag, high, low, model_frame,
+                             32'(modelled >>> 32), modelled[31:0]));
+            end
+            model_wrong++;
+          end
+        end
       end
-      $display("%0d lag sums compared, %0d differ", count, wrong);
+      if (model_frame >= 0) begin
+        $display("%0d lag sums compared, %0d differ, %0d differ from the model", count, wrong, model_wrong);
+      end else begin
+        $display("%0d lag sums compared, %0d differ", count, wrong);
+      end
     endtask
 
     task automatic expect_quiet_counters();
@@ -939,7 +960,8 @@ module pvm_tb;
         fail(complaint);
         finish_run();
       end
-      $display("test %s on case %s: %0d windows, %0d events", test_name, name, window_total, event_total);
+      $display("test %s of %s (%0d lags) on case %s: %0d windows, %0d events", test_name, BLOCK, LAGS, name,
+               window_total, event_total);
       fork
         begin
           #(watchdog_ns);
@@ -1033,7 +1055,7 @@ module pvm_tb;
     endtask
 
     // single frame: the only peak gives the first pair
-    task automatic corr_single_result(int timeout_windows, bit all_lags);
+    task automatic corr_single_result(int timeout_windows, bit all_lags, int model_frame = -1);
       int     lag;
       longint magnitude;
       int     window;
@@ -1055,13 +1077,20 @@ module pvm_tb;
         return;
       end
       check_peak(lag, magnitude, window);
-      check_lag_sums(all_lags);
+      if (model_frame >= 0 && (window != model_first_window(model_frame) || lag != model_peak_lag(model_frame)
+                               || magnitude != model_peak_magnitude(model_frame))) begin
+        fail($sformatf("peak at window %0d is lag %0d magnitude %0d, the model's frame %0d has window %0d lag %0d magnitude %0d",
+                       window, lag, magnitude, model_frame, model_first_window(model_frame),
+                       model_peak_lag(model_frame), model_peak_magnitude(model_frame)));
+      end
+      check_lag_sums(all_lags, model_frame);
     endtask
 
     // register map, errors, write-one-to-clear and the interrupt
     task automatic test_regs();
-      logic [13:0] unmapped [13] = '{14'h024, 14'h030, 14'h03C, 14'h064, 14'h080, 14'h0FC, 14'h100, 14'h800, 14'hFFC, 14'h1800, 14'h1FFC,
-                                     14'h3800, 14'h3FFC};
+      logic [13:0] unmapped [11] = '{14'h024, 14'h030, 14'h03C, 14'h064, 14'h080, 14'h0FC, 14'h100, 14'h800, 14'hFFC, 14'h1800, 14'h1FFC};
+      logic [13:0] window_end [2] = '{14'h3800, 14'h3FFC};
+      logic [31:0] data;
       logic [13:0] read_only [16] = '{ID, SLOT_STATUS, PEAK_LAG, PEAK_MAG_LO, PEAK_MAG_HI, PEAK_WINDOW, CORR_STATUS,
                                      FRAMES_CLOSED, FRAMES_DROPPED, EVENTS_DROPPED, CORR_UPDATES, CORR_DROPPED,
                                      14'h1000, 14'h17FC, 14'h2000, 14'h37FC};
@@ -1083,6 +1112,16 @@ module pvm_tb;
       foreach (unmapped[i]) begin
         expect_read_error(unmapped[i]);
         expect_write_error(unmapped[i], 32'hFFFF_FFFF);
+      end
+
+      // lags 768 and 1023, unmapped at six lanes
+      foreach (window_end[i]) begin
+        if (LAGS == 768) begin
+          expect_read_error(window_end[i]);
+        end else begin
+          reg_read(window_end[i], data);
+        end
+        expect_write_error(window_end[i], 32'hFFFF_FFFF);
       end
       foreach (read_only[i]) begin
         expect_write_error(read_only[i], 32'h5A5A_5A5A);
@@ -1299,20 +1338,61 @@ module pvm_tb;
       $display("%0d frames compared, %0d around a worst window", frames_checked, frames_at_burst);
     endtask
 
-    // delayed copy on port A, one frame of 256 pairs, every lag compared
-    task automatic test_corr_delay();
-      start_test("delay37", 250000.0);
-      wait_window(3);
-      corr_configure(UNDIVIDED, 0, 256);
+    // delayed copy on port A, single frames whose pair counts take every residue of the lane count,
+    // since the funnel rotates by the slot of the newest sample. every lag is compared.
+    task automatic corr_model_frame(int frame);
+      logic [31:0] data;
+      int          pairs;
+      int          issue_window;
+
+      pairs = model_pairs(frame);
+      if (frame > 0) begin
+        core_reset_pulse(RESET_MINIMUM);
+        reg_read_retry(CORR_CFG, data);
+      end
+      corr_configure(model_band(frame), model_component(frame), pairs);
+
+      // an enable written halfway through window w takes its first pair from window w + 2
+      issue_window = model_first_window(frame) - 2;
+      if (window_now() >= issue_window) begin
+        fail($sformatf("window %0d was reached before the enable for the model's frame %0d", window_now(), frame));
+        return;
+      end
+      wait_window(issue_window);
+      while ((core_edges - 3) % WINDOW_CYCLES < WINDOW_CYCLES / 2) begin
+        @(posedge clk_core);
+      end
       corr_begin(1);
-      corr_single_result(266, 1);
+      corr_single_result(pairs + 10, 1, frame);
       if (peak_lag_expected != stim_delay) begin
         fail($sformatf("case %s peaks at lag %0d, not at its delay %0d", case_name, peak_lag_expected, stim_delay));
       end
-      expect_reg(CORR_UPDATES, 32'd256);
+      expect_reg(CORR_UPDATES, 32'(pairs));
       expect_reg(INT_STATUS, 32'h02, 32'h02);
       wait_window(window_now() + 4);
-      expect_reg(CORR_UPDATES, 32'd256);
+      expect_reg(CORR_UPDATES, 32'(pairs));
+      $display("frame of %0d pairs, %0d modulo %0d, compared", pairs, pairs % LANES, LANES);
+    endtask
+
+    task automatic test_corr_delay();
+      string complaint;
+      bit    residues [LANES] = '{default: 1'b0};
+
+      start_test("delay37", 180000.0 * LANES);
+      complaint = load_model_frames(case_name);
+      if (complaint != "") begin
+        fail(complaint);
+        return;
+      end
+      for (int frame = 0; frame < model_frames; frame++) begin
+        corr_model_frame(frame);
+        residues[model_pairs(frame) % LANES] = 1;
+      end
+      foreach (residues[r]) begin
+        if (!residues[r]) begin
+          fail($sformatf("no frame of the model has a pair count of %0d modulo %0d", r, LANES));
+        end
+      end
       expect_quiet_counters();
     endtask
 
@@ -1474,6 +1554,7 @@ module pvm_tb;
       wait_window(window_now() + 8);
       reg_write(CORR_CTRL, 32'd0);
       expect_lag_read_error(513);
+      expect_lag_read_error(LAGS - 1);
       expect_write_error(CORR_CFG, 32'h0004_0031);
       expect_write_error(CORR_CTRL, 32'h1);
       expect_write_error(CORR_CTRL, 32'h3);

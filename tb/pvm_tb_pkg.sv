@@ -24,12 +24,22 @@ package pvm_tb_pkg;
   localparam logic [13:0] FRAME_BUFFER   = 14'h1000;
   localparam logic [13:0] LAG_SUMS       = 14'h2000;
 
-  localparam logic [31:0] ID_VALUE          = 32'h50564D01;
+  // the block under test, pvm unless the bench is built for pvm_l8
+`ifdef PVM_L8
+  localparam string       BLOCK    = "pvm_l8";
+  localparam int          LANES    = 8;
+  localparam logic [31:0] ID_VALUE = 32'h50560400;
+`else
+  localparam string       BLOCK    = "pvm";
+  localparam int          LANES    = 6;
+  localparam logic [31:0] ID_VALUE = 32'h50564D01;
+`endif
+
   localparam logic [31:0] STATS_CTRL_RESET  = 32'h00020000;
   localparam logic [31:0] CORR_CFG_RESET    = 32'h00FF0080;
 
   localparam int WINDOW_CYCLES   = 128;
-  localparam int LAGS            = 768;
+  localparam int LAGS            = 128 * LANES;
   localparam int FRAME_WORDS     = 102;
   localparam int STATS_WORDS     = 96;
   localparam int UNDIVIDED       = 8;
@@ -246,6 +256,66 @@ package pvm_tb_pkg;
                        (index - 96) / 2 == 0 ? "A" : "B", 4 * (index % 2), 4 * (index % 2) + 3);
     end
     return index == 100 ? "frame number and first window" : "window count";
+  endfunction
+
+  // single correlator frames worked out by the model for this block, each a header, the peak
+  // lag, the peak magnitude and every lag sum
+  localparam int          MODEL_FRAMES      = 8;
+  localparam int          MODEL_FRAME_WORDS = LAGS + 3;
+  localparam logic [63:0] MODEL_END         = '1;
+
+  logic [63:0] model_words [MODEL_FRAMES * MODEL_FRAME_WORDS + 1];
+  int          model_frames;
+
+  function automatic string load_model_frames(string name);
+    string path;
+    path = {"tests/cases/", name, "/", BLOCK, "/frames.hex"};
+    for (int i = 0; i < $size(model_words); i++) begin
+      model_words[i] = MODEL_END;
+    end
+    $readmemh(path, model_words);
+    model_frames = -1;
+    for (int f = 0; f <= MODEL_FRAMES; f++) begin
+      if (model_words[f * MODEL_FRAME_WORDS] === MODEL_END) begin
+        model_frames = f;
+        break;
+      end
+    end
+    if (model_frames <= 0) begin
+      return $sformatf("%s holds no frame or no end mark", path);
+    end
+    return "";
+  endfunction
+
+  function automatic int model_first_window(int frame);
+    return int'(model_words[frame * MODEL_FRAME_WORDS][63:32]);
+  endfunction
+
+  function automatic int model_pairs(int frame);
+    return int'(model_words[frame * MODEL_FRAME_WORDS][31:16]);
+  endfunction
+
+  function automatic int model_band(int frame);
+    return int'(model_words[frame * MODEL_FRAME_WORDS][15:8]);
+  endfunction
+
+  function automatic int model_component(int frame);
+    return int'(model_words[frame * MODEL_FRAME_WORDS][7:0]);
+  endfunction
+
+  function automatic int model_peak_lag(int frame);
+    return int'(model_words[frame * MODEL_FRAME_WORDS + 1]);
+  endfunction
+
+  function automatic longint model_peak_magnitude(int frame);
+    return longint'(model_words[frame * MODEL_FRAME_WORDS + 2]);
+  endfunction
+
+  // 40-bit two's complement in the file
+  function automatic longint model_lag_sum(int frame, int lag);
+    logic [63:0] word;
+    word = model_words[frame * MODEL_FRAME_WORDS + 3 + lag];
+    return longint'({{24{word[39]}}, word[39:0]});
   endfunction
 
   // correlation of one session

@@ -31,11 +31,40 @@ def case_files(words):
     stim = "".join("%08x\n" % (word & pvm_model.MASK32) for word in words)
     buffer = io.StringIO()
     pvm_model.write_events(events, buffer)
-    return {"stim.hex": stim, "events.hex": buffer.getvalue()}, len(events)
+    return {"stim.hex": stim, "events.hex": buffer.getvalue()}, events
+
+
+# Single correlator frames of the undivided stream from a fixed first window,
+# one for each residue of the pair count modulo the lane count, as the model
+# works them out at each block's lag count.
+BLOCKS = {"pvm": 6, "pvm_l8": 8}
+FRAME_CASE = "delay37"
+FRAME_START = 5
+FRAME_END = "f" * 16
+
+
+def frame_file(events, lanes):
+    lags = pvm_model.lag_count(lanes)
+    lines = ["// written by tests/cases/generate.py from model/pvm_model.py\n"]
+    for index in range(lanes):
+        pairs_count = pvm_model.MAX_PAIRS - index
+        component = index % 3
+        pairs = pvm_model.correlation_pairs(events, FRAME_START, pvm_model.UNDIVIDED, component)
+        peaks, sums = pvm_model.correlate(pairs, pairs_count, lanes, frames=1)
+        peak = peaks[0]
+        lines.append("// frame %d: %d pairs of S%d from window %d, %d lags\n"
+                     % (index, pairs_count, component + 1, peak.window, lags))
+        lines.append("%08x%04x%02x%02x\n" % (peak.window, pairs_count, pvm_model.UNDIVIDED, component))
+        lines.append("%016x\n" % peak.lag)
+        lines.append("%016x\n" % peak.magnitude)
+        lines.extend("%010x\n" % (value & ((1 << pvm_model.LAG_BITS) - 1)) for value in sums)
+    lines.append(FRAME_END + "\n")
+    return "".join(lines)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write stim.hex and events.hex of every test case.")
+    parser = argparse.ArgumentParser(description="Write stim.hex and events.hex of every test case, and the model's "
+                                                 "correlator frames at each block's lane count.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--table", default=os.path.join(HERE, "cases.txt"))
     parser.add_argument("--check", action="store_true",
@@ -52,7 +81,10 @@ def main():
     for name, words in cases:
         if arguments.names and name not in arguments.names:
             continue
-        files, count = case_files(words)
+        files, events = case_files(words)
+        if name == FRAME_CASE:
+            for block, lanes in BLOCKS.items():
+                files[os.path.join(block, "frames.hex")] = frame_file(events, lanes)
         directory = os.path.join(HERE, name)
         for filename, text in files.items():
             path = os.path.join(directory, filename)
@@ -65,10 +97,10 @@ def main():
                 if current != text:
                     stale.append(path)
             else:
-                os.makedirs(directory, exist_ok=True)
+                os.makedirs(os.path.dirname(path), exist_ok=True)
                 with open(path, "w") as handle:
                     handle.write(text)
-        print("%-14s %6d windows %7d events" % (name, words[2], count))
+        print("%-14s %6d windows %7d events" % (name, words[2], len(events)))
 
     if stale:
         print("out of date: " + " ".join(stale))

@@ -298,60 +298,122 @@ def test_frame_buffer_turns():
 
 # correlator
 
+LANE_COUNTS = [pytest.param(lanes, id=f"{lanes}_lanes") for lanes in model.LANE_COUNTS]
+
+
 def pairs_of(a, b, first_window=10):
     return [(first_window + index, x, y) for index, (x, y) in enumerate(zip(a, b))]
 
 
-def test_correlator_hand_example():
-    peaks, sums = model.correlate(pairs_of([1, 2, 3], [4, 5, 6]), 3)
+def test_lag_count():
+    assert model.lag_count(6) == 768
+    assert model.lag_count(8) == 1024
+    for lanes in (5, 7, 9):
+        with pytest.raises(ValueError, match="lanes must be 6"):
+            model.lag_count(lanes)
+    with pytest.raises(ValueError):
+        model.correlate(pairs_of([1], [1]), 1, 7)
+
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_correlator_hand_example(lanes):
+    peaks, sums = model.correlate(pairs_of([1, 2, 3], [4, 5, 6]), 3, lanes)
+    assert len(sums) == 128 * lanes
     assert sums[:4] == [32, 23, 12, 0]
     assert not any(sums[3:])
     assert peaks == [model.Peak(0, 0, 32, 10)]
 
 
-def test_correlator_frames_keep_history():
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_correlator_frames_keep_history(lanes):
     pairs = pairs_of([1, 2, 3, -1], [4, 5, 6, 7])
-    peaks, sums = model.correlate(pairs, 2)
+    peaks, sums = model.correlate(pairs, 2, lanes)
     # second frame: n = 2 and 3, written afresh, b from the first frame kept
     assert sums[:5] == [3 * 6 - 7, 3 * 5 - 6, 3 * 4 - 5, -4, 0]
     assert peaks == [model.Peak(0, 0, 14, 10), model.Peak(1, 0, 11, 12)]
 
-    single, _ = model.correlate(pairs, 2, frames=1)
+    single, _ = model.correlate(pairs, 2, lanes, frames=1)
     assert single == peaks[:1]
 
 
-def test_correlator_largest_lag_and_magnitude():
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_correlator_largest_lag_and_magnitude(lanes):
     count = 256
     pairs = pairs_of([model.SAMPLE_MIN] * count, [model.SAMPLE_MIN] * count)
-    peaks, sums = model.correlate(pairs, count)
+    peaks, sums = model.correlate(pairs, count, lanes)
     assert peaks[0] == model.Peak(0, 0, count << 30, 10)
     assert peaks[0].magnitude < 1 << model.MAGNITUDE_BITS
     assert sums[count - 1] == 1 << 30
     assert sums[count] == 0
 
 
+def test_last_lag_of_each_lane_count():
+    # one b sample at pair 0, so lag L of a frame holds 5·a[L]
+    a = [0] * 1024
+    b = [5] + [0] * 1023
+    a[767] = 2
+    a[1023] = 3
+    pairs = pairs_of(a, b)
+
+    peaks, sums = model.correlate(pairs, 256, 8)
+    assert [peak.lag for peak in peaks] == [0, 0, 767, 1023]
+    assert peaks[3].magnitude == 15 and sums[1023] == 15
+    assert sum(1 for value in sums if value) == 1
+
+    # lag 1023 lies beyond the six-lane block's last lag
+    peaks, sums = model.correlate(pairs, 256, 6)
+    assert len(sums) == 768
+    assert [peak.lag for peak in peaks] == [0, 0, 767, 0]
+    assert peaks[2].magnitude == 10 and peaks[3].magnitude == 0
+    assert not any(sums)
+
+
+def definition_sums(pairs, first, length, lags):
+    a = [pair[1] for pair in pairs]
+    b = [pair[2] for pair in pairs]
+    return [sum(a[n] * b[n - lag] for n in range(max(first, lag), first + length)) for lag in range(lags)]
+
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+@pytest.mark.parametrize("count", range(1017, 1025))
+def test_correlator_matches_definition(lanes, count):
+    # pair counts of every residue of eight and of six, all lags live in the last frame
+    generator = np.random.default_rng(count)
+    a = generator.integers(model.SAMPLE_MIN, model.SAMPLE_MAX + 1, count).tolist()
+    b = generator.integers(model.SAMPLE_MIN, model.SAMPLE_MAX + 1, count).tolist()
+    length = 64
+    peaks, sums = model.correlate(pairs_of(a, b), length, lanes)
+    first = (count // length - 1) * length
+    expected = definition_sums(pairs_of(a, b), first, length, 128 * lanes)
+    assert sums == expected
+    magnitudes = [abs(value) for value in expected]
+    assert peaks[-1].lag == magnitudes.index(max(magnitudes))
+    assert peaks[-1].magnitude == max(magnitudes)
+
+
 def test_peak_tie_takes_lowest_lag():
-    peaks, sums = model.correlate(pairs_of([0, 1], [2, -2]), 2)
+    peaks, sums = model.correlate(pairs_of([0, 1], [2, -2]), 2, 8)
     assert sums[:2] == [-2, 2]
     assert peaks[0].lag == 0 and peaks[0].magnitude == 2
 
     a = [0] * 6 + [1]
     b = [0, 3, 0, -3, 0, 0, 0]
-    peaks, sums = model.correlate(pairs_of(a, b), 7)
+    peaks, sums = model.correlate(pairs_of(a, b), 7, 6)
     assert sums[3] == -3 and sums[5] == 3
     assert peaks[0].lag == 3
 
 
 def test_peak_of_zero_frame():
-    peaks, _ = model.correlate(pairs_of([0] * 4, [5] * 4), 4)
+    peaks, _ = model.correlate(pairs_of([0] * 4, [5] * 4), 4, 8)
     assert peaks == [model.Peak(0, 0, 0, 10)]
 
 
-def test_delay_case_peak():
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_delay_case_peak(lanes):
     stimulus = model.Stimulus(1, 5, 300, delay=37)
     events = model.band_events(model.stream_samples(stimulus))
     pairs = model.correlation_pairs(events, 0, 8, 1)
-    peaks, _ = model.correlate(pairs, 256)
+    peaks, _ = model.correlate(pairs, 256, lanes)
     assert peaks[0].lag == 37
 
 
@@ -361,3 +423,21 @@ def test_source_fields():
     assert model.correlation_pairs(events, 0, 2, 3) == [(4, 1, 4)]
     assert model.correlation_pairs(events, 0, 12, 0) == []
     assert model.correlation_pairs(events, 5, 2, 0) == []
+
+
+# command line
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_command_line_lag_file(lanes, tmp_path):
+    path = tmp_path / "lags.txt"
+    assert model.main(["--windows", "40", "--corr-length", "7", "--lags", str(path),
+                       "--lanes", str(lanes)]) == 0
+    lines = path.read_text().splitlines()
+    assert len(lines) == 128 * lanes
+    assert lines[-1].split()[0] == str(128 * lanes - 1)
+
+
+def test_command_line_refuses_other_lane_counts(capsys):
+    with pytest.raises(SystemExit):
+        model.main(["--windows", "4", "--lanes", "7"])
+    assert "invalid choice" in capsys.readouterr().err

@@ -9,6 +9,14 @@ module pvm_xcheck_tb;
   localparam int  APB_TIMEOUT = 400;
   localparam real RESULT_TIMEOUT = 10000.0;
 
+`ifdef PVM_L8
+  localparam int          LAGS     = 1024;
+  localparam logic [31:0] ID_VALUE = 32'h50560400;
+`else
+  localparam int          LAGS     = 768;
+  localparam logic [31:0] ID_VALUE = 32'h50564D01;
+`endif
+
   logic        clk_core = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        pclk = 1'b0;
@@ -32,7 +40,11 @@ module pvm_xcheck_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+`ifdef PVM_L8
+  pvm_l8 dut (
+`else
   pvm dut (
+`endif
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .pclk        (pclk),
@@ -225,7 +237,7 @@ module pvm_xcheck_tb;
     $display("xcheck: resets released at %0.3f ns, outputs watched from %0.3f ns", RESET_HOLD, $realtime);
 
     // reset values of every register
-    expect_read(ID, 32'h50564D01);
+    expect_read(ID, ID_VALUE);
     expect_read(INT_STATUS, 32'd0);
     expect_read(INT_ENABLE, 32'd0);
     expect_read(SLOT_STATUS, 32'd0);
@@ -244,7 +256,10 @@ module pvm_xcheck_tb;
     expect_read(CORR_UPDATES, 32'd0);
     expect_read(CORR_DROPPED, 32'd0);
     expect_error(14'h064);
-    expect_error(14'h3800);
+    expect_error(14'h1800);
+    if (LAGS < 1024) begin
+      expect_error(ACCUMULATORS + 14'(8 * LAGS));
+    end
 
     // one statistics frame and one single correlation frame of the undivided S1 stream
     write_known(INT_ENABLE, 32'h1F);
@@ -286,11 +301,12 @@ module pvm_xcheck_tb;
     read_known(PEAK_MAG_HI, data);
     read_known(PEAK_WINDOW, data);
     expect_read(CORR_STATUS, 32'd1);
-    for (int lag = 0; lag < 768; lag += 97) begin
+    for (int lag = 0; lag < LAGS; lag += 97) begin
       read_known(ACCUMULATORS + 14'(8 * lag), data);
       read_known(ACCUMULATORS + 14'(8 * lag + 4), data);
     end
-    read_known(ACCUMULATORS + 14'(8 * 767), data);
+    read_known(ACCUMULATORS + 14'(8 * (LAGS - 1)), data);
+    read_known(ACCUMULATORS + 14'(8 * (LAGS - 1) + 4), data);
     read_known(FRAMES_CLOSED, data);
     read_known(FRAMES_DROPPED, data);
     read_known(EVENTS_DROPPED, data);
