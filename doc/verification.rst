@@ -1,26 +1,58 @@
 Verification
 ============
 
-The block is verified at its ports by one self-checking testbench,
-``pvm_tb``, written from *Emerita-PVM specification* and *Emerita-PVM
-interface* separately from the RTL. The testbench drives
-both carrier-recovery ports from a defined stimulus generator, works the
-register file through an APB4 master, and compares every statistics frame,
-lag sum and peak that it reads with values that it computes itself from the
-band events of the reference model (``model/pvm_model.py``). Results are
-aligned to the input through the window indices that the design publishes
-(frame header word 100 and ``PEAK_WINDOW``), so no check depends on an
-internal latency.
+Both blocks, ``pvm`` and ``pvm_l8``, are verified at their ports by one
+self-checking testbench, ``pvm_tb``, written from *Emerita-PVM specification*
+and *Emerita-PVM interface* separately from the RTL. The testbench drives both
+carrier-recovery ports from a defined stimulus generator, works the register
+file through an APB4 master, and compares every statistics frame, lag sum and
+peak that it reads with values that it computes itself from the band events of
+the reference model (``model/pvm_model.py``). Results are aligned to the input
+through the window indices that the design publishes (frame header word 100
+and ``PEAK_WINDOW``), so no check depends on an internal latency.
 
 The testbench consists of ``tb/pvm_tb_pkg.sv`` (register map, generator, test
-case tables and the expected-value computations) and ``tb/pvm_tb.sv`` (clocks,
-resets, stimulus, APB master, port monitors and the runs). It builds with
-Verilator (``--binary --timing``) and runs from the repository root once for
-each run below, selected by ``+test=NAME``. ``+period_ns`` sets the
-``clk_core`` period (0.889 ns in every run). ``pclk`` is driven at exactly
-5 ns, asynchronous to ``clk_core``. The testbench overrides no parameter,
-does not reach inside the design, calls no foreign code and writes no file.
-It reads the case files with ``$readmemh``.
+case tables, the model's correlator frames and the expected-value
+computations) and ``tb/pvm_tb.sv`` (clocks, resets, stimulus, APB master, port
+monitors and the runs). It builds with Verilator (``--binary --timing``) and
+runs from the repository root once for each run below, selected by
+``+test=NAME``. ``+period_ns`` sets the ``clk_core`` period (0.889 ns in every
+run). ``pclk`` is driven at exactly 5 ns, asynchronous to ``clk_core``. The
+testbench overrides no parameter, does not reach inside the design, calls no
+foreign code and writes no file. It reads the case files with ``$readmemh``.
+
+The testbench instantiates ``pvm`` as ``dut``, or ``pvm_l8`` when it is built
+with the define ``PVM_L8``, which the bench entry of ``design_pvm_l8.json``
+sets. The define also sets the lane count and the expected ``ID`` value, and
+the lag count follows as 128 lags per lane. Every check that depends on the
+lane count takes it from there, so both blocks run the same runs on the same
+cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Design file
+     - Define
+     - Lanes
+     - Lags
+     - ``ID``
+   * - ``pvm``
+     - ``design.json``
+     - none
+     - 6
+     - 0 to 767
+     - 0x50564D01
+   * - ``pvm_l8``
+     - ``design_pvm_l8.json``
+     - ``PVM_L8``
+     - 8
+     - 0 to 1,023
+     - 0x50560400
+
+Each block's function checks run the testbench on that block
+(``signoff run signoff/pvm.toml --only lock,design,bench,coverage,mutants``,
+and the same with ``signoff/pvm_l8.toml``), and CI runs both.
 
 Test data
 ---------
@@ -28,7 +60,10 @@ Test data
 Every run takes its input from one or more test cases. A case is a line of
 ``tests/cases/cases.txt`` (name, mode, seed, windows, delay, period, valid),
 and ``tests/cases/generate.py`` writes two files for it with the reference
-model. Both are committed.
+model. For ``delay37`` it also writes one file of correlator frames for each
+block, with the model set to that block's lane count. All are committed, and
+CI checks that they equal what the generator writes
+(``generate.py --check``).
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +80,14 @@ model. Both are committed.
        22 hexadecimal digits {window[31:0], port[3:0], band[3:0], s1[15:0],
        s2[15:0], s3[15:0]}, samples in two's complement. A line of 22 ``f``
        digits follows the last event.
+   * - ``pvm/frames.hex``, ``pvm_l8/frames.hex``
+     - The model's single correlator frames for ``corr_delay``, one for each
+       residue of the pair count modulo the block's lane count. Each frame
+       is a header {first window[31:0], pairs[15:0], band[7:0],
+       component[7:0]}, the peak lag, the peak magnitude and then the sum of
+       every lag as 40-bit two's complement, one hexadecimal word a line.
+       Comment lines name the generator and each frame. A line of 16 ``f``
+       digits follows the last frame.
 
 Drive and sampling
 ~~~~~~~~~~~~~~~~~~
@@ -132,7 +175,7 @@ n ≡ 0 (mod 128).
    * - ``delay37``
      - 1, delay 37, full valid
      - 700
-     - ``corr_delay``
+     - ``corr_delay``, with its frames files
    * - ``delay_band``
      - 1, delay 300, part valid
      - 3,000
@@ -190,7 +233,8 @@ f covers pairs fP to fP+P−1, and
 
     c[L] = Σ a[g] · b[g − L],  b[g] = 0 for g < 0,
 
-over the frame's pairs, for L = 0 to 767. The expected peak is the largest
+over the frame's pairs, for L = 0 to 767 in ``pvm`` and 0 to 1,023 in
+``pvm_l8``. The expected peak is the largest
 ``|c[L]|``, the lowest lag winning a tie. A published triple (lag, magnitude,
 window) must name the first window of a frame of the running correlation,
 and its lag and magnitude must equal that frame's. A lag sum is read as
@@ -201,10 +245,11 @@ frames. ``EVENTS_DROPPED`` and ``CORR_DROPPED`` must be zero and
 ``INT_STATUS`` bits 3 and 4 clear at the end of every run, since neither can
 occur with legal settings.
 
-The expected-value code was compared once with the reference model's own
-statistics and correlator outputs (``--stats``, ``--corr``, ``--lags``) on
-the ``stats_min``, ``delay37`` and ``delay_band`` cases, and agrees in every
-word.
+The expected-value code was compared once, at six lanes, with the reference
+model's own statistics and correlator outputs (``--stats``, ``--corr``,
+``--lags``) on the ``stats_min``, ``delay37`` and ``delay_band`` cases, and
+agrees in every word. ``corr_delay`` also compares its frames with the
+model's frames in every run, at both lane counts.
 
 APB master and port monitors
 ----------------------------
@@ -242,6 +287,8 @@ The allowance of a few edges is the design's two-flop reset synchronizer.
 Runs
 ----
 
+Every run is made on both blocks.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 86
@@ -249,14 +296,18 @@ Runs
    * - Run
      - Content
    * - ``regs``
-     - Reset value of every register, byte address bits ignored. Errors on
-       unmapped addresses (``pclk`` and core ranges and the gaps around the
-       memories), on writes to read-only registers and memories, and on
-       writes with any strobe low, each followed by a check that nothing
-       changed. Read-write fields and reserved bits. Two-window frames fill
-       both slots, then frames are dropped: FRAME_READY and FRAME_DROPPED,
-       ``FRAMES_CLOSED`` − ``FRAMES_DROPPED`` = 2, first frame after power-up
-       equal to the model. Write-one-to-clear of single bits, ``irq`` against
+     - Reset value of every register, byte address bits ignored, with
+       ``ID`` at the block's own value. Errors on unmapped addresses
+       (``pclk`` and core ranges and the gaps around the memories), on
+       writes to read-only registers and memories, and on writes with any
+       strobe low, each followed by a check that nothing changed. Lags 768
+       and 1,023 (0x3800 and 0x3FFC) end with an error in ``pvm``, where
+       they are unmapped, and are read without one in ``pvm_l8``. Writes to
+       them end with an error in both. Read-write fields and reserved bits.
+       Two-window frames fill both slots, then frames are dropped:
+       FRAME_READY and FRAME_DROPPED, ``FRAMES_CLOSED`` −
+       ``FRAMES_DROPPED`` = 2, first frame after power-up equal to the
+       model. Write-one-to-clear of single bits, ``irq`` against
        each ``INT_ENABLE`` setting, release of a full and of an empty slot.
        A single 8-pair frame: PEAK_READY, nothing captured before the
        ``PEAK_LAG`` read, the captured triple, 128 lag sums.
@@ -279,9 +330,20 @@ Runs
        1,000-window frame holds a number of band-7 events that is not a
        whole band-7 period.
    * - ``corr_delay``
-     - Undivided S1, single frame of 256 pairs on the ``delay37`` case. All
-       768 lag sums, the peak (at lag 37, which the testbench also checks
-       in the model's data), ``CORR_UPDATES`` = 256 and no further update.
+     - Single frames of the undivided stream on the ``delay37`` case, one
+       for each frame of the block's frames file: 256 down to 251 pairs in
+       ``pvm`` and 256 down to 249 in ``pvm_l8``, of S1, S2 and S3 in
+       turn. The pair counts take every residue modulo the lane count, so
+       over the frames the last update, in which the peak search runs,
+       meets every rotation of the history funnel. Each frame after the first
+       starts with a core reset of 24 ns, and the enable is placed so that
+       every frame's first pair is window 5, as in the model. Every lag sum
+       must equal both the testbench's own sum and the model's, and the
+       peak lag, magnitude and first window must equal the model's. The
+       expected peak must be at lag 37, the case's delay.
+       ``CORR_UPDATES`` must equal the pair count, with no further update.
+       The run fails when the frames file is missing or its frames miss a
+       residue.
    * - ``corr_band``
      - Continuous one-pair frames of band 0 (S2) for 200 windows and of the
        undivided stream (S1) for 150 windows on the ``resets`` case, one
@@ -293,18 +355,19 @@ Runs
        data. ``CORR_UPDATES`` after each stop.
    * - ``corr_stop``
      - Lag reads while running end at once with an error. During a pending
-       stop of 64-pair frames, a lag read, a ``CORR_CFG`` write and
-       ``CORR_CTRL`` writes with ENABLE = 1 end with an error and change
-       nothing, and the completed frame is still the model's. A disable
-       during the history clear ends the correlation with no frame. Then
+       stop of 64-pair frames, reads of lag 513 and of the last lag (767 or
+       1,023), a ``CORR_CFG`` write and ``CORR_CTRL`` writes with
+       ENABLE = 1 end with an error and change nothing, and the completed
+       frame is still the model's. A disable during the history clear ends
+       the correlation with no frame. Then
        two-pair undivided frames are stopped 0, 6, 12 … 42 ``pclk`` cycles
        after the first peak, which places the stop in every part of both
        updates of a frame. After each stop the last peak must belong to the
        frame in progress at the write, ``CORR_UPDATES`` must count exactly
-       its frames, and the lag sums (all 768 once, otherwise one in each of
-       the 128 accumulator words, over every lane) must equal that frame. A lag read made just
-       after the stop write ends at once, with an error or, if the frame
-       has already ended, the right value.
+       its frames, and the lag sums (every lag once, otherwise one in each
+       of the 128 accumulator words, over every lane) must equal that
+       frame. A lag read made just after the stop write ends at once, with
+       an error or, if the frame has already ended, the right value.
    * - ``reset_core``
      - Core resets of 24 ns (one of 1 µs) with statistics and the
        correlator running, asserted in each successive ``pclk`` cycle of a
@@ -352,13 +415,15 @@ Runs
        frame length, any correlator source, length and mode, any interrupt
        enable, a pending core read): both resets together, the core reset
        first and ``presetn`` 8 ns later, and the reverse, each 24 ns long.
-       ``ID`` in the first cycle after, every reset value, then the first
-       frame and an 8-pair correlation frame equal to the model from zero.
+       ``ID`` at the block's value in the first cycle after, every reset
+       value, then the first frame and an 8-pair correlation frame equal to
+       the model from zero.
    * - ``square``
      - ``square2`` and ``square16`` with 64-window frames: all bands
-       bit-exact through the statistics, with band outputs at saturation.
-       Single correlation frames of 256 band-0 pairs and 64 band-2 pairs of
-       S2, whose sums use the top bits of the 40-bit accumulators.
+       bit-exact through the statistics, with S2 swinging between its
+       largest and smallest values. Single correlation frames of 256 band-0
+       pairs and 64 band-2 pairs of S2, whose sums use the top bits of the
+       40-bit accumulators.
    * - ``workload``
      - Both ports valid in every cycle, statistics in 100-window frames all
        read and compared, undivided S1 correlation in continuous 16-pair
@@ -366,10 +431,13 @@ Runs
        and cleared. Over 1,200 windows the testbench reads
        ``CORR_UPDATES`` and prints ``FIGURE cycles_per_sample N``, the
        ``clk_core`` cycles per completed update rounded to an integer,
-       which must not exceed 128. No frame is dropped. After the stop, all
-       768 lag sums of the last frame are compared. Its pairs lie beyond
-       pair 1,100, so every lag sum holds products, which the shorter
-       correlations of the other runs give only for the low lags.
+       which must not exceed 128. Both blocks print 128. No frame is
+       dropped. After the stop, every lag sum of the last frame is
+       compared. The run fails unless that frame starts at a pair number of
+       at least the lag count, so that every lag sum holds products, which
+       the shorter correlations of the other runs give only for the low
+       lags. In the runs of both blocks the last frame started at pair
+       1,264.
 
 Pass criteria
 -------------
@@ -381,6 +449,79 @@ tenth error, or at its end). Each run has a watchdog on simulated time, and
 every wait for the design (a frame, a peak, ``IDLE``, an APB completion) has
 its own limit. Monitors start after the first reset has acted, so that a
 random power-up state is not judged.
+
+Four-state check
+----------------
+
+``scripts/xcheck.sh`` (``make xcheck``) simulates one block in Icarus, in
+which every flip-flop and memory word starts unknown, and fails if an output
+is unknown after reset. The block is ``pvm`` unless ``DESIGN`` or
+``--design`` names another. The script takes the RTL files, the include
+folders and the bench defines from the block's design file, so
+``tests/xcheck/pvm_xcheck_tb.sv`` is built for ``pvm_l8`` with ``PVM_L8``.
+CI runs it for both blocks.
+
+Both resets are held for 24 ns with both clocks running. From four ``pclk``
+cycles after the release, ``apb_pready``, ``apb_pslverr``, ``apb_prdata``,
+``irq`` and ``scan_out`` are sampled at every falling edge of either clock
+and must be known. The bench reads the reset value of every register,
+``ID`` included, and expects an error from 0x064, from 0x1800 and, in
+``pvm``, from 0x3800, the first address past the last lag. It then runs one
+statistics frame and one single correlation frame and reads the results,
+which must be known, with lag reads every 97 lags up to the last lag (767
+or 1,023). Icarus takes the else branch of an unknown condition, so the
+check covers the outputs and register reads rather than every internal
+flip-flop.
+
+Runs of ``scripts/xcheck.sh --design pvm`` and ``--design pvm_l8`` on
+commit bef1cfe, with Icarus 13.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - APB transfers
+     - Output samples
+     - Errors
+     - Result
+   * - ``pvm``
+     - 100
+     - 4,353
+     - 0
+     - pass
+   * - ``pvm_l8``
+     - 105
+     - 4,611
+     - 0
+     - pass
+
+Bad inputs
+----------
+
+The checks added or changed for the two blocks were seen to fail on bad
+inputs, each made in a temporary copy of a file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Check
+     - Result
+   * - A lag sum or the peak of a frame changed in ``frames.hex``
+     - ``corr_delay``
+     - fails
+   * - ``frames.hex`` missing
+     - ``corr_delay``
+     - fails
+   * - Funnel giving lane 0 the wrong sample when the newest sample is in
+       slot 7
+     - ``corr_delay`` on ``pvm_l8``
+     - fails
+   * - Resets of ``ready_q`` and ``error_q`` removed from
+       ``pvm_regs_apb.sv`` (``--rtl-override``)
+     - four-state check on each block
+     - exit 1 on both, 26 errors, ``apb_pready`` and ``apb_pslverr``
+       unknown from 43.561 ns
 
 Review findings
 ---------------
@@ -408,7 +549,7 @@ Review findings
    * - R4
      - ``regs``, ``stats_min``, ``reset_core``
      - First frame after power-up and after every mid-frame core reset
-       (gate-level runs add random and all-ones starts)
+       (gate-level runs add random and all-ones starts, see Not covered)
    * - R5
      - ``stats_min``, ``stats_long``
      - L = 2 with closes on both sides of the worst window, closes queued
@@ -438,6 +579,21 @@ Review findings
        mid-traffic, and swept around the end of a move. On the RTL of
        commit c2e5470 each of these checks fails, because the slots that
        were full before the reset stay busy in the core
+   * - D1
+     - ``corr_delay``, ``workload``
+     - Frames whose pair counts take every residue of the lane count, with
+       every lag sum and the peak equal to the model's frame. Lag sums from
+       lag 256 up that hold products are compared in the workload's last
+       frame, all 768 or 1,024 of them
+   * - D5
+     - ``regs``, ``reset_both``, four-state check
+     - ``ID`` reads 0x50564D01 in ``pvm`` and 0x50560400 in ``pvm_l8``,
+       after power-up, with byte address bits set and in the first cycle
+       after each reset
+   * - D6
+     - ``corr_stop``
+     - Lag reads while an update runs and while a stop is pending (lag 513
+       and the last lag) end at once with ``apb_pslverr`` in both blocks
    * - S1
      - ``corr_stop``
      - Lag reads while running and while a stop is pending end at once,
@@ -460,28 +616,141 @@ Review findings
      - Two- and three-window frames, in which bands 1 to 7 mostly have no
        event and must read zero
 
-R10 to R12 concern timing, power and placement and are covered by the flow
-runs that *Design review* names.
+The other findings (R10 to R15, R17, R18 and D2 to D4) concern timing,
+clocking, pins, power, placement and the hand-off views, and are covered by
+the flow runs and checks that *Design review* names.
 
 Run time
 --------
 
-All runs together must stay under 40 s of processor time on Verilator,
-because the gate-level and mutant checks repeat them. They simulate
-1.33 ms, or 1.49 million ``clk_core`` cycles, in all. In two passes of a
-Verilator 5.046 build on a loaded machine the eleven runs took 14.7 s and
-15.7 s of processor time, about 100,000 cycles a second. No run took more
-than 2.7 s, and ``reset_pclk`` took about 2 s. The watchdogs are set near
-twice each run's simulated time, 2.96 ms in all, so that all runs together
-stay under about 35 s even when every run hangs.
+All runs of one block together must stay under 40 s of processor time on
+Verilator, because the gate-level and mutant checks repeat them. The figures
+below are from ``signoff run signoff/pvm.toml --only
+lock,design,bench,coverage,mutants`` and the same run of
+``signoff/pvm_l8.toml``, both on commit bef1cfe with Verilator 5.046.
+Simulated time is where each run ended, and processor time is Verilator's
+figure for the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Watchdog (µs)
+     - ``pvm`` simulated (µs)
+     - ``pvm`` processor (s)
+     - ``pvm_l8`` simulated (µs)
+     - ``pvm_l8`` processor (s)
+   * - ``regs``
+     - 60
+     - 22
+     - 0.15
+     - 22
+     - 0.26
+   * - ``stats_min``
+     - 150
+     - 73
+     - 0.70
+     - 73
+     - 0.86
+   * - ``stats_long``
+     - 400
+     - 194
+     - 1.88
+     - 194
+     - 2.20
+   * - ``corr_delay``
+     - 1,080 in ``pvm``, 1,440 in ``pvm_l8``
+     - 504
+     - 3.53
+     - 814
+     - 6.64
+   * - ``corr_band``
+     - 300
+     - 129
+     - 1.06
+     - 129
+     - 1.29
+   * - ``corr_stop``
+     - 350
+     - 152
+     - 1.87
+     - 170
+     - 1.38
+   * - ``reset_core``
+     - 250
+     - 91
+     - 0.62
+     - 91
+     - 0.89
+   * - ``reset_pclk``
+     - 300
+     - 153
+     - 1.78
+     - 153
+     - 1.54
+   * - ``reset_both``
+     - 200
+     - 76
+     - 0.57
+     - 76
+     - 0.81
+   * - ``square``
+     - 300
+     - 150
+     - 1.24
+     - 150
+     - 1.37
+   * - ``workload``
+     - 400
+     - 200
+     - 1.39
+     - 218
+     - 1.67
+   * - All
+     - 3,790 in ``pvm``, 4,150 in ``pvm_l8``
+     - 1,744
+     - 14.8
+     - 2,090
+     - 18.9
+
+The runs simulate 1.96 million ``clk_core`` cycles in ``pvm`` and 2.35
+million in ``pvm_l8``. Most of the difference is ``corr_delay``, which holds
+one frame for each lane and reads every lag of each. ``corr_stop`` and
+``workload`` also read 1,024 lags in ``pvm_l8`` where ``pvm`` reads 768. The
+machine was shared with other work, so processor times vary by more than
+the design explains (``corr_stop`` took longer in ``pvm`` than in
+``pvm_l8``, although it simulated less).
+
+Each watchdog is 1.8 to 2.8 times its run's simulated time. That of
+``corr_delay`` is 180 µs for each lane, because the run holds one frame for
+each lane. Scaled by each run's processor time per simulated microsecond
+above, runs that all hang until their watchdogs would take about 32 s in
+``pvm`` and 38 s in ``pvm_l8``. That figure is an estimate and was not run.
 
 Coverage
 --------
 
-All runs together must cover 90% of the RTL's lines and branches, as
-``signoff run --only coverage`` measures it. No line or branch is excluded.
-CI runs the coverage check with the bench and the mutants from the RTL
-freeze on.
+All runs of one block together must cover 90% of the RTL's lines and
+branches, as ``signoff run --only coverage`` measures it. No line or branch
+is excluded. CI runs the coverage check with the bench and the mutants for
+both blocks. The same runs on commit bef1cfe gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Lines
+     - Branches
+   * - ``pvm``
+     - 97.85% (911 of 931)
+     - 96.71% (382 of 395)
+   * - ``pvm_l8``
+     - 97.84% (908 of 928)
+     - 96.71% (382 of 395)
+
+Both blocks leave the same 13 branches unreached. Among them are both
+saturation arms of the band output, which no input at the ports can reach
+(*Numerics*, section Band outputs).
 
 Not covered
 -----------
@@ -492,14 +761,23 @@ clears its bit is not placed deliberately. ``EVENT_DROPPED`` and
 absence is checked. The scan ports are held at zero and ``scan_out`` is not
 checked, because the chains exist only in the netlist.
 
+The frames of ``corr_delay`` hold at most 256 pairs, so their lags from the
+pair count up read zero. Lag sums that hold products up to lag 1,023 are
+compared only in the last frame of ``workload`` in ``pvm_l8``.
+
+The gate-level runs (three random starts and all ones, on the synthesized
+and the final netlist) have not yet been made with this testbench at either
+lane count. They run in the full sign-off of each block.
+
 Surviving mutants
 -----------------
 
-The mutant check leaves the mutants below alive. All but one change no
-port behaviour that a functional RTL simulation can show, and the one left
-moves a status bit by one ``clk_core`` cycle behind a crossing. No test at
-the ports can catch them reliably. They are a listed weakness of the mutant
-score and not a pass.
+The mutant check of the same runs on commit bef1cfe caught 27 of 30 mutants,
+and 20 of 20 in control logic, in each block. The three survivors are the
+same in both blocks and are those of release 1.0. None of them changes
+port behaviour that a functional RTL simulation can show, so no test at the
+ports can catch them. They are a listed weakness of the mutant score and
+not a pass.
 
 .. list-table::
    :header-rows: 1
@@ -516,19 +794,34 @@ score and not a pass.
        never set, and the mutant never acts.
    * - ``pvm_clock_gate``, clock inverted at the gate of the stage-7
        allpass state of stream A.S3
+       (``u_bank.g_stream[2].g_stage[6].u_allpass_gate``)
      - The state word loads the same value at the falling edge in the middle
        of its write cycle instead of at the next rising edge. The word is
        read only in the slot of that stream and stage, four cycles before
        the write and once in 128 windows, so no read falls in the half
        cycle. The change is one of timing only, which static timing judges.
    * - ``pvm_corr_lane``, reset inverted in the enable of the magnitude
-       register's clock gate
+       register's clock gate of lane 3
+       (``u_corr.g_lane[3].u_lane.u_magnitude_gate``)
      - The register then loads in every cycle outside reset instead of only
        in the last update's beats. The first level of the peak tree loads it
        only in the cycle after such a beat, when both versions hold the
        magnitude of that beat, and nothing else reads it. The register has
        no reset, so the missing load during reset changes nothing either.
        The same holds when the enable ignores the last-update flag.
+
+A second draw (``--seed 2``) on the six-lane RTL of commit 76a8393 left the
+mutants below alive, beside the variant of the magnitude gate's mutant noted
+above. That draw has not been repeated on commit bef1cfe or on ``pvm_l8``.
+The peak search's mutant moves a status bit by one ``clk_core`` cycle behind
+a crossing, and the others change no port behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no port shows it
    * - ``pvm_corr``, start value 1 instead of 0 for the history write word
      - The history is a circular buffer of 256 words, and every address is
        taken relative to the write word, so the mutant only rotates it.
