@@ -1084,3 +1084,92 @@ written for that block still matches it. In ``pvm_l8`` it reads 0x50560400,
 which is 0x5056 in bits 31 to 16 and the lag count (1,024 = 0x400) in bits
 15 to 0. The register file takes this value, and the end of the lag
 accumulator window, from its LAGS parameter (128 · LANES).
+
+Size
+~~~~
+
+The first synthesis of ``pvm_l8`` (commit f959821) gives 66,485 standard
+cells, 8,811.6 µm² of cell area and 3,872.4 µm² of macros. That count is the
+block's planned size, 8,638 cells (15%) above ``pvm``'s 57,847 at the same
+commit, whose netlist is the released one unchanged. Nothing was added or
+removed to reach a size.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of ``pvm``: 54% starting utilization with a
+die of 4:1 and a 1.08 µm margin around the core. The core area is
+12,684.0 / 0.54 = 23,489 µm². The die height that gives this area at 4:1 is
+77.99 µm, which rounds to 281 rows (75.87 µm of core). The core width is
+four times the die height less the margins, 309.96 µm, a whole number of
+sites, so utilization is 53.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width (µm)
+     - Height (µm)
+     - Area (µm²)
+   * - Core
+     - 309.96
+     - 75.87
+     - 23,517
+   * - Die
+     - 312.12
+     - 78.03
+     - 24,355
+
+Floorplan
+~~~~~~~~~
+
+The carrier-recovery block abuts the north edge of either block, so zone 1
+and the ``cr_*`` pins keep the positions of ``pvm`` measured from the west
+edge: zone 1 ends 64.86 µm from the core's west edge, and every ``cr_*`` pin
+stands at the same x as in ``pvm``. Zone 2 holds the same units as in
+``pvm`` (statistics SRAM, frame buffer, statistics logic and register file)
+and keeps its length of 53.07 µm. Zone 3 starts 117.94 µm from the core's
+west edge and takes the rest of the core, 192.02 µm against 176.90 µm in
+``pvm``, for the correlator's two more lanes and fifth macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Master
+     - Orientation
+     - West edge (µm from the core's west edge)
+   * - Statistics SRAM
+     - ``fakeram7_128x64``
+     - MY
+     - 64.86
+   * - Frame buffer
+     - ``fakeram_256x64``
+     - R0
+     - 91.58
+   * - History 0
+     - ``fakeram_256x64``
+     - MY
+     - 117.94
+   * - History 1
+     - ``fakeram_256x64``
+     - R0
+     - 144.66
+   * - Accumulator 0 to 4
+     - ``fakeregfile_128x64``
+     - MY, R0, MY, R0, R0
+     - 162.38, 180.74, 190.10, 208.46, 226.82
+
+The last accumulator macro has no partner, so it faces the back of the one
+before it across a pin channel. The APB group stays under zone 2 at the
+positions of ``pvm``. ``clk_core`` stands under the middle of the die
+(156.06 µm from the west edge), where the clock trunk's root is, with
+``rst_core_n`` and ``scan_in[6:0]`` west of it and ``scan_en`` and
+``scan_out[6:0]`` east of it, at the spacing of ``pvm``. The power grid is
+that of ``pvm`` over the longer outline. The floorplan check
+(``make check-floorplan DESIGN=pvm_l8``) holds every pin to its computed
+position and the ``cr_*`` pins and zone 1 to those of ``pvm``.
+
+The history word and port A's sample reach the eight lanes through the
+correlator's relay and operand registers, the same number of stages to
+every lane.
