@@ -1,0 +1,569 @@
+set started [clock seconds]
+source flow/load.tcl
+source flow/extract.tcl
+load_design route
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The estimator needs a source before it estimates single nets, so placement
+# estimates come first and the routed parasitics then replace them. Each
+# corner reads the file, since one read leaves FF hold about 4 ps off.
+estimate_parasitics -placement
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $out/route.spef
+}
+global_route -start_incremental
+
+# the clk_core tree from the port down: each buffer and clock gate by name,
+# with its cell, its clock input, the node above it, the nodes below it and
+# the sinks that it drives
+proc clock_tree {} {
+  set cells {}
+  set parents {}
+  set children {}
+  set inputs {}
+  set order {}
+  set sinks {}
+  set queue [list [get_nets clk_core] ""]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net above]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        dict set cells $name $cell
+        dict set parents $name $above
+        dict set inputs $name $pin
+        dict lappend children $above $name
+        lappend order $name
+        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $name
+      } elseif {![string match *INV* $master]} {
+        # inverters with a free output are the tree builder's dummy loads
+        dict lappend sinks $above $pin
+      }
+    }
+  }
+  return [dict create cell $cells parent $parents children $children input $inputs order $order sinks $sinks]
+}
+
+# the mean of the early and late clk_core arrival at a pin (ps), {ss ff},
+# the measure of the project's clock check
+proc arrival {pin} {
+  set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core]
+  return [list [expr {1e12 * [dict get $times ss]}] [expr {1e12 * [dict get $times ff]}]]
+}
+
+# arrival of every sink, and for each node the span of its subtree at SS,
+# the cells that it clocks (registers, macros and clock gates) and the
+# arrival at its input
+proc measure {tree} {
+  sta::worst_slack_cmd max
+  set sinks {}
+  set spans {}
+  foreach node [lreverse [dict get $tree order]] {
+    set low 1e9
+    set high -1e9
+    set members {}
+    set cell [dict get $tree cell $node]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      lappend members $cell
+    }
+    if {[dict exists $tree sinks $node]} {
+      foreach pin [dict get $tree sinks $node] {
+        set times [arrival $pin]
+        dict set sinks [get_full_name $pin] $times
+        set low [expr {min($low, [lindex $times 0])}]
+        set high [expr {max($high, [lindex $times 0])}]
+        lappend members [get_cells -of_objects $pin]
+      }
+    }
+    if {[dict exists $tree children $node]} {
+      foreach child [dict get $tree children $node] {
+        lassign [dict get $spans $child] child_low child_high child_members
+        set low [expr {min($low, $child_low)}]
+        set high [expr {max($high, $child_high)}]
+        lappend members {*}$child_members
+      }
+    }
+    dict set spans $node [list $low $high $members [arrival [dict get $tree input $node]]]
+  }
+  return [list $sinks $spans]
+}
+
+proc figures {sinks} {
+  set result {}
+  foreach corner {ss ff} index {0 1} {
+    set times [lmap {pin pair} $sinks {lindex $pair $index}]
+    set latest [tcl::mathfunc::max {*}$times]
+    dict set result insertion_$corner $latest
+    dict set result mean_$corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set result skew_$corner [expr {$latest - [tcl::mathfunc::min {*}$times]}]
+  }
+  return $result
+}
+
+proc worst_slack {kind corner} {
+  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack]
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc slacks {} {
+  return [list setup_ss [worst_slack max ss] hold_ss [worst_slack min ss] hold_ff [worst_slack min ff]]
+}
+
+# Moving a subtree's clock by a shift (ps at SS and FF, positive for later)
+# moves only the paths that cross its boundary. The shift is safe when every
+# such path that it makes worse keeps the guard. Pin slacks pick out the
+# cells worth a path search.
+proc shift_is_safe {members shift_ss shift_ff} {
+  global setup_guard hold_guard
+  set inside {}
+  foreach cell $members {
+    dict set inside [get_full_name $cell] 1
+  }
+  set reach [expr {abs($shift_ss)}]
+  set captures {}
+  set launches {}
+  foreach cell $members {
+    foreach pin [get_pins -of_objects $cell] {
+      set output [expr {[get_property $pin direction] eq "output"}]
+      if {!$output && [sta::is_clock $pin]} continue
+      # a later clock costs setup on the way out and hold on the way in
+      set kind [expr {$output == ($shift_ss > 0) ? "max" : "min"}]
+      set guard [expr {$kind eq "max" ? $setup_guard : $hold_guard}]
+      set slack [get_property $pin slack_$kind]
+      if {$slack eq "" || $slack >= $reach + $guard} continue
+      if {$output} {
+        dict set launches [get_full_name $cell] [list $cell $kind]
+      } else {
+        dict lappend captures $kind $pin
+      }
+    }
+  }
+
+  foreach {corner shift} [list ss $shift_ss ff $shift_ff] {
+    set reach [expr {abs($shift)}]
+    dict for {kind pins} $captures {
+      if {$kind eq "max" && $corner eq "ff"} continue
+      set guard [expr {$kind eq "max" ? $setup_guard : $hold_guard}]
+      foreach path [find_timing_paths -to $pins -path_delay $kind -corner $corner \
+          -slack_max [expr {$reach + $guard}] -group_path_count 1000 -endpoint_path_count 10] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port] || ![dict exists $inside [get_full_name [get_cells -of_objects $start]]]} {
+          return 0
+        }
+      }
+    }
+    dict for {name launch} $launches {
+      lassign $launch cell kind
+      if {$kind eq "max" && $corner eq "ff"} continue
+      set guard [expr {$kind eq "max" ? $setup_guard : $hold_guard}]
+      foreach path [find_timing_paths -from $cell -path_delay $kind -corner $corner \
+          -slack_max [expr {$reach + $guard}] -group_path_count 1000 -endpoint_path_count 10] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port] || ![dict exists $inside [get_full_name [get_cells -of_objects $end]]]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# nodes from a sink's driver up to the port, the trunk left out
+proc branch {tree node} {
+  set chain {}
+  while {$node ne ""} {
+    if {![string match clock_trunk_* $node]} {
+      lappend chain $node
+    }
+    set node [dict get $tree parent $node]
+  }
+  return $chain
+}
+
+# a node may change in a round unless a node above or below it already has,
+# which also keeps removed cells out of the later searches
+proc is_free {tree node} {
+  upvar claimed claimed covered covered
+  if {[dict exists $covered $node]} {
+    return 0
+  }
+  for {set above $node} {$above ne ""} {set above [dict get $tree parent $above]} {
+    if {[dict exists $claimed $above]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc claim {tree node} {
+  upvar claimed claimed covered covered
+  dict set claimed $node 1
+  for {set above $node} {$above ne ""} {set above [dict get $tree parent $above]} {
+    dict set covered $above 1
+  }
+}
+
+# each net's pins with their cells' masters and places, so that a net whose
+# pins changed loses its wires
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]
+    }
+    dict set pins [$net getName] [lsort $entry]
+  }
+  return $pins
+}
+
+# Edits go through the database, since the resizer stops on the parasitics
+# estimator's state (EST-0104) once any master has been swapped. Each
+# returns the nets whose wires are then estimated.
+proc insert_buffer_ahead {pin name master} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  set parent [$iterm getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $net setNonDefaultRule [$parent getNonDefaultRule]
+  [$inst findITerm A] connect $parent
+  $iterm disconnect
+  $iterm connect $net
+  [$inst findITerm Y] connect $net
+  $inst setLocation {*}[[$iterm getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  return [list [get_nets -of_objects $pin] [get_nets -of_objects [get_pins $name/A]]]
+}
+
+proc remove_buffer_above {cell pin} {
+  set buffer [sta::sta_to_db_inst $cell]
+  set iterm [sta::sta_to_db_pin $pin]
+  set feed [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  $iterm disconnect
+  [$buffer findITerm A] disconnect
+  $iterm connect $feed
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return [list [get_nets -of_objects $pin]]
+}
+
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net $net
+  }
+  sta::delays_invalid
+}
+
+# leaf drivers with a sink later than the limit, latest first
+proc late_leaves {spans tree limit} {
+  set late {}
+  dict for {node span} $spans {
+    if {[dict exists $tree sinks $node] && [lindex $span 1] > $limit} {
+      lappend late [list [lindex $span 1] $node]
+    }
+  }
+  return [lmap entry [lsort -real -decreasing -index 0 $late] {lindex $entry 1}]
+}
+
+set tree [clock_tree]
+lassign [measure $tree] sinks spans
+set before [dict merge [figures $sinks] [slacks]]
+set pins_before [net_pins]
+set masters_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+puts [format "clk_core at SS: %d sinks, insertion %.1f ps, skew %.1f ps" [dict size $sinks] \
+  [dict get $before insertion_ss] [dict get $before skew_ss]]
+
+# window at SS (ps)
+# The latest sinks are brought under late_limit where their paths allow it,
+# and the rest are delayed into skew_target below the latest one, a few ps
+# inside the plan's 300 and 40 ps since the new wires are only estimated
+# here.
+set late_limit 290.0
+set skew_target 34.0
+# slack that a moved path keeps (ps)
+set setup_guard 10.0
+set hold_guard 5.0
+
+# take a level out of the latest branches
+# A late sink's branch loses a buffer that drives nothing but the node
+# below it, the highest one whose subtree stays inside the window without it.
+# A buffer fed by a clock gate stays, since the gate's weak drive would then
+# carry its wire.
+set level_rounds 3
+set removed 0
+for {set round 0} {$round < $level_rounds} {incr round} {
+  set claimed {}
+  set covered {}
+  set changed {}
+  foreach leaf [late_leaves $spans $tree $late_limit] {
+    foreach node [lreverse [branch $tree $leaf]] {
+      if {![is_free $tree $node]} break
+      set above [dict get $tree parent $node]
+      if {$above eq "" || [string match clock_trunk_* $above]} continue
+      set above_cell [dict get $tree cell $above]
+      if {![string match BUF* [get_property $above_cell ref_name]]} continue
+      if {[llength [dict get $tree children $above]] != 1 || [dict exists $tree sinks $above]} continue
+      set feeder [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [dict get $tree input $above]] -filter "direction == output"]]
+      if {$feeder eq "" || ![string match BUF* [get_property $feeder ref_name]]} continue
+      lassign [dict get $spans $node] low high members times
+      lassign [lindex [dict get $spans $above] 3] above_ss above_ff
+      set saved_ss [expr {[lindex $times 0] - $above_ss}]
+      set saved_ff [expr {[lindex $times 1] - $above_ff}]
+      if {$low - $saved_ss < $late_limit - $skew_target} continue
+      if {![shift_is_safe $members [expr {-$saved_ss}] [expr {-$saved_ff}]]} continue
+      claim $tree $node
+      lappend changed {*}[remove_buffer_above $above_cell [dict get $tree input $node]]
+      puts [format "level %d: %s %.1f ps sooner without %s" $round $node $saved_ss $above]
+      incr removed
+      break
+    }
+  }
+  if {[dict size $claimed] == 0} break
+  estimate_nets $changed
+  set tree [clock_tree]
+  lassign [measure $tree] sinks spans
+  set now [figures $sinks]
+  puts [format "level %d: %d buffers removed, insertion %.1f ps, skew %.1f ps" $round \
+    [dict size $claimed] [dict get $now insertion_ss] [dict get $now skew_ss]]
+}
+
+# upsize the latest branches
+# A branch still late gets one size up on its highest buffer or clock gate
+# that can take it. A bigger input loads the node above, so a size is given
+# back unless the latest sink under that node comes sooner on the next
+# timing.
+set upsize_rounds 4
+set upsizes {BUFx12 BUFx16f ICGx1 ICGx2}
+# about what one size up gained on the routed tree (ps at SS and FF)
+set upsize_gain {6.0 4.0}
+set resized {}
+set tried {}
+for {set round 0} {$round < $upsize_rounds} {incr round} {
+  set claimed {}
+  set covered {}
+  set upsized {}
+  foreach leaf [late_leaves $spans $tree $late_limit] {
+    foreach node [lreverse [branch $tree $leaf]] {
+      if {![is_free $tree $node]} break
+      if {[dict exists $tried $node]} continue
+      set cell [dict get $tree cell $node]
+      set master [get_property $cell ref_name]
+      if {![regexp {^([^_]+)_(.*)$} $master -> size flavour] || ![dict exists $upsizes $size]} continue
+      lassign [dict get $spans $node] low high members
+      if {$low - [lindex $upsize_gain 0] < $late_limit - $skew_target} continue
+      if {![shift_is_safe $members {*}[lmap gain $upsize_gain {expr {-$gain}}]]} continue
+      claim $tree $node
+      dict set tried $node 1
+      replace_cell $cell [dict get $upsizes $size]_$flavour
+      set above [dict get $tree parent $node]
+      dict set upsized $node [list $master $above [lindex [dict get $spans $above] 1]]
+      break
+    }
+  }
+  if {[dict size $upsized] == 0} break
+  sta::delays_invalid
+  lassign [measure $tree] sinks spans
+  set given_back 0
+  dict for {node entry} $upsized {
+    lassign $entry master above high
+    set latest [lindex [dict get $spans $above] 1]
+    puts [format "upsize %d: %s, latest sink under %s %.1f to %.1f ps" $round $node $above $high $latest]
+    if {$latest > $high - 0.5} {
+      replace_cell [dict get $tree cell $node] $master
+      incr given_back
+    } else {
+      dict set resized $node 1
+    }
+  }
+  if {$given_back > 0} {
+    sta::delays_invalid
+    lassign [measure $tree] sinks spans
+  }
+  set now [figures $sinks]
+  puts [format "upsize %d: %d sized up, %d given back, insertion %.1f ps, skew %.1f ps" $round \
+    [dict size $upsized] $given_back [dict get $now insertion_ss] [dict get $now skew_ss]]
+}
+
+# delay the early leaves
+# The window now ends at the latest sink. An early sink's branch gets one
+# clock buffer ahead of the highest node whose whole subtree still ends
+# inside the window with it. Where that step
+# would cost a crossing path its hold, the leaf driver is made smaller
+# instead, a step of a few ps, and given back unless its sinks come later
+# on the next timing.
+set delay_rounds 4
+set clock_buffer BUFx12_ASAP7_75t_$primary_vt
+# what each step adds on the routed tree (ps at SS and FF)
+set buffer_delay {27.0 16.0}
+set slower_driver BUFx4
+set slower_delay {9.0 4.0}
+set inserted 0
+set slowed {}
+for {set round 0} {$round < $delay_rounds} {incr round} {
+  set latest [dict get [figures $sinks] insertion_ss]
+  set early {}
+  dict for {node span} $spans {
+    if {[dict exists $tree sinks $node] && [lindex $span 0] < $latest - $skew_target} {
+      lappend early [list [lindex $span 0] $node]
+    }
+  }
+  set claimed {}
+  set covered {}
+  set changed {}
+  set downsized {}
+  set changes 0
+  foreach entry [lsort -real -index 0 $early] {
+    set leaf [lindex $entry 1]
+    set done 0
+    foreach node [lreverse [branch $tree $leaf]] {
+      if {![is_free $tree $node]} break
+      lassign [dict get $spans $node] low high members
+      if {$high + [lindex $buffer_delay 0] > $latest} continue
+      if {![shift_is_safe $members {*}$buffer_delay]} continue
+      claim $tree $node
+      lappend changed {*}[insert_buffer_ahead [dict get $tree input $node] clock_balance_${round}_$changes $clock_buffer]
+      puts [format "delay %d: buffer ahead of %s, subtree %.1f to %.1f ps" $round $node $low $high]
+      incr inserted
+      incr changes
+      set done 1
+      break
+    }
+    if {$done || ![is_free $tree $leaf] || [dict exists $slowed $leaf]} continue
+    set cell [dict get $tree cell $leaf]
+    set master [get_property $cell ref_name]
+    lassign [dict get $spans $leaf] low high members
+    if {![string match BUF* $master] || $high + [lindex $slower_delay 0] > $latest
+        || ![shift_is_safe $members {*}$slower_delay]} continue
+    claim $tree $leaf
+    replace_cell $cell ${slower_driver}_[regsub {^[^_]+_} $master {}]
+    dict set downsized $leaf [list $master $low]
+    incr changes
+  }
+  if {$changes == 0} break
+  estimate_nets $changed
+  set tree [clock_tree]
+  lassign [measure $tree] sinks spans
+  dict for {leaf entry} $downsized {
+    lassign $entry master low
+    lassign [dict get $spans $leaf] now high
+    puts [format "delay %d: %s smaller, earliest sink %.1f to %.1f ps" $round $leaf $low $now]
+    if {$now < $low + 0.5 || $high > $latest} {
+      replace_cell [dict get $tree cell $leaf] $master
+    } else {
+      dict set slowed $leaf 1
+    }
+  }
+  if {[dict size $downsized] > 0} {
+    sta::delays_invalid
+    lassign [measure $tree] sinks spans
+  }
+  set now [figures $sinks]
+  puts [format "delay %d: %d changes, insertion %.1f ps, skew %.1f ps" $round $changes \
+    [dict get $now insertion_ss] [dict get $now skew_ss]]
+}
+set estimate [dict merge [figures $sinks] [slacks]]
+if {[info exists ::env(BALANCE_DRY)]} { puts "ESTIMATE $estimate" ; puts "BEFORE $before" ; report_checks -path_delay min -corner ff -group_path_count 3 -format full_clock_expanded -digits 1 ; exit }
+
+# legalize the new and resized cells
+# Every other cell is locked for the legalizer and gets its status back.
+set block [ord::get_db_block]
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    dict set moving $name 1
+  }
+}
+set statuses {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {![dict exists $moving [$inst getName]] && $status eq "PLACED"} {
+    dict set statuses [$inst getName] $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+
+# route again what changed
+set touched 0
+dict for {name entry} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $entry} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "nets to route again: $touched"
+global_route -end_incremental -allow_congestion -congestion_report_file $out/balance_congestion.rpt
+
+# A pin beside a changed cell can lose its access points while its own net
+# keeps its wires, and the router then stops (DRT-1231). Every net of the
+# named cell loses its wires and the route runs again, a few times at most.
+set route_attempts 6
+set retries {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable routing [list detailed_route -output_drc $out/balance_drc.rpt -verbose 1]}]} break
+  set message [join [lsearch -all -inline [split $routing \n] {*ERROR*}] \n]
+  set cleared 0
+  foreach token [regexp -all -inline {[^ \t\n()]+/[^ \t\n()/]+} $message] {
+    set inst [$block findInst [string range $token 0 [expr {[string last / $token] - 1}]]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  lappend retries [string trim $message]
+  if {$cleared == 0 || $attempt >= $route_attempts} {
+    error "detailed route of the clock balance failed after $attempt attempts: $message"
+  }
+}
+
+# saved ahead of extraction, which drops the router's patches
+save_stage balance
+extract_routed $out/balance.spef
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $out/balance.spef
+}
+set tree [clock_tree]
+lassign [measure $tree] sinks spans
+set after [dict merge [figures $sinks] [slacks]]
+
+set file [open $out/balance.rpt w]
+puts $file [format "%-18s %9s %9s %9s" figure before estimate after]
+foreach {key label} {insertion_ss "insertion SS" mean_ss "mean SS" skew_ss "skew SS"
+    insertion_ff "insertion FF" mean_ff "mean FF" skew_ff "skew FF"
+    setup_ss "setup WNS SS" hold_ss "hold WNS SS" hold_ff "hold WNS FF"} {
+  puts $file [format "%-18s %6.1f ps %6.1f ps %6.1f ps" $label \
+    [dict get $before $key] [dict get $estimate $key] [dict get $after $key]]
+}
+puts $file ""
+puts $file [format "%-22s %d" buffers_removed $removed]
+puts $file [format "%-22s %d" buffers_added $inserted]
+puts $file [format "%-22s %d" cells_upsized [dict size $resized]]
+puts $file [format "%-22s %d" leaf_drivers_downsized [dict size $slowed]]
+puts $file [format "%-22s %d" nets_rerouted $touched]
+foreach retry $retries {
+  puts $file [format "%-22s %s" route_retry $retry]
+}
+puts $file [format "%-22s %.1f min" run_time [expr {([clock seconds] - $started) / 60.0}]]
+close $file
+puts [exec cat $out/balance.rpt]
