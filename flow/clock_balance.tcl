@@ -397,10 +397,11 @@ for {set round 0} {$round < $upsize_rounds} {incr round} {
 # delay the early leaves
 # The window now ends at the latest sink. An early sink's branch gets one
 # clock buffer ahead of the highest node whose whole subtree still ends
-# inside the window with it. Where that step
-# would cost a crossing path its hold, the leaf driver is made smaller
-# instead, a step of a few ps, and given back unless its sinks come later
-# on the next timing.
+# inside the window with it. Where that step would cost a crossing path its
+# hold, the leaf driver is made smaller instead, a step of a few ps, and
+# given back unless its sinks come later on the next timing. A macro's leaf
+# keeps its driver, since the wire to the pin on the macro's far edge makes
+# that step several times longer.
 set delay_rounds 4
 set clock_buffer BUFx12_ASAP7_75t_$primary_vt
 # what each step adds on the routed tree (ps at SS and FF)
@@ -442,8 +443,9 @@ for {set round 0} {$round < $delay_rounds} {incr round} {
     set cell [dict get $tree cell $leaf]
     set master [get_property $cell ref_name]
     lassign [dict get $spans $leaf] low high members
-    if {![string match BUF* $master] || $high + [lindex $slower_delay 0] > $latest
-        || ![shift_is_safe $members {*}$slower_delay]} continue
+    set macros [lmap cell $members {expr {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? $cell : [continue]}}]
+    if {![string match BUF* $master] || [llength $macros] > 0
+        || $high + [lindex $slower_delay 0] > $latest || ![shift_is_safe $members {*}$slower_delay]} continue
     claim $tree $leaf
     replace_cell $cell ${slower_driver}_[regsub {^[^_]+_} $master {}]
     dict set downsized $leaf [list $master $low]
@@ -540,9 +542,6 @@ for {set attempt 1} {1} {incr attempt} {
 # saved ahead of extraction, which drops the router's patches
 save_stage balance
 extract_routed $out/balance.spef
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $out/balance.spef
-}
 set tree [clock_tree]
 lassign [measure $tree] sinks spans
 set after [dict merge [figures $sinks] [slacks]]
