@@ -7,7 +7,8 @@ proc fail {reason} {
   exit 1
 }
 
-foreach {name value} {BUILD_DIR build/pvm THREADS 2} {
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "pvm"}]
+foreach {name value} [list BUILD_DIR build/$design THREADS 2] {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -116,6 +117,52 @@ foreach clock $clocks {
   }
 }
 puts "macros reached [dict size $macros_reached] of [llength $macros], limits $max_insertion_ps ps insertion, $max_skew_ps ps skew"
+
+# clock arrivals of the worst setup path
+# The launch arrival is the late one and the capture arrival the early one,
+# as in the path report, so their difference is the skew that the path sees.
+proc clock_pin_arrival {pin clock side} {
+  set key [list $clock ss rise]
+  set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side]
+  if {![dict exists $times $key]} {
+    fail "no $clock arrival at [get_full_name $pin]"
+  }
+  return [expr {1e12 * [dict get $times $key]}]
+}
+
+set clock [lindex $clocks 0]
+set worst ""
+foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1] {
+  if {[get_name [get_property $path endpoint_clock]] eq $clock
+      && [get_name [get_property $path startpoint_clock]] eq $clock
+      && ($worst eq "" || [get_property $path slack] < [get_property $worst slack])} {
+    set worst $path
+  }
+}
+if {$worst eq ""} {
+  lappend reasons "no setup path of $clock at ss"
+} else {
+  set launch [get_property $worst startpoint]
+  if {![get_property $launch is_port]} {
+    foreach pin [get_pins -of_objects [get_cells -of_objects $launch]] {
+      if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
+        set launch $pin
+      }
+    }
+  }
+  set capture [get_property $worst endpoint_clock_pin]
+  puts [format "worst setup path of %s at ss, slack %.1f ps" $clock [get_property $worst slack]]
+  if {[get_property $launch is_port]} {
+    puts [format "  launch             %s (input port)" [get_full_name $launch]]
+  } else {
+    puts [format "  launch  %7.1f ps  %s" [clock_pin_arrival $launch $clock max] [get_full_name $launch]]
+  }
+  if {$capture in {"" NULL}} {
+    puts [format "  capture            %s (output port)" [get_full_name [get_property $worst endpoint]]]
+  } else {
+    puts [format "  capture %7.1f ps  %s" [clock_pin_arrival $capture $clock min] [get_full_name $capture]]
+  }
+}
 
 if {[llength $reasons] > 0} {
   fail [join $reasons ", "]
