@@ -1173,3 +1173,36 @@ position and the ``cr_*`` pins and zone 1 to those of ``pvm``.
 The history word and port A's sample reach the eight lanes through the
 correlator's relay and operand registers, the same number of stages to
 every lane.
+
+RTL freeze of ``pvm_l8``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of ``pvm_l8`` is frozen at commit f959821, the commit that made
+LANES a parameter, added the top ``pvm_l8`` and its identification value,
+and the last commit that changed ``rtl/``. The first full pass of
+``pvm_l8`` was built from that RTL without a change, so its die is fixed:
+312.12 µm wide and 78.03 µm high, 24,354.7 µm² (core 309.96 x 75.87 µm,
+23,516.7 µm²). From the freeze an RTL change of either block needs a reason
+from a report, a review or a failing test, and ``pvm`` is then built and
+signed off again from the same commit.
+
+Clock tree of ``pvm_l8``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree has the trunk of ``pvm``. After detailed routing the stage
+``balance`` (``flow/clock_balance.tcl``) measures every sink of
+``clk_core`` on the extracted wires at SS. It first speeds up the latest
+branches, by taking out a single-load delay buffer fed by another buffer or
+by one size up of a buffer or clock gate, and then delays the early leaves,
+by a buffer ahead of the highest node that fits the window. Each move is
+first checked against the setup and hold of the paths that cross its
+subtree's boundary. The changed nets are routed again. ``pvm`` keeps its
+tree as released and does not run this stage.
+
+In the stage as built, the smaller leaf driver (the step for leaves whose
+paths have no room for a whole buffer) replaces nothing, because a loop
+variable overwrites the driver's name with a sink's, and the swap onto a
+register fails without an error. Its count in the stage's report is
+therefore not a change. The correction, with a give-back of any change
+above a path that falls below its floor, is kept as
+``runs/2026-12-24-clock-balance-next.patch`` for the next pass.

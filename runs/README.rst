@@ -230,6 +230,39 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - clean
      - 9,448.9
      - 61.8%
+   * - pvm rebuild
+     - c39db18
+     - sign-off (PASS)
+     - 66,679
+     - +4.7
+     - 0
+     - +9.6
+     - none
+     - clean
+     - 9,448.9
+     - 61.8%
+   * - l8-place
+     - f959821
+     - detailed placement
+     - 70,210
+     - −0.8
+     - −0.8
+     - not run
+     - not routed
+     - not routed
+     - 9,874.6
+     - 58.9%
+   * - l8-first-pass
+     - 176c48a
+     - sign-off (PASS)
+     - 75,258
+     - +4.7
+     - 0
+     - +4.5
+     - none
+     - clean
+     - 10,541.1
+     - 61.7%
 
 Rows from tree-balanced on use propagated clocks. The scout, clone-1 and
 clone-2 timing is the flow's own after extraction in the final stage;
@@ -255,10 +288,12 @@ Records
 * ``2026-12-23-closure.rst``: fixed pins, timed scan enable, slot record fix, hold census and scan reorder, the designed clock tree, clones A to C.
 * ``2026-12-24-closure.rst``: the ECO's route retry, setup after the last route, a third tree structure (two rows of taps), clones D to H; ``2026-12-24-trunk-rows.patch`` is clone-E's change to ``flow/cts.tcl``.
 * ``2026-12-24-release.rst``: the release 1.0 build (*Release 1.0 build*), with its worst-path excerpts ``2026-12-24-release-setup-ss.txt`` and ``2026-12-24-release-hold-ff.txt``.
+* ``2026-12-24-pvm-rebuild.rst``: ``pvm`` rebuilt from the derivative's commits, equal to release 1.0.
+* ``2026-12-24-l8-first-pass.rst``: the first full pass of ``pvm_l8`` (*First full pass of pvm_l8*), with its placed worst path ``2026-12-24-l8-placed-setup-ss.txt``; ``2026-12-24-clock-balance-next.patch`` is the correction of its clock balance stage that the pass did not use.
 
 ``pvm_final.png`` is the final database of the release 1.0 build drawn by
 ``flow/image.tcl`` and ``flow/image.py`` as ``make image`` does, 1,600
-pixels wide, in the same colours; it equals clone-H's picture byte for byte. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
+pixels wide, in the same colours; it equals clone-H's picture byte for byte. ``pvm_l8_placed.png`` and ``pvm_l8_final.png`` are the placed and final databases of ``pvm_l8``'s first pass, drawn the same way 1,600 pixels wide. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
 dark blue, front end B cyan, bank green, statistics orange, correlator red,
 register file purple, macros grey, M9 straps yellow.

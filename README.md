@@ -5,13 +5,21 @@ DSP. It forms the Stokes components of both line ports' carrier-recovered
 symbols, splits each into eight octave bands with lattice wave digital
 half-band filters, accumulates per-band energy and cross statistics over
 programmable frames, and correlates one band of port A against port B's
-history to find the lag of a disturbance. It is one flat ASAP7 block,
-`pvm`, clocked at 1.125 GHz, with an APB4 register file on a 200 MHz clock
-and eight SRAM macros.
+history to find the lag of a disturbance. It is built as flat ASAP7 blocks
+clocked at 1.125 GHz, with an APB4 register file on a 200 MHz clock. Two
+blocks come from the same RTL, model, testbench and flow.
+
+| Block | Lanes | Lags | Macros | Planned size (first synthesis) | State |
+| --- | --- | --- | --- | --- | --- |
+| `pvm` | 6 | 768 | 8 | 57,847 cells | release 1.0, signed off |
+| `pvm_l8` | 8 | 1,024 | 9 | 66,485 cells | first full pass, RTL frozen, not signed off |
+
+`make` builds `pvm` by default and `pvm_l8` with `DESIGN=pvm_l8`, each in
+`build/DESIGN/` with its own sign-off configuration, `signoff/DESIGN.toml`.
 
 ![final layout](runs/pvm_final.png)
 
-## Targets and results
+## Targets and results of `pvm`
 
 Every figure below comes from the release build of release 1.0 (the run
 record *Release 1.0 build* in `runs/`): a fresh clone of 4f552a7 with an empty
@@ -49,7 +57,61 @@ project's checks in the same `make signoff`.
 | Mutants | 85% of all, 70% in control | 27 of 30 caught, 20 of 20 in control | sign-off | met, survivors listed |
 | Scan | full scan, chains by domain | 8 chains, 9,649 flops flushed | own check (`make scan-shift`) | met |
 
-## Status
+## Targets and results of `pvm_l8`
+
+Every figure below comes from the first full pass of `pvm_l8` (the run
+record *First full pass of pvm_l8* in `runs/`): RTL of f959821, flow of
+176c48a, 8 threads, then `make signoff DESIGN=pvm_l8`, whose `signoff run
+signoff/pvm_l8.toml --record` ended SIGNOFF PASS with 28 checks passed and
+whose own checks all passed (10 of 10). Its figures are in
+`runs/signoff.csv`. The pass was built in the working build folder, not a
+fresh clone, and its balance stage ran by hand from a clean worktree of
+176c48a.
+
+| Target | Specification | Measured (first pass of `pvm_l8`) | Source | State |
+| --- | --- | --- | --- | --- |
+| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +254.8 ps at TT, +384.8 ps at FF | sign-off | met |
+| Hold, every mode and corner | no violation | +4.5 ps (FF) | sign-off | met |
+| `pclk` and shift | 5 ns, 10 ns | shift setup +5.68 ns at SS | sign-off | met |
+| Static IR drop | 2% per rail | 1.41% | sign-off | met |
+| DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off | met |
+| Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
+| Power (workload, TT) | reported | 106.16 mW, 1.21 mW leakage | sign-off | reported |
+| Cell count | 8 lanes planned | 66,485 synthesized (its planned size), 75,258 in the final netlist | sign-off, own check (`make vt-mix`) | reported |
+| Outline | 4:1 die, fixed at RTL freeze | core 309.96 x 75.87 µm, die 312.12 x 78.03 µm (24,354.7 µm²), 61.7% utilization | sign-off | met, frozen at f959821 |
+| Pins | `cr_*` and zone 1 as in `pvm`, every pin planned | passed | own check (`make check-floorplan DESIGN=pvm_l8`) | met |
+| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 292.6 ps, 38.2 ps at SS; 182.5 ps, 27.2 ps at FF | own check (`make clock-check`) | met |
+| Worst setup path's clocks | reported (design review R18) | launch 299.3 ps, capture 259.2 ps at SS | own check (`make clock-check`) | reported |
+| SLVT share | at most 25% | 2.5% | own check (`make vt-mix`) | met |
+| RVT share | at least 35% | 88.5% | own check (`make vt-mix`) | met |
+| Leakage recovery | reported by flavour | 19,243 cells moved toward RVT; standard-cell leakage 63.0 µW at TT | own check (`make vt-leakage`) | met |
+| Hold buffers | reported | 2,213 after repair, 2,246 in the final netlist | own check (`make hold-census`) | reported |
+| Coverage | 90% of lines and branches | 97.8%, 96.7% | sign-off | met |
+| Mutants | 85% of all, 70% in control | 27 of 30, 20 of 20 | sign-off | met, survivors listed |
+| Scan | full scan, chains by domain | 8 chains, 10,320 flops flushed | own check (`make scan-shift`) | met |
+
+## Status of `pvm_l8`
+
+`pvm_l8` is the requirements' eight-lane configuration: 1,024 lags, five
+accumulator macros and nine macros in all, with the ports, clocks, modes,
+budgets and targets of `pvm`. Its RTL froze at f959821 with the die above.
+The first full pass met every target and signed off with SIGNOFF PASS, and
+nothing of `pvm_l8` stands in `signoff/pending`. The pass is a first pass,
+not a release: it ran in the working build folder rather than a fresh
+clone, `pvm_l8` has no hand-off views yet (`make views` writes those of
+`pvm`), and the locked limits of `pvm_l8` do not yet hold its outline,
+which joins them now that the RTL is frozen. The balance stage's
+smaller-leaf-driver step replaces nothing in 176c48a (see the run record);
+its correction is kept in `runs/` for the next pass. Hold at FF has 4.5 ps,
+less than the 9.6 ps of `pvm`.
+
+## Status of `pvm`
+
+`pvm` was built again from the commits that added `pvm_l8` (fresh clone,
+`make signoff` finishing at c39db18; record *pvm rebuilt with the
+derivative* in `runs/`): its netlists and DEF equal release 1.0's, sign-off
+ended SIGNOFF PASS with 29 checks and every figure equal to the table's,
+and only the stamp line of its committed views moved.
 
 Release 1.0, commit 4f552a7; see the release note, *Emerita-PVM release
 1.0*, in `doc/`. The release build ended SIGNOFF PASS with 29 checks passed,
@@ -74,9 +136,10 @@ and the best reached 300.5 ps and 42.4 ps at SS, against 300 ps and 40 ps.
 The macros have typical views only, so their paths are estimates. Hand-off
 views are written by `make views` (see *Integration*).
 
-The correlator runs with six lanes (768 lags) and eight macros, because six
-lanes bring the cell count nearest the planned 50,000 (see the lane count
-record in `runs/`). The filter bank is placed in zone 3 under the
+The correlator of `pvm` runs with six lanes (768 lags) and eight macros,
+because six lanes bring the cell count nearest the planned 50,000 (see the
+lane count record in `runs/`). The eight lanes that the requirements plan
+are the second block, `pvm_l8`. The filter bank is placed in zone 3 under the
 accumulator macros rather than in zone 1, because the two front ends fill
 zone 1 and no region holds the bank there. The design is flat, so there is
 no timing across a hierarchy to check beyond the block's own.
@@ -93,7 +156,7 @@ only.
 
 | Folder | Content |
 | --- | --- |
-| `rtl/` | SystemVerilog RTL, one module a file, top `pvm` |
+| `rtl/` | SystemVerilog RTL, one module a file; the tops `pvm` and `pvm_l8` include the same ports and body (`pvm_ports.svh`, `pvm_body.svh`) |
 | `models/` | Behavioural models of the SRAM macros, with the pins of their LEF views |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | The bit-exact reference model (Python) |
@@ -120,29 +183,35 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests, checks that the committed test cases
-equal what the model writes, runs `signoff run signoff/pvm.toml --only
-lock,design,bench,coverage,mutants`, runs the four-state reset check
-(`make xcheck`), runs the flow through global placement, holds the placed
-design to the floorplan and scan targets (`scripts/check_floorplan.tcl`)
-and runs `signoff run --early` on the placed database. It ends with one
+It runs the reference model's tests at both lane counts and checks that
+the committed test cases equal what the model writes. Then, for each block
+in turn (`pvm`, then `pvm_l8`), it runs `signoff run signoff/DESIGN.toml
+--only lock,design,bench,coverage,mutants`, the four-state reset check
+(`make xcheck DESIGN=...`), the flow through global placement, the
+floorplan and scan check on the placed design (`scripts/check_floorplan.tcl`,
+which for `pvm_l8` also holds the `cr_*` pins and zone 1 to the positions of
+`pvm`), and `signoff run --early` on the placed database. It ends with one
 line, `ci: N passed, N failed`.
 
     make signoff
+    make signoff DESIGN=pvm_l8
 
-rebuilds the block from a clean checkout to GDS (about two hours on 8
-threads), writes the hand-off views (`make views`), runs `signoff run
-signoff/pvm.toml --record` in every mode at every corner, and then the
-project's own checks: the scan shift through every chain (`make
-scan-shift`), the four-state check, the floorplan, pin and scan check on
-the final database, the Vt mix (`make vt-mix`), the per-Vt cell count and
-leakage (`make vt-leakage`), the clock tree's insertion and skew at SS and
-FF (`make clock-check`), the hold buffers by kind after repair and on the
-final database (`make hold-census`), and the views against flat timing and
-the pin plan (`make views-check`). It ends with one line, `signoff: N
-passed, N failed`. Each stage keeps its database under `build/pvm/`
-(synthesis, floorplan, pdn, place_global, place, cts, repair, route_global,
-route, eco, leakage, final), and `make image` draws the final one. The
+rebuilds one block from a clean checkout to GDS (about two hours on 8
+threads), writes the hand-off views of `pvm` (`make views`; `pvm_l8` has no
+views yet), runs `signoff run signoff/DESIGN.toml --record` in every mode at
+every corner, and then the project's own checks: the scan shift through
+every chain (`make scan-shift`), the four-state check, the floorplan, pin
+and scan check on the final database, the Vt mix (`make vt-mix`), the
+per-Vt cell count and leakage (`make vt-leakage`), the clock tree's
+insertion and skew at SS and FF with the clock arrivals of the worst setup
+path (`make clock-check`), the hold buffers by kind after repair and on the
+final database (`make hold-census`), and, for `pvm`, the views against flat
+timing and the pin plan (`make views-check`). It ends with one line,
+`signoff DESIGN: N passed, N failed`. Each stage keeps its database under
+`build/DESIGN/` (synthesis, floorplan, pdn, place_global, place, cts,
+repair, route_global, route, eco, leakage, final), and `make image` draws
+the final one. `pvm_l8` has one more stage, balance, between route and eco,
+which balances the clock leaves again on the routed wires. The
 leakage stage first swaps the paths under its setup margin to faster
 flavours in place, then moves cells toward RVT by setup slack on the routed
 database (see *Specification*, section Leakage recovery). `make
