@@ -119,6 +119,12 @@ of any change above a path that falls below its floor, took the released
 a trial on a copy (FF hold 7.7 ps to 4.3 ps). It is kept as
 ``2026-12-24-clock-balance-next.patch`` and is not part of this pass.
 
+The stage repeats the ECO's detailed route with its retry after DRT-1231
+(``flow/eco.tcl``) instead of sharing one procedure with it, and two of its
+loops measure the tree the same way (``duplicates --change`` lists both).
+``flow/eco.tcl`` was left as released, so that ``pvm``'s flow stayed
+unchanged.
+
 Not run: hand-off views of ``pvm_l8`` (``make views`` writes those of
 ``pvm`` only), and CI's ``ci-flow`` for ``pvm_l8`` beyond the run of
 commit 37e3f57 recorded in the README.
