@@ -126,5 +126,10 @@ loops measure the tree the same way (``duplicates --change`` lists both).
 unchanged.
 
 Not run: hand-off views of ``pvm_l8`` (``make views`` writes those of
-``pvm`` only), and CI's ``ci-flow`` for ``pvm_l8`` beyond the run of
-commit 37e3f57 recorded in the README.
+``pvm`` only).
+
+CI (``.ci/run`` from a fresh clone of 37e3f57, empty home folder) ended
+``ci: 8 passed, 0 failed`` in 16.5 minutes, with the function runs, the
+four-state check and the flow to global placement with the floorplan check
+and ``signoff run --early`` for each block. Later commits changed only
+documents and run records.

@@ -191,7 +191,8 @@ in turn (`pvm`, then `pvm_l8`), it runs `signoff run signoff/DESIGN.toml
 floorplan and scan check on the placed design (`scripts/check_floorplan.tcl`,
 which for `pvm_l8` also holds the `cr_*` pins and zone 1 to the positions of
 `pvm`), and `signoff run --early` on the placed database. It ends with one
-line, `ci: N passed, N failed`.
+line, `ci: N passed, N failed`. From a fresh clone it took 16.5 minutes
+(commit 37e3f57, 8 of 8 steps passed).
 
     make signoff
     make signoff DESIGN=pvm_l8
