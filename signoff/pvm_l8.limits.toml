@@ -80,3 +80,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 128
+
+# outline fixed at RTL freeze: 4:1 die from 54% starting utilization at
+# the first synthesis of pvm_l8, 312.12 x 78.03 um
+[[goal]]
+figure = "die_area_um2"
+min = 24352
+max = 24357
