@@ -72,10 +72,10 @@ else
 ROUTED_STAGE = route
 endif
 
-$(BUILD_DIR)/balance.odb: $(BUILD_DIR)/route.odb flow/clock_balance.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+$(BUILD_DIR)/balance.odb: $(BUILD_DIR)/route.odb flow/clock_balance.tcl flow/routed.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/clock_balance.tcl 2>&1 | tee $(BUILD_DIR)/balance.log
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/eco.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/eco.tcl flow/routed.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 
 # leakage recovery: the swaps are chosen on extracted wires in one session and

@@ -428,3 +428,68 @@ changed for each.
        The specification and interface are unchanged on this point.
      - ``corr_stop`` at six and at eight lanes: lag reads while an update
        runs end at once with an error.
+
+Review of the first full pass of pvm_l8
+---------------------------------------
+
+A reading of the first full pass of ``pvm_l8`` as a hand-off (the README,
+the specification's freeze and floorplan sections, the run records, the
+placed and final pictures, the worst placed path, and the balance stage
+with its correction) found the cases below. No flow was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R19
+     - medium
+     - The signed-off database of ``pvm_l8`` was assembled by hand. Its
+       balance stage ran from a worktree of another commit than the rest of
+       the flow, and make was told to keep that database, so no commit is
+       known to rebuild it.
+     - Release 2.0 builds both blocks from a fresh clone of one commit with
+       an empty build folder.
+     - Release build: ``make signoff`` for each block, then ``signoff run
+       --release`` for each.
+   * - R20
+     - medium
+     - The balance stage's smaller-leaf-driver step tried its swap on a
+       register, because a loop variable took the driver's name. The swap
+       was refused without an error and the stage's report still counted
+       the leaves. No refused edit was reported or stopped.
+     - The step acts on the leaf driver, and any change above a path that
+       ends below its floor is given back. Every swap checks the answer of
+       ``replace_cell`` and every new cell the answer of the database. A
+       refused edit is reported as refused, and the report counts only
+       edits that were made.
+     - Balance stage on the routed database of ``pvm_l8``: each edit with
+       the arrivals below it before and after, the clock check with the
+       worst setup path's launch and capture arrivals, and setup at SS and
+       hold at FF before and after. A register swapped to a buffer is
+       reported as refused.
+   * - R21
+     - low
+     - The balance stage repeated the ECO stage's detailed route with its
+       retry after a pin-access failure, and several of its loops measured
+       the tree the same way. A fix made in one copy would be missed in the
+       other.
+     - ``flow/routed.tcl`` holds the changed-net clearing and the retrying
+       detailed route for both stages. One procedure times the tree again
+       after each round of edits.
+     - ``pvm`` rebuilt: final netlist and DEF compared with those of
+       release 1.0.
+   * - R22
+     - low
+     - The static drop of ``pvm_l8`` is 1.41%, against 0.90% for ``pvm`` and
+       the grid's design figure of about 1% (R11). The chip grid's own drop
+       adds to it, and the integration notes gave figures for ``pvm``
+       only.
+     - The integration notes give the drop and the current per M9 strap of
+       each block. The 2% limit is unchanged.
+     - Release build: the static drop of each block, and the integration
+       notes' figures taken from it.

@@ -1199,10 +1199,17 @@ first checked against the setup and hold of the paths that cross its
 subtree's boundary. The changed nets are routed again. ``pvm`` keeps its
 tree as released and does not run this stage.
 
-In the stage as built, the smaller leaf driver (the step for leaves whose
-paths have no room for a whole buffer) replaces nothing, because a loop
-variable overwrites the driver's name with a sink's, and the swap onto a
-register fails without an error. Its count in the stage's report is
-therefore not a change. The correction, with a give-back of any change
-above a path that falls below its floor, is kept as
-``runs/2026-12-24-clock-balance-next.patch`` for the next pass.
+Where a leaf's paths have no room for a whole buffer, its driver is made
+smaller instead (BUFx12 to BUFx4). A smaller driver whose sinks did not come
+later, and any change above a path that ends below its floor after the
+round (the guard, or the slack before the stage if that is lower), is given
+back. Every swap and every new buffer is checked against the answer of the
+library or the database. An edit that is refused is reported as refused and
+is not counted. The report ``balance.rpt`` lists each edit that was kept,
+with the earliest and latest sink below it at SS before and after the
+stage.
+
+The give-back follows the clock pins of a path's registers only. An input's
+budget refers to the earliest register clock at its corner, so a branch that
+is sped up can bring every input's data sooner and take hold margin from
+input paths that the stage did not touch.

@@ -1,6 +1,7 @@
 set started [clock seconds]
 source flow/load.tcl
 source flow/extract.tcl
+source flow/routed.tcl
 load_design route
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -102,11 +103,6 @@ proc figures {sinks} {
   return $result
 }
 
-proc worst_slack {kind corner} {
-  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack]
-  return [get_property [lindex $paths 0] slack]
-}
-
 proc slacks {} {
   return [list setup_ss [worst_slack max ss] hold_ss [worst_slack min ss] hold_ff [worst_slack min ff]]
 }
@@ -205,30 +201,41 @@ proc claim {tree node} {
   }
 }
 
-# each net's pins with their cells' masters and places, so that a net whose
-# pins changed loses its wires
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    set entry {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entry [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getLocation] [$inst getOrient]
-    }
-    dict set pins [$net getName] [lsort $entry]
+# An edit that the library or the database refuses is reported and counted,
+# and the step goes on without it. replace_cell refuses a master whose ports
+# differ, and says nothing.
+set refused_edits {}
+proc refuse {edit} {
+  puts "refused: $edit"
+  lappend ::refused_edits $edit
+}
+
+proc swap_master {cell master} {
+  if {[replace_cell $cell $master]} {
+    return 1
   }
-  return $pins
+  refuse "[get_full_name $cell] [get_property $cell ref_name] to $master"
+  return 0
+}
+
+proc restore_master {cell master} {
+  if {![replace_cell $cell $master]} {
+    error "[get_full_name $cell] does not take its own master $master back"
+  }
 }
 
 # Edits go through the database, since the resizer stops on the parasitics
 # estimator's state (EST-0104) once any master has been swapped. Each
-# returns the nets whose wires are then estimated.
+# returns the nets whose wires are then estimated, none if refused.
 proc insert_buffer_ahead {pin name master} {
   set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin $pin]
   set parent [$iterm getNet]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    refuse "buffer $name ahead of [get_full_name $pin]"
+    return {}
+  }
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   $net setNonDefaultRule [$parent getNonDefaultRule]
@@ -261,6 +268,49 @@ proc estimate_nets {nets} {
   sta::delays_invalid
 }
 
+# the tree again after edits, with the changed nets estimated
+proc remeasure {changed} {
+  upvar tree tree sinks sinks spans spans
+  estimate_nets $changed
+  set tree [clock_tree]
+  lassign [measure $tree] sinks spans
+}
+
+# the changed nodes above either clock pin of a path that now misses its
+# floor
+proc blamed_changes {tree changes floors} {
+  set blamed {}
+  foreach {kind corner key} {max ss setup_ss min ss hold_ss min ff hold_ff} {
+    foreach path [find_timing_paths -path_delay $kind -corner $corner -slack_max [dict get $floors $key] \
+        -group_path_count 200 -endpoint_path_count 1] {
+      set pins {}
+      set capture [get_property $path endpoint_clock_pin]
+      if {$capture ni {"" NULL}} {
+        lappend pins $capture
+      }
+      set start [get_property $path startpoint]
+      if {![get_property $start is_port]} {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+          if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
+            lappend pins $pin
+          }
+        }
+      }
+      foreach pin $pins {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} continue
+        for {set node [get_full_name [get_cells -of_objects $driver]]} {[dict exists $tree parent $node]} \
+            {set node [dict get $tree parent $node]} {
+          if {[dict exists $changes $node]} {
+            dict set blamed $node 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $blamed]
+}
+
 # leaf drivers with a sink later than the limit, latest first
 proc late_leaves {spans tree limit} {
   set late {}
@@ -274,8 +324,9 @@ proc late_leaves {spans tree limit} {
 
 set tree [clock_tree]
 lassign [measure $tree] sinks spans
+set spans_before $spans
 set before [dict merge [figures $sinks] [slacks]]
-set pins_before [net_pins]
+set pins_before [net_pins 1]
 set masters_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -293,6 +344,14 @@ set skew_target 34.0
 # slack that a moved path keeps (ps)
 set setup_guard 10.0
 set hold_guard 5.0
+# no path may end below its floor, the guard or the slack before if lower
+set floors {}
+foreach {key guard} [list setup_ss $setup_guard hold_ss $hold_guard hold_ff $hold_guard] {
+  dict set floors $key [expr {min($guard, [dict get $before $key])}]
+}
+# edits kept, by the node whose sinks they move, and edits given back
+set edits {}
+set given_back {}
 
 # take a level out of the latest branches
 # A late sink's branch loses a buffer that drives nothing but the node
@@ -313,7 +372,8 @@ for {set round 0} {$round < $level_rounds} {incr round} {
       set above_cell [dict get $tree cell $above]
       if {![string match BUF* [get_property $above_cell ref_name]]} continue
       if {[llength [dict get $tree children $above]] != 1 || [dict exists $tree sinks $above]} continue
-      set feeder [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [dict get $tree input $above]] -filter "direction == output"]]
+      set feed [get_nets -of_objects [dict get $tree input $above]]
+      set feeder [get_cells -of_objects [get_pins -of_objects $feed -filter "direction == output"]]
       if {$feeder eq "" || ![string match BUF* [get_property $feeder ref_name]]} continue
       lassign [dict get $spans $node] low high members times
       lassign [lindex [dict get $spans $above] 3] above_ss above_ff
@@ -324,14 +384,13 @@ for {set round 0} {$round < $level_rounds} {incr round} {
       claim $tree $node
       lappend changed {*}[remove_buffer_above $above_cell [dict get $tree input $node]]
       puts [format "level %d: %s %.1f ps sooner without %s" $round $node $saved_ss $above]
+      dict lappend edits $node "$above removed above"
       incr removed
       break
     }
   }
   if {[dict size $claimed] == 0} break
-  estimate_nets $changed
-  set tree [clock_tree]
-  lassign [measure $tree] sinks spans
+  remeasure $changed
   set now [figures $sinks]
   puts [format "level %d: %d buffers removed, insertion %.1f ps, skew %.1f ps" $round \
     [dict size $claimed] [dict get $now insertion_ss] [dict get $now skew_ss]]
@@ -364,34 +423,37 @@ for {set round 0} {$round < $upsize_rounds} {incr round} {
       if {![shift_is_safe $members {*}[lmap gain $upsize_gain {expr {-$gain}}]]} continue
       claim $tree $node
       dict set tried $node 1
-      replace_cell $cell [dict get $upsizes $size]_$flavour
+      if {![swap_master $cell [dict get $upsizes $size]_$flavour]} break
       set above [dict get $tree parent $node]
       dict set upsized $node [list $master $above [lindex [dict get $spans $above] 1]]
       break
     }
   }
   if {[dict size $upsized] == 0} break
-  sta::delays_invalid
-  lassign [measure $tree] sinks spans
-  set given_back 0
-  dict for {node entry} $upsized {
+  remeasure {}
+  set back [dict keys [dict filter $upsized script {node entry} {
     lassign $entry master above high
-    set latest [lindex [dict get $spans $above] 1]
-    puts [format "upsize %d: %s, latest sink under %s %.1f to %.1f ps" $round $node $above $high $latest]
-    if {$latest > $high - 0.5} {
-      replace_cell [dict get $tree cell $node] $master
-      incr given_back
-    } else {
-      dict set resized $node 1
-    }
+    puts [format "upsize %d: %s, latest sink under %s %.1f to %.1f ps" $round $node $above $high \
+      [lindex [dict get $spans $above] 1]]
+    expr {[lindex [dict get $spans $above] 1] > $high - 0.5}
+  }]]
+  lappend back {*}[blamed_changes $tree $upsized $floors]
+  foreach node [lsort -unique $back] {
+    set master [lindex [dict get $upsized $node] 0]
+    restore_master [dict get $tree cell $node] $master
+    dict set given_back $node "upsize of $master"
+    dict unset upsized $node
   }
-  if {$given_back > 0} {
-    sta::delays_invalid
-    lassign [measure $tree] sinks spans
+  if {[llength $back] > 0} {
+    remeasure {}
   }
+  dict for {node entry} $upsized {
+    dict lappend edits $node "[lindex $entry 0] to [get_property [dict get $tree cell $node] ref_name]"
+  }
+  set resized [dict merge $resized $upsized]
   set now [figures $sinks]
-  puts [format "upsize %d: %d sized up, %d given back, insertion %.1f ps, skew %.1f ps" $round \
-    [dict size $upsized] $given_back [dict get $now insertion_ss] [dict get $now skew_ss]]
+  puts [format "upsize %d: %d kept, %d given back, insertion %.1f ps, skew %.1f ps" $round \
+    [dict size $upsized] [llength [lsort -unique $back]] [dict get $now insertion_ss] [dict get $now skew_ss]]
 }
 
 # delay the early leaves
@@ -421,60 +483,82 @@ for {set round 0} {$round < $delay_rounds} {incr round} {
   set claimed {}
   set covered {}
   set changed {}
-  set downsized {}
-  set changes 0
+  set changes {}
   foreach entry [lsort -real -index 0 $early] {
     set leaf [lindex $entry 1]
     set done 0
     foreach node [lreverse [branch $tree $leaf]] {
       if {![is_free $tree $node]} break
+      if {[dict exists $given_back $node]} continue
       lassign [dict get $spans $node] low high members
       if {$high + [lindex $buffer_delay 0] > $latest} continue
       if {![shift_is_safe $members {*}$buffer_delay]} continue
       claim $tree $node
-      lappend changed {*}[insert_buffer_ahead [dict get $tree input $node] clock_balance_${round}_$changes $clock_buffer]
-      puts [format "delay %d: buffer ahead of %s, subtree %.1f to %.1f ps" $round $node $low $high]
-      incr inserted
-      incr changes
+      set name clock_balance_${round}_[dict size $changes]
+      set nets [insert_buffer_ahead [dict get $tree input $node] $name $clock_buffer]
+      if {[llength $nets] > 0} {
+        lappend changed {*}$nets
+        dict set changes $node [list buffer $name $low]
+      }
       set done 1
       break
     }
-    if {$done || ![is_free $tree $leaf] || [dict exists $slowed $leaf]} continue
+    if {$done || ![is_free $tree $leaf] || [dict exists $slowed $leaf] || [dict exists $given_back $leaf]} continue
     set cell [dict get $tree cell $leaf]
     set master [get_property $cell ref_name]
     lassign [dict get $spans $leaf] low high members
-    set macros [lmap cell $members {expr {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? $cell : [continue]}}]
+    set macros [lmap member $members {expr {[[[sta::sta_to_db_inst $member] getMaster] isBlock] ? $member : [continue]}}]
     if {![string match BUF* $master] || [llength $macros] > 0
         || $high + [lindex $slower_delay 0] > $latest || ![shift_is_safe $members {*}$slower_delay]} continue
     claim $tree $leaf
-    replace_cell $cell ${slower_driver}_[regsub {^[^_]+_} $master {}]
-    dict set downsized $leaf [list $master $low]
-    incr changes
-  }
-  if {$changes == 0} break
-  estimate_nets $changed
-  set tree [clock_tree]
-  lassign [measure $tree] sinks spans
-  dict for {leaf entry} $downsized {
-    lassign $entry master low
-    lassign [dict get $spans $leaf] now high
-    puts [format "delay %d: %s smaller, earliest sink %.1f to %.1f ps" $round $leaf $low $now]
-    if {$now < $low + 0.5 || $high > $latest} {
-      replace_cell [dict get $tree cell $leaf] $master
-    } else {
-      dict set slowed $leaf 1
+    if {[swap_master $cell ${slower_driver}_[regsub {^[^_]+_} $master {}]]} {
+      dict set changes $leaf [list size $master $low]
     }
   }
-  if {[dict size $downsized] > 0} {
-    sta::delays_invalid
-    lassign [measure $tree] sinks spans
+  if {[dict size $changes] == 0} break
+  remeasure $changed
+
+  # A smaller driver whose sinks did not come later, and any change above a
+  # path that now misses its floor, is given back.
+  set back [dict keys [dict filter $changes script {node entry} {
+    lassign $entry kind master low
+    expr {$kind eq "size" && ([lindex [dict get $spans $node] 0] < $low + 0.5
+      || [lindex [dict get $spans $node] 1] > $latest)}
+  }]]
+  lappend back {*}[blamed_changes $tree $changes $floors]
+  for {set pass 0} {[llength $back] > 0 && $pass < 3} {incr pass} {
+    set changed {}
+    foreach node [lsort -unique $back] {
+      lassign [dict get $changes $node] kind name
+      if {$kind eq "size"} {
+        restore_master [dict get $tree cell $node] $name
+        dict set given_back $node "smaller driver than $name"
+      } else {
+        lappend changed {*}[remove_buffer_above [dict get $tree cell $name] [dict get $tree input $node]]
+        dict set given_back $node "buffer $name ahead"
+      }
+      dict unset changes $node
+    }
+    remeasure $changed
+    set back [blamed_changes $tree $changes $floors]
+  }
+  dict for {node entry} $changes {
+    lassign $entry kind name low
+    puts [format "delay %d: %s %s, earliest sink %.1f to %.1f ps" $round \
+      [expr {$kind eq "size" ? "smaller driver on" : "buffer ahead of"}] $node $low [lindex [dict get $spans $node] 0]]
+    if {$kind eq "size"} {
+      dict set slowed $node 1
+      dict lappend edits $node "$name to [get_property [dict get $tree cell $node] ref_name]"
+    } else {
+      dict lappend edits $node "buffer $name ahead"
+      incr inserted
+    }
   }
   set now [figures $sinks]
-  puts [format "delay %d: %d changes, insertion %.1f ps, skew %.1f ps" $round $changes \
+  puts [format "delay %d: %d changes kept, insertion %.1f ps, skew %.1f ps" $round [dict size $changes] \
     [dict get $now insertion_ss] [dict get $now skew_ss]]
 }
 set estimate [dict merge [figures $sinks] [slacks]]
-if {[info exists ::env(BALANCE_DRY)]} { puts "ESTIMATE $estimate" ; puts "BEFORE $before" ; report_checks -path_delay min -corner ff -group_path_count 3 -format full_clock_expanded -digits 1 ; exit }
 
 # legalize the new and resized cells
 # Every other cell is locked for the legalizer and gets its status back.
@@ -501,43 +585,10 @@ dict for {name status} $statuses {
 check_placement -verbose
 
 # route again what changed
-set touched 0
-dict for {name entry} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $entry} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
+set touched [clear_changed_nets $pins_before 1]
 puts "nets to route again: $touched"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/balance_congestion.rpt
-
-# A pin beside a changed cell can lose its access points while its own net
-# keeps its wires, and the router then stops (DRT-1231). Every net of the
-# named cell loses its wires and the route runs again, a few times at most.
-set route_attempts 6
-set retries {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable routing [list detailed_route -output_drc $out/balance_drc.rpt -verbose 1]}]} break
-  set message [join [lsearch -all -inline [split $routing \n] {*ERROR*}] \n]
-  set cleared 0
-  foreach token [regexp -all -inline {[^ \t\n()]+/[^ \t\n()/]+} $message] {
-    set inst [$block findInst [string range $token 0 [expr {[string last / $token] - 1}]]]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  lappend retries [string trim $message]
-  if {$cleared == 0 || $attempt >= $route_attempts} {
-    error "detailed route of the clock balance failed after $attempt attempts: $message"
-  }
-}
+set retries [detailed_route_retrying $out/balance_drc.rpt 6]
 
 # saved ahead of extraction, which drops the router's patches
 save_stage balance
@@ -560,8 +611,31 @@ puts $file [format "%-22s %d" buffers_added $inserted]
 puts $file [format "%-22s %d" cells_upsized [dict size $resized]]
 puts $file [format "%-22s %d" leaf_drivers_downsized [dict size $slowed]]
 puts $file [format "%-22s %d" nets_rerouted $touched]
+puts $file [format "%-22s %d" edits_given_back [dict size $given_back]]
+puts $file [format "%-22s %d" edits_refused [llength $refused_edits]]
 foreach retry $retries {
   puts $file [format "%-22s %s" route_retry $retry]
+}
+
+# each edit kept, with the earliest and latest sink below its node at SS
+puts $file ""
+puts $file [format "%-48s %-64s %15s %15s" node edit "before (ps)" "after (ps)"]
+dict for {node edit} $edits {
+  set times {}
+  foreach table [list $spans_before $spans] {
+    if {[dict exists $table $node]} {
+      lappend times [format "%6.1f %6.1f" {*}[lrange [dict get $table $node] 0 1]]
+    } else {
+      lappend times [format "%13s" none]
+    }
+  }
+  puts $file [format "%-48s %-64s %15s %15s" $node [join $edit ", "] {*}$times]
+}
+dict for {node edit} $given_back {
+  puts $file [format "%-48s given back: %s" $node $edit]
+}
+foreach edit $refused_edits {
+  puts $file [format "%-48s refused" $edit]
 }
 puts $file [format "%-22s %.1f min" run_time [expr {([clock seconds] - $started) / 60.0}]]
 close $file

@@ -1,28 +1,10 @@
 source flow/load.tcl
 source flow/buffer_chains.tcl
+source flow/routed.tcl
 load_design $routed_stage
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $out/$routed_stage.spef
-
-proc worst_slack {kind corner} {
-  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack]
-  return [get_property [lindex $paths 0] slack]
-}
-
-# each net's pins and their places, so that a net the repair touched loses its wires
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    set entry {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entry [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]
-    }
-    dict set pins [$net getName] [lsort $entry]
-  }
-  return $pins
-}
 
 # each cell's master and place
 proc cell_places {} {
@@ -124,16 +106,7 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   detailed_placement
 
   set block [ord::get_db_block]
-  set touched 0
-  dict for {name entry} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $entry} {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr touched
-    }
-  }
+  set touched [clear_changed_nets $pins_before]
 
   # A pin beside a resized or moved cell can lose its access points while its
   # own wire stays, and the detailed router then stops (DRT-1231) on a net
@@ -182,30 +155,9 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   # although the detailed router clears it. Detailed routing and sign-off's
   # routing check judge the result.
   global_route -end_incremental -allow_congestion -congestion_report_file $out/eco_congestion.rpt
-  # A pin can still lose its access points on a net whose wires stayed, and
-  # the router then stops on it (DRT-1231). Every net of the named cell loses
-  # its wires and the route runs again, a few times at most.
-  for {set attempt 1} {1} {incr attempt} {
-    # the error carries only its code; the router's own log names the pin.
-    # tee takes its command as a list and substitutes nothing in it.
-    if {![catch {tee -variable routing [list detailed_route -output_drc $out/eco_drc.rpt -verbose 1]}]} break
-    set message [join [lsearch -all -inline [split $routing \n] {*ERROR*}] \n]
-    set cleared 0
-    foreach token [regexp -all -inline {[^ \t\n()]+/[^ \t\n()/]+} $message] {
-      set inst [$block findInst [string range $token 0 [expr {[string last / $token] - 1}]]]
-      if {$inst eq "NULL"} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts $file [format "%-22s %d: %s" route_retry $attempt [string trim $message]]
-    if {$cleared == 0 || $attempt >= $eco_route_attempts} {
-      close $file
-      error "detailed route of the ECO failed after $attempt attempts: $message"
-    }
+  set attempt 0
+  foreach retry [detailed_route_retrying $out/eco_drc.rpt $eco_route_attempts] {
+    puts $file [format "%-22s %d: %s" route_retry [incr attempt] $retry]
   }
 }
 close $file
