@@ -1,6 +1,11 @@
 VIEWS_DIR ?= $(BUILD_DIR)/views
 
+# pvm's views stay where release 1.0 put them
+ifeq ($(DESIGN),pvm)
 COMMITTED_VIEWS ?= views
+else
+COMMITTED_VIEWS ?= views/$(DESIGN)
+endif
 
 .PHONY: views views-abstract views-ss views-ff views-files views-sdc-func views-sdc-shift views-handoff views-commit
 
@@ -21,7 +26,8 @@ views-ss views-ff: views-%:
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/timing_$*.log
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* $(OPENROAD) scripts/port_timing.tcl 2>&1 | tee $(VIEWS_DIR)/ports_$*.log
-	tclsh scripts/timing_model.tcl $(VIEWS_DIR)/pvm_$*_written.lib $(VIEWS_DIR)/pvm_$*_ports.txt $(VIEWS_DIR)/pvm_$*.lib
+	tclsh scripts/timing_model.tcl $(VIEWS_DIR)/$(DESIGN)_$*_written.lib $(VIEWS_DIR)/$(DESIGN)_$*_ports.txt \
+	  $(VIEWS_DIR)/$(DESIGN)_$*.lib
 
 # each mode's constraints as one flat SDC, a session a mode
 views-sdc-func views-sdc-shift: views-sdc-%:
@@ -31,11 +37,15 @@ views-sdc-func views-sdc-shift: views-sdc-%:
 # The small views, each with a header naming its generator and the last
 # commit that changed the flow's inputs, so that a rebuild of any later
 # commit with the same inputs writes them byte for byte. Sign-off compares
-# the committed copies with these ([[rebuilt]] in signoff/pvm.toml).
+# the committed copies with these ([[rebuilt]] in each block's sign-off
+# configuration).
 VIEW_INPUTS = Makefile design.json flow models rtl sdc scripts/port_timing.tcl scripts/timing_model.tcl \
   scripts/vt_leakage.py scripts/stamp_views.py
+ifneq ($(DESIGN),pvm)
+VIEW_INPUTS += design_$(DESIGN).json
+endif
 views-handoff:
-	python3 scripts/stamp_views.py $(VIEWS_DIR) $(VIEWS_DIR)/handoff \
+	python3 scripts/stamp_views.py $(DESIGN) $(VIEWS_DIR) $(VIEWS_DIR)/handoff \
 	  "$$(git log -1 --format=%h -- $(VIEW_INPUTS))"
 
 # after a release build: the stamped views into the repository
@@ -45,10 +55,10 @@ views-commit:
 
 views-files:
 	mkdir -p $(VIEWS_DIR)
-	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/pvm.v
-	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/pvm.spef
-	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/pvm.gds
-	python3 scripts/vt_leakage.py $(BUILD_DIR)/final.v $(PLATFORM_DIR)/lib/NLDM > $(VIEWS_DIR)/pvm_vt_leakage.txt
+	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	python3 scripts/vt_leakage.py $(BUILD_DIR)/final.v $(PLATFORM_DIR)/lib/NLDM > $(VIEWS_DIR)/$(DESIGN)_vt_leakage.txt
 
 # The views against flat timing of the netlist and SPEF, one session a
 # corner, and the abstract read back. Every check runs, one after the

@@ -20,7 +20,9 @@ if {$mode ne ""} {
   }
   read_db $out/final.odb
   set ::clock_tree_built 1
-  read_sdc sdc/${design}_$mode.sdc
+
+  # both blocks share the mode constraints
+  read_sdc sdc/pvm_$mode.sdc
   write_sdc -no_timestamp $views/${design}_$mode.sdc
 } elseif {$corner eq ""} {
   read_db $out/final.odb

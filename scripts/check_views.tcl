@@ -43,15 +43,29 @@ set arrival_kind [dict get {ss max ff min} $corner]
 set netlist $views/$design.v
 set parasitics $views/$design.spef
 set model $views/${design}_$corner.lib
-set wrapper scripts/pvm_wrapper.v
+set wrapper_source scripts/pvm_wrapper.v
 set constraints sdc/pvm_wrapper.sdc
 set reset_constraints sdc/pvm_wrapper_resets.sdc
 set cell_libs [corner_libs [dict get $corners $corner] $vt_tags]
-foreach file [concat $cell_libs $macro_libs $netlist $parasitics $model $wrapper $constraints $reset_constraints] {
+foreach file [concat $cell_libs $macro_libs $netlist $parasitics $model $wrapper_source $constraints $reset_constraints] {
   if {![file isfile $file]} {
     fail "no file $file"
   }
 }
+
+# wrapper of this block
+# Both blocks have the same ports, so the wrapper of pvm is written again
+# with the block's own cell in place of pvm.
+set file [open $wrapper_source]
+set text [read $file]
+close $file
+if {[regsub -all -line {^(\s*)pvm(\s+u_pvm\s*\()} $text "\\1$design\\2" text] != 1} {
+  fail "$wrapper_source has no single instance u_pvm of pvm"
+}
+set wrapper $views/${design}_wrapper.v
+set file [open $wrapper w]
+puts -nonewline $file $text
+close $file
 
 # Every line that reading a view prints must be one of the kit's known
 # warnings, so that a damaged file cannot pass with a warning alone.
@@ -224,7 +238,10 @@ dict for {name direction} $ports {
 }
 # pin slews that the tolerance covers
 # scan_en, held at 0, has no arc in either reading, so its slew (a BUFx2
-# driving the enable tree) changes nothing that is compared.
+# driving the enable tree) changes nothing that is compared. A pin over the
+# limit is counted as a failure and the comparison still runs, so that the
+# log shows what the slew did to the model.
+set failures {}
 set worst_slew 0.0
 set worst_port ""
 foreach port [get_ports [dict keys $ports]] {
@@ -232,15 +249,16 @@ foreach port [get_ports [dict keys $ports]] {
     continue
   }
   set slew [get_property $port slew_max]
+  if {$slew > $slew_limit} {
+    lappend failures [format "slew at %s %.1f ps, over the %.1f ps that the tolerance covers" \
+      [get_full_name $port] $slew $slew_limit]
+  }
   if {$slew > $worst_slew} {
     set worst_slew $slew
     set worst_port [get_full_name $port]
   }
 }
 puts [format "largest slew at an input pin: %.1f ps at %s" $worst_slew $worst_port]
-if {$worst_slew > $slew_limit} {
-  fail "slew at $worst_port over the $slew_limit ps that the tolerance covers"
-}
 
 # flat timing, the resets last
 set flat_paths [port_paths from [get_ports $data_inputs]]
@@ -281,7 +299,6 @@ set model_paths [dict merge $model_paths [port_paths from [get_ports {rst_core_n
 puts "model: $model, [dict size $model_paths] port paths"
 
 # comparison
-set failures {}
 set rows {}
 foreach key [lsort -unique [concat [dict keys $flat_paths] [dict keys $model_paths]]] {
   lassign $key kind port clock output edge
@@ -379,6 +396,6 @@ puts "setup and hold give the worst slack, $arrival_kind the [expr {$arrival_kin
 puts "run time [expr {[clock seconds] - $started}] s with $threads threads"
 
 if {[llength $failures] > 0} {
-  fail "[llength $failures] port paths differ by more than $tolerance ps or are missing at $corner"
+  fail "[llength $failures] failed at $corner (port paths off by more than $tolerance ps or missing, pin slews over $slew_limit ps)"
 }
 puts "views: PASS at $corner, every port path within $tolerance ps of flat timing"

@@ -74,6 +74,7 @@ set delay_kind [dict get {ss max ff min} $corner]
 
 set table_file $views/${design}_${corner}_ports.txt
 set table [open $table_file w]
+puts $table "design $design"
 puts $table "database $out/final.odb"
 puts $table "parasitics $out/final.spef"
 puts $table "corner $corner"

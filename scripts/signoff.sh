@@ -13,9 +13,7 @@ export DESIGN=$design
 
 step flow make gds THREADS=$threads
 # the hand-off views first, since sign-off compares the committed ones with them
-if [ "$design" = pvm ]; then
-  step views make views THREADS=$threads
-fi
+step views make views THREADS=$threads
 step signoff signoff run signoff/$design.toml --record -j $threads --out build/signoff/$design
 step scan-shift make scan-shift SCAN_DB=$build/final.odb
 step xcheck make xcheck
@@ -25,8 +23,6 @@ step vt-leakage make vt-leakage
 step clocks make clock-check
 step hold-repair make hold-census HOLD_DB=$build/repair.odb
 step hold-final make hold-census
-if [ "$design" = pvm ]; then
-  step views-check make views-check
-fi
+step views-check make views-check
 
 finish "signoff $design"

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Copies the small hand-off views with a header that names their generator.
 
-    stamp_views.py VIEWS_DIR OUT_DIR COMMIT
+    stamp_views.py DESIGN VIEWS_DIR OUT_DIR COMMIT
 
-Writes OUT_DIR/pvm.lef, pvm_ss.lib, pvm_ff.lib, pvm_func.sdc, pvm_shift.sdc
-and pvm_vt_leakage.txt from the files that 'make views' wrote in VIEWS_DIR.
-COMMIT is the last commit that changed the flow's inputs. Fails on a missing
-view, an empty one, or an empty commit.
+Writes OUT_DIR/DESIGN.lef, DESIGN_ss.lib, DESIGN_ff.lib, DESIGN_func.sdc,
+DESIGN_shift.sdc and DESIGN_vt_leakage.txt from the files that 'make views'
+wrote in VIEWS_DIR. COMMIT is the last commit that changed the flow's inputs.
+Fails on a missing view, an empty one, or an empty commit.
 
 write_sdc gives the derates on library cells (the macros' typical views) in
 the order of a hash table, which changes from one session to the next: two
@@ -19,18 +19,17 @@ import os
 import re
 import sys
 
-# file, generator, comment style
+# file suffix, generator, comment style
+MODEL = "write_timing_model in flow/views.tcl, port arcs from scripts/port_timing.tcl by scripts/timing_model.tcl"
 VIEWS = [
-    ("pvm.lef", "write_abstract_lef in flow/views.tcl", "#"),
-    ("pvm_ss.lib", "write_timing_model in flow/views.tcl, port arcs from scripts/port_timing.tcl "
-                   "by scripts/timing_model.tcl", "/*"),
-    ("pvm_ff.lib", "write_timing_model in flow/views.tcl, port arcs from scripts/port_timing.tcl "
-                   "by scripts/timing_model.tcl", "/*"),
-    ("pvm_func.sdc", "write_sdc of sdc/pvm_func.sdc in flow/views.tcl, derates on library cells "
-                     "sorted by scripts/stamp_views.py", "#"),
-    ("pvm_shift.sdc", "write_sdc of sdc/pvm_shift.sdc in flow/views.tcl, derates on library cells "
-                      "sorted by scripts/stamp_views.py", "#"),
-    ("pvm_vt_leakage.txt", "scripts/vt_leakage.py on the final netlist", "#"),
+    (".lef", "write_abstract_lef in flow/views.tcl", "#"),
+    ("_ss.lib", MODEL, "/*"),
+    ("_ff.lib", MODEL, "/*"),
+    ("_func.sdc", "write_sdc of sdc/pvm_func.sdc in flow/views.tcl, derates on library cells "
+                  "sorted by scripts/stamp_views.py", "#"),
+    ("_shift.sdc", "write_sdc of sdc/pvm_shift.sdc in flow/views.tcl, derates on library cells "
+                   "sorted by scripts/stamp_views.py", "#"),
+    ("_vt_leakage.txt", "scripts/vt_leakage.py on the final netlist", "#"),
 ]
 
 
@@ -71,13 +70,16 @@ def sort_lib_cell_derates(text):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: stamp_views.py VIEWS_DIR OUT_DIR COMMIT")
-    views, out, commit = sys.argv[1:]
+    if len(sys.argv) != 5:
+        fail("usage: stamp_views.py DESIGN VIEWS_DIR OUT_DIR COMMIT")
+    design, views, out, commit = sys.argv[1:]
+    if not re.fullmatch(r"\w+", design):
+        fail(f"not a block name: '{design}'")
     if not commit.strip():
         fail("no commit: the checkout has no history of the flow's inputs")
     os.makedirs(out, exist_ok=True)
-    for name, generator, style in VIEWS:
+    for suffix, generator, style in VIEWS:
+        name = design + suffix
         path = os.path.join(views, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"missing or empty view {path}")

@@ -29,7 +29,7 @@ foreach line [split [read $file] \n] {
   set count [llength $words]
   if {$count == 0} {
     continue
-  } elseif {$first in {database parasitics corner delay} && $count == 2 || $first eq "loads" && $count > 1} {
+  } elseif {$first in {design database parasitics corner delay} && $count == 2 || $first eq "loads" && $count > 1} {
     dict set header $first [lrange $words 1 end]
   } elseif {$first eq "delay" && $count == 7} {
     lassign $words kind pin related edge load value slew
@@ -43,7 +43,7 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-foreach name {database parasitics corner delay loads} {
+foreach name {design database parasitics corner delay loads} {
   if {![dict exists $header $name]} {
     fail "$table_file has no $name line"
   }
@@ -85,8 +85,8 @@ foreach line $lines {
       fail "$pin: a timing type that is not rewritten ($type)"
     }
   } elseif {[regexp {^library \((\w+)\) \{$} $line -> library]} {
-    if {$library ne "pvm_[dict get $header corner]"} {
-      fail "$written_file is the library $library, not that of the corner [dict get $header corner]"
+    if {$library ne "[dict get $header design]_[dict get $header corner]"} {
+      fail "$written_file is the library $library, not that of [dict get $header design] at [dict get $header corner]"
     }
   } elseif {[regexp {^        (\w+)\((\w+)\) \{$} $line -> group template]} {
     if {$type eq ""} {

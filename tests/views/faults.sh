@@ -8,11 +8,13 @@
 # Each damage is written by tests/views/damage.py into a folder of its own
 # under OUT_DIR, beside links to the netlist and SPEF. The lines that each
 # check printed are kept in OUT_DIR/NAME/check.log. Run from the project's
-# root; THREADS sets the timing sessions' threads (default 4).
+# root; DESIGN names the block (default pvm) and THREADS sets the timing
+# sessions' threads (default 4).
 set -u
 views=${1:?usage: faults.sh VIEWS_DIR OUT_DIR}
 out=${2:?usage: faults.sh VIEWS_DIR OUT_DIR}
 views=$(cd "$views" && pwd) || exit 1
+export DESIGN=${DESIGN:-pvm}
 export THREADS=${THREADS:-4}
 rm -rf "$out"
 mkdir -p "$out"
@@ -21,7 +23,7 @@ failed=0
 # folder NAME with links to the views that a check reads and no damage
 folder() {
   mkdir -p "$out/$1"
-  for file in pvm.v pvm.spef pvm.lef; do
+  for file in $DESIGN.v $DESIGN.spef $DESIGN.lef; do
     [ -f "$views/$file" ] || { echo "faults: FAIL no $views/$file"; exit 1; }
     ln -s "$views/$file" "$out/$1/$file"
   done
@@ -48,20 +50,37 @@ expect() {
   fi
 }
 
+# named NAME PORT...: run NAME must have failed on a port path of every PORT
+# A check that fails on something else, such as a pin slew, would otherwise
+# count as having found the damage.
+named() {
+  local name=$1 port
+  shift
+  for port in "$@"; do
+    if ! grep -E '^views: (setup|hold|max|min) ' "$out/$name/check.log" | grep -qF " $port "; then
+      echo "faults: $name: no failed port path of $port"
+      failed=$((failed + 1))
+    fi
+  done
+}
+
 damage_lib() {  # NAME CORNER EDIT...
-  local name=$1 corner=$2
+  local name=$1 corner=$2 edit
   shift 2
   folder "$name"
-  python3 tests/views/damage.py lib "$views/pvm_$corner.lib" "$out/$name/pvm_$corner.lib" "$@" > /dev/null || exit 1
+  python3 tests/views/damage.py lib "$views/${DESIGN}_$corner.lib" "$out/$name/${DESIGN}_$corner.lib" "$@" > /dev/null || exit 1
   expect "$name" fail env VIEWS_CORNER=$corner sta -no_init -exit scripts/check_views.tcl
+  for edit in "$@"; do
+    named "$name" "$(echo "$edit" | cut -d: -f2)"
+  done
 }
 
 damage_lef() {  # NAME EDIT...
   local name=$1
   shift
   folder "$name"
-  rm "$out/$name/pvm.lef"
-  python3 tests/views/damage.py lef "$views/pvm.lef" "$out/$name/pvm.lef" "$@" > /dev/null || exit 1
+  rm "$out/$name/$DESIGN.lef"
+  python3 tests/views/damage.py lef "$views/$DESIGN.lef" "$out/$name/$DESIGN.lef" "$@" > /dev/null || exit 1
   expect "$name" fail openroad -no_init -exit scripts/check_lef.tcl
 }
 
@@ -72,8 +91,12 @@ damage_lib ff_arcs ff "drop:cr_a_data[7]:setup_rising" \
 # the models as write_timing_model wrote them, without the flat port values
 for corner in ss ff; do
   folder written_$corner
-  cp "$views/pvm_${corner}_written.lib" "$out/written_$corner/pvm_$corner.lib" || exit 1
+  cp "$views/${DESIGN}_${corner}_written.lib" "$out/written_$corner/${DESIGN}_$corner.lib" || exit 1
   expect written_$corner fail env VIEWS_CORNER=$corner sta -no_init -exit scripts/check_views.tcl
+  if ! grep -qE '^views: (setup|hold|max|min) ' "$out/written_$corner/check.log"; then
+    echo "faults: written_$corner: no failed port path"
+    failed=$((failed + 1))
+  fi
 done
 
 folder lef_clean
@@ -85,7 +108,7 @@ damage_lef lef_missing_end_strap "drop-strap:VDD"
 damage_lef lef_open_m3 "drop-obs:M3"
 
 if [ $failed -eq 0 ]; then
-  echo "faults: PASS, every damaged view failed its check"
+  echo "faults: PASS, every damaged view of $DESIGN failed its check"
 else
   echo "faults: FAIL, $failed of the runs above went wrong"
   exit 1
