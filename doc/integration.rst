@@ -4,15 +4,20 @@ Emerita-PVM integration
 ``pvm`` is handed to chip integration as one flat hard block in ASAP7. The
 chip team places it as a macro of class BLOCK and times it with the Liberty
 models of the slow and fast corners, or flat with its netlist and SPEF.
-Every view is written from the final database by ``make views``.
+Every view is written from the final database by ``make views``. The
+eight-lane block ``pvm_l8`` is handed over in the same way (last section).
 
-Every figure below comes from the release 1.0 build (run record *Release
+Every figure of ``pvm`` below comes from the release 1.0 build (run record *Release
 1.0 build*): ``make signoff`` in a fresh clone of 4f552a7 with an empty
 build folder and an empty home folder at 8 threads, which wrote the views
 from its own final database and ended SIGNOFF PASS, and then ``make
 views``. The views that a
 rebuild writes are the reference for the chip; sign-off compares the
-committed copies in ``views/`` with them.
+committed copies in ``views/`` with them. The release 2.0 build (commit
+d1e7263, run record *Release 2.0 build*) wrote the final netlist and DEF of
+``pvm`` byte for byte again, and views that differ from release 1.0's only
+in the stamp line, so the figures of ``pvm`` hold for release 2.0. The last
+section gives ``pvm_l8``.
 
 Hand-off files
 --------------
@@ -648,3 +653,127 @@ Checks not made, each with its reason:
   because the kit has no layout for them.
 * Hold at SS and setup at FF against the outputs, and the macros' corners:
   the models cannot carry them (see above).
+
+Eight-lane block pvm_l8
+-----------------------
+
+``pvm_l8`` is handed over in the same form as ``pvm``, with every file named
+after its own cell: ``pvm_l8.lef``, ``pvm_l8_ss.lib`` and ``pvm_l8_ff.lib``
+(libraries ``pvm_l8_ss`` and ``pvm_l8_ff``), ``pvm_l8_func.sdc``,
+``pvm_l8_shift.sdc``, ``pvm_l8_vt_leakage.txt``, and ``pvm_l8.v``,
+``pvm_l8.spef`` and ``pvm_l8.gds`` in ``build/pvm_l8/views/``. The small
+views are committed in ``views/pvm_l8/`` and listed under ``[[rebuilt]]`` in
+``signoff/pvm_l8.toml``. ``make views DESIGN=pvm_l8`` and ``make views-check
+DESIGN=pvm_l8`` write and check them as described above for ``pvm``; the
+check's wrapper is ``scripts/pvm_wrapper.v`` with the cell ``pvm_l8`` in
+place of ``pvm``. Ports, clocks, modes, budgets, resets and the limits of
+the models are those of ``pvm``. Every figure in this section comes from the
+release 2.0 build of ``pvm_l8`` (run record *Release 2.0 build*).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 312.12 x 78.03 µm with its origin at 0, 0, and the core
+309.96 x 75.87 µm. The pins have the form, layer and pitch of ``pvm``. The
+carrier-recovery and APB groups keep the x positions of ``pvm``, so that one
+abutting carrier-recovery block serves both blocks; the ``cr_*`` pins stand
+on the north edge at y = 78.03 µm instead of 74.25 µm. The clock pin and the
+two scan groups around it follow the middle of the die, 7.584 µm east of
+their place in ``pvm``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, west to east
+     - First x (µm)
+     - Last x (µm)
+     - Against ``pvm``
+   * - north
+     - ``cr_a_valid``, ``cr_a_data[0]`` to ``cr_a_data[63]``
+     - 3.036
+     - 30.684
+     - same x
+   * - north
+     - ``cr_b_valid``, ``cr_b_data[0]`` to ``cr_b_data[63]``
+     - 33.036
+     - 60.684
+     - same x
+   * - south
+     - the APB group with ``pclk``, ``presetn``, ``irq``, ``scan_in[7]`` and
+       ``scan_out[7]``, in the order of ``pvm``
+     - 72.012
+     - 112.620
+     - same
+   * - south
+     - ``scan_in[0:6]``, ``rst_core_n``
+     - 151.596
+     - 154.620
+     - moved 7.584 µm east
+   * - south
+     - ``clk_core``
+     - 156.060
+     - 156.060
+     - moved 7.584 µm east
+   * - south
+     - ``scan_en``, ``scan_out[0:6]``
+     - 157.500
+     - 160.524
+     - moved 7.584 µm east
+
+Macros and identification
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nine macros stand in one row along the north edge: the statistics SRAM
+(``fakeram7_128x64``), the frame buffer and the two history macros
+(``fakeram_256x64``), and five accumulator register files
+(``fakeregfile_128x64``), at the positions given in the specification's
+section on the floorplan of ``pvm_l8``. The ``ID`` register reads 0x50560400
+in ``pvm_l8`` and 0x50564D01 in ``pvm``, so that software can tell the
+blocks apart.
+
+Power
+~~~~~
+
+The grid is that of ``pvm`` over the longer outline: 29 ``VDD`` and 29
+``VSS`` straps on M9, 1.6 µm wide at a pitch of 10.8 µm, which are the
+block's supply pins. The abstract obstructs M1 to M9 over the core.
+
+Sign-off's static analysis, with ideal supplies on every M9 strap and the
+workload's power at TT (105.96 mW), read a worst drop of 1.24% (8.71 mV) on
+``VDD`` and 1.41% (9.84 mV) on ``VSS``, both at the clock buffer
+``clkbal_0_7015829`` near the north-east end of the macro row, against 2%.
+``scripts/strap_current.py`` on that analysis's segment currents gives
+151.37 mA into ``VDD`` and out of ``VSS``. The most loaded straps are the
+``VDD`` strap at x = 187.9 µm (16.0 mA) and the ``VSS`` strap at
+x = 185.9 µm (14.3 mA), and 5 ``VDD`` and 6 ``VSS`` straps carry under
+0.5 mA each, so the chip's bumps or straps should not be placed for an even
+share.
+
+The chip grid's own drop adds to the block's. With the requirements' 2% on
+each rail, the chip's grid and bumps may lose at most 0.59% (4.2 mV at 0.7 V) on the way to the M9 straps
+of ``pvm_l8`` and 1.10% on the way to those of ``pvm``.
+
+Clocks and views
+~~~~~~~~~~~~~~~~
+
+The clock check on the final database read ``clk_core`` at 294.9 ps of
+insertion and 40.0 ps of skew at SS (184.1 ps and 27.4 ps at FF), and
+``pclk`` at 126.7 ps and 8.8 ps (78.7 ps and 7.7 ps). The ``clk_core`` skew
+is over the plan's 40 ps by less than 0.05 ps, an open item of the block.
+The clock pin stands under the trunk's root in the middle of the south
+edge, at x = 156.060 µm. The budgets count from the mean clock arrival at
+the registers, as in ``pvm``, so the chip's tree should reach ``clk_core``
+about 275.5 ps (SS) ahead of the registers that exchange data with
+the block.
+
+The view check (``make views-check DESIGN=pvm_l8``) on the release build's
+views passed at both corners: every port path of the models lay within
+6.0 ps of flat timing at SS (the largest difference at the latest arrival
+at ``scan_out[0]``) and within 2.0 ps at FF, against 10 ps and 6 ps, and
+the largest input-pin slew was 31.2 ps at SS and 13.8 ps at FF (both at
+``pclk``). The LEF check passed with 242 signal pins at their planned
+positions and 29 ``VDD`` and 29 ``VSS`` straps. ``tests/views/faults.sh``
+with ``DESIGN=pvm_l8`` passed on the views of clone-XL, which the release
+build wrote again byte for byte: each damaged model and abstract failed its
+check, and the undamaged abstract passed.

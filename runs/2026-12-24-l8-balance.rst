@@ -98,3 +98,47 @@ mistake, a register to a buffer, then a buffer to a smaller buffer::
     register acc_rd_data[0]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L: swap to BUFx4 gives 0
     buffer place12995 BUFx12f_ASAP7_75t_SL: swap to BUFx4 gives 1, now BUFx4_ASAP7_75t_R
     refused edits: 1
+
+In the builds of 6bbc509 and of the release
+-------------------------------------------
+
+Placement in 6bbc509 moves one port buffer (see the README), so the routed
+database that the stage meets differs from the first pass's. The stage's
+report of the release build (commit d1e7263, the flow of 6bbc509) equals
+that of the earlier build of 6bbc509 in clone-XL line for line, the run
+time aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Estimate
+     - After
+   * - ``clk_core`` insertion, skew at SS
+     - 296.5 ps, 42.3 ps
+     - 292.2 ps, 37.4 ps
+     - 295.0 ps, 40.2 ps
+   * - ``clk_core`` insertion, skew at FF
+     - 184.4 ps, 28.8 ps
+     - 181.9 ps, 25.3 ps
+     - 177.6 ps, 25.1 ps
+   * - Setup at SS
+     - +4.1 ps
+     - +4.1 ps
+     - +3.8 ps
+   * - Hold at FF
+     - +6.8 ps
+     - +5.2 ps
+     - +5.0 ps
+
+It kept 5 buffer removals, 3 buffers inserted, 12 upsizes and 39 smaller
+leaf drivers, gave back 4 edits, had none refused, and routed 85 nets again
+with one retry after a pin-access failure (``u_corr.issue_a[3]``), in
+30 minutes. The latest sink came 2.8 ps later after the route than the
+stage's estimate, and the earliest did not move, so the skew at SS ended
+at 40.2 ps. On the final database the clock check read 294.9 ps and
+40.0 ps at SS (184.1 ps and 27.4 ps at FF) and failed on the skew, by less
+than the 0.05 ps that its one decimal hides. The worst setup path there
+(+4.7 ps) launches at 292.3 ps and captures at 244.8 ps. Hold at FF ended
+at +4.9 ps in sign-off, above the first pass's +4.5 ps.

@@ -14,16 +14,16 @@ pvm,synth_cells,57847
 pvm,timed_endpoints,50019
 pvm,wire_length_um,333829
 pvm_l8,bench_cycles_per_sample,128
-pvm_l8,cell_area_um2,10541.1
+pvm_l8,cell_area_um2,10535.1
 pvm_l8,core_area_um2,23516.7
 pvm_l8,die_area_um2,24354.7
 pvm_l8,excepted_endpoints,1310
 pvm_l8,exceptions,7
-pvm_l8,hold_slack_ns,0.004505
+pvm_l8,hold_slack_ns,0.004858
 pvm_l8,max_delays_ns,27.278
 pvm_l8,period_ns,0.889
-pvm_l8,power_mw,106.158
-pvm_l8,setup_slack_ns,0.004706
+pvm_l8,power_mw,105.961
+pvm_l8,setup_slack_ns,0.004702
 pvm_l8,synth_cells,66485
 pvm_l8,timed_endpoints,53603
-pvm_l8,wire_length_um,375266
+pvm_l8,wire_length_um,375343

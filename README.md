@@ -11,31 +11,40 @@ blocks come from the same RTL, model, testbench and flow.
 
 | Block | Lanes | Lags | Macros | Planned size (first synthesis) | State |
 | --- | --- | --- | --- | --- | --- |
-| `pvm` | 6 | 768 | 8 | 57,847 cells | release 1.0, signed off |
-| `pvm_l8` | 8 | 1,024 | 9 | 66,485 cells | first full pass, RTL frozen, not signed off |
+| `pvm` | 6 | 768 | 8 | 57,847 cells | release 2.0 (as released in 1.0), signed off; clock tree plan open |
+| `pvm_l8` | 8 | 1,024 | 9 | 66,485 cells | release 2.0, signed off; clock tree skew open by under 0.05 ps |
 
 `make` builds `pvm` by default and `pvm_l8` with `DESIGN=pvm_l8`, each in
-`build/DESIGN/` with its own sign-off configuration, `signoff/DESIGN.toml`.
+`build/DESIGN/` with its own sign-off configuration, `signoff/DESIGN.toml`,
+and hand-off views in `views/` (`pvm`) and `views/pvm_l8/`.
 
-![final layout](runs/pvm_final.png)
+Release 2.0 is commit d1e7263 (release note *Emerita-PVM release 2.0* in
+`doc/`). Both blocks were built side by side from a fresh clone of that
+commit, each with an empty build folder and an empty home folder at 8
+threads: `make signoff` and then `signoff run signoff/DESIGN.toml
+--release` for each (run record *Release 2.0 build* in `runs/`). No database
+or stage was taken from another run. Every figure in the two tables below
+comes from that build; `runs/signoff.csv` holds sign-off's figures. Rows
+marked "own check" come from the project's checks in the same `make
+signoff`.
+
+![pvm_l8, final layout](runs/pvm_l8_final.png)
 
 ## Targets and results of `pvm`
 
-Every figure below comes from the release build of release 1.0 (the run
-record *Release 1.0 build* in `runs/`): a fresh clone of 4f552a7 with an empty
-build folder and an empty home folder at 8 threads, which ran `make
-signoff` from synthesis to GDS with no database taken from another run, and
-then `make views` and `signoff run signoff/pvm.toml --release`. Its
-`signoff run signoff/pvm.toml --record` ended SIGNOFF PASS, and
-`runs/signoff.csv` holds its figures. Rows marked "own check" come from the
-project's checks in the same `make signoff`.
+The release 2.0 build of `pvm` wrote its synthesized and final netlists
+and its DEF byte for byte equal to release 1.0's (commit 4f552a7), and
+its sign-off figures equal release 1.0's (86 of 87, the RTL simulation's
+run time aside). `make signoff` ended SIGNOFF PASS with 29 checks, and
+`signoff run signoff/pvm.toml --release` SIGNOFF PASS with 30, `rebuilt`
+and `record` among them. The table is therefore release 1.0's.
 
-| Target | Specification | Measured (release build, 4f552a7) | Source | State |
+| Target | Specification | Measured (release 2.0 build, d1e7263) | Source | State |
 | --- | --- | --- | --- | --- |
 | `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +239.7 ps at TT, +363.3 ps at FF | sign-off | met |
 | Hold, every mode and corner | no violation | +9.6 ps (FF) | sign-off | met |
 | `pclk` and shift | 5 ns, 10 ns | shift setup +5.42 ns at SS | sign-off | met |
-| `scan_en` in shift | timed at 10 ns, 30% outside | setup +5,800.9 ps at SS, hold +26.1 ps at FF | own check (`make scan-en-timing`) | met |
+| `scan_en` in shift | timed at 10 ns, 30% outside | setup +5,800.9 ps at SS, hold +26.1 ps at FF | own check (`make scan-en-timing`), on the release 1.0 build, whose final netlist and DEF this build repeats | met |
 | Slew, capacitance | Liberty and SDC limits | no violation | sign-off | met |
 | Static IR drop | 2% per rail | 0.90% | sign-off | met |
 | Final netlist against the RTL | proved | passed; 164 of 30,218 compare points rest on 20,000 random cycles, not on a proof | sign-off | met |
@@ -59,33 +68,30 @@ project's checks in the same `make signoff`.
 
 ## Targets and results of `pvm_l8`
 
-Every figure below comes from the first full pass of `pvm_l8` (the run
-record *First full pass of pvm_l8* in `runs/`): RTL of f959821, flow of
-176c48a, 8 threads, then `make signoff DESIGN=pvm_l8`, whose `signoff run
-signoff/pvm_l8.toml --record` ended SIGNOFF PASS with 28 checks passed and
-whose own checks all passed (10 of 10). Its figures are in
-`runs/signoff.csv`. The pass was built in the working build folder, not a
-fresh clone, and its balance stage ran by hand from a clean worktree of
-176c48a.
-
-| Target | Specification | Measured (first pass of `pvm_l8`) | Source | State |
+| Target | Specification | Measured (release 2.0 build, d1e7263) | Source | State |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +254.8 ps at TT, +384.8 ps at FF | sign-off | met |
-| Hold, every mode and corner | no violation | +4.5 ps (FF) | sign-off | met |
-| `pclk` and shift | 5 ns, 10 ns | shift setup +5.68 ns at SS | sign-off | met |
-| Static IR drop | 2% per rail | 1.41% | sign-off | met |
+| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +250.9 ps at TT, +384.2 ps at FF | sign-off | met |
+| Hold, every mode and corner | no violation | +4.9 ps (FF) | sign-off | met |
+| `pclk` and shift | 5 ns, 10 ns | shift setup +5.64 ns at SS | sign-off | met |
+| Slew, capacitance | Liberty and SDC limits | no violation | sign-off | met |
+| Static IR drop | 2% per rail | 1.41% (`VSS`), 1.24% (`VDD`) | sign-off | met |
+| Final netlist against the RTL | proved | passed | sign-off | met |
 | DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off | met |
 | Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
-| Power (workload, TT) | reported | 106.16 mW, 1.21 mW leakage | sign-off | reported |
-| Cell count | 8 lanes planned | 66,485 synthesized (its planned size), 75,258 in the final netlist | sign-off, own check (`make vt-mix`) | reported |
-| Outline | 4:1 die, fixed at RTL freeze | core 309.96 x 75.87 µm, die 312.12 x 78.03 µm (24,354.7 µm²), 61.7% utilization | sign-off | met, frozen at f959821 |
-| Pins | `cr_*` and zone 1 as in `pvm`, every pin planned | passed | own check (`make check-floorplan DESIGN=pvm_l8`) | met |
-| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 292.6 ps, 38.2 ps at SS; 182.5 ps, 27.2 ps at FF | own check (`make clock-check`) | met |
-| Worst setup path's clocks | reported (design review R18) | launch 299.3 ps, capture 259.2 ps at SS | own check (`make clock-check`) | reported |
+| Power (workload, TT) | reported | 105.96 mW, 1.21 mW leakage | sign-off | reported |
+| Cell count | 8 lanes planned | 66,485 synthesized (its planned size), 75,253 in the final netlist | sign-off | reported |
+| Outline | 4:1 die, fixed at RTL freeze | core 309.96 x 75.87 µm, die 312.12 x 78.03 µm (24,354.7 µm²), 61.7% utilization | sign-off (locked goal `die_area_um2`) | met |
+| Pins | `cr_*`, APB group and zone 1 as in `pvm`, every pin planned | 242 signal pins at their planned positions; `cr_*` pins and zone 1 at the positions of `pvm` | own check (`make check-floorplan DESIGN=pvm_l8`) | met |
+| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 294.9 ps insertion, 40.0 ps skew at SS; 184.1 ps, 27.4 ps at FF | own check (`make clock-check`) | open (skew over 40 ps by under 0.05 ps) |
+| Worst setup path's clocks | reported (design review R18) | +4.7 ps, launch 292.3 ps, capture 244.8 ps at SS | own check (`make clock-check`) | reported |
+| Port skew | 5% of the period or 30 ps | 19.3 ps at SS | sign-off | met |
 | SLVT share | at most 25% | 2.5% | own check (`make vt-mix`) | met |
-| RVT share | at least 35% | 88.5% | own check (`make vt-mix`) | met |
-| Leakage recovery | reported by flavour | 19,243 cells moved toward RVT; standard-cell leakage 63.0 µW at TT | own check (`make vt-leakage`) | met |
-| Hold buffers | reported | 2,213 after repair, 2,246 in the final netlist | own check (`make hold-census`) | reported |
+| RVT share | at least 35% | 88.4% | own check (`make vt-mix`) | met |
+| Leakage recovery, per-Vt report | reported by flavour | 19,183 cells moved toward RVT; standard-cell leakage 63.3 µW at TT | own check (`make vt-leakage`) | met |
+| Hold buffers | reported | 2,213 after repair, 2,245 in the final netlist | own check (`make hold-census`) | reported |
+| Hand-off views | flat timing within 10 ps (SS) and 6 ps (FF), pins as planned | every port path within 6.0 ps (SS) and 2.0 ps (FF) of flat timing; 242 pins at their planned positions; 6 of 6 committed views rebuilt equal | own check (`make views-check DESIGN=pvm_l8`), sign-off `rebuilt` | met |
+| Signal layers | M2 to M7 | no net above M7 | sign-off | met |
+| Testbench | every run passes | bench 15 of 15 items on the RTL, gatesim on the netlists passed | sign-off | met |
 | Coverage | 90% of lines and branches | 97.8%, 96.7% | sign-off | met |
 | Mutants | 85% of all, 70% in control | 27 of 30, 20 of 20 | sign-off | met, survivors listed |
 | Scan | full scan, chains by domain | 8 chains, 10,320 flops flushed | own check (`make scan-shift`) | met |
@@ -94,36 +100,46 @@ fresh clone, and its balance stage ran by hand from a clean worktree of
 
 `pvm_l8` is the requirements' eight-lane configuration: 1,024 lags, five
 accumulator macros and nine macros in all, with the ports, clocks, modes,
-budgets and targets of `pvm`. Its RTL froze at f959821 with the die above.
-The first full pass met every target and signed off with SIGNOFF PASS, and
-nothing of `pvm_l8` stands in `signoff/pending`. The pass is a first pass,
-not a release: it ran in the working build folder rather than a fresh
-clone, `pvm_l8` has no hand-off views yet (`make views` writes those of
-`pvm`), and the locked limits of `pvm_l8` do not yet hold its outline,
-which joins them now that the RTL is frozen. The balance stage's
-smaller-leaf-driver step replaces nothing in 176c48a (see the run record);
-its correction is kept in `runs/` for the next pass. Hold at FF has 4.5 ps,
-less than the 9.6 ps of `pvm`.
+budgets and targets of `pvm`. Its RTL froze at f959821 with the die above,
+which its locked limits now hold. In the release 2.0 build, `signoff run --record` ended SIGNOFF PASS with
+29 checks and `signoff run --release` SIGNOFF PASS with 30, `rebuilt` (6 of
+6 views) and `record` among them; of the project's own checks 11 passed and
+the clock check failed.
+Its hand-off views are in `views/pvm_l8/`, and *Integration* gives its
+outline, pins, macros, identification value, power and drop.
+
+The one open item is the clock tree's skew: the clock check read 40.0 ps
+at SS against the plan's 40 ps, over it by less than 0.05 ps (row
+`clock-check-pvm_l8` in `signoff/pending`). The balance stage, now
+corrected (run record *Balance stage of pvm_l8, corrected*), estimated
+37.4 ps before its detailed route, and the latest sink then came 2.8 ps
+later while the earliest sinks, whose paths have no hold margin for a later
+clock, stayed. Sign-off's clock checks (reach, port skew, clock slew)
+passed, and timing closes with this tree.
+
+Hold at FF has 4.9 ps, against 9.6 ps in `pvm`. The static drop is 1.41%,
+against 0.90% in `pvm`, within the 2% limit; the chip grid's own drop adds
+to it (see *Integration*). Placement now moves a synthesized buffer that is
+a port's only load to its pin when it stands more than 10 µm away: the
+buffer of `apb_paddr[5]` stood 65 µm from its pin and the view check failed
+on that input's slew. In `pvm` no such buffer is that far, and nothing
+moved. The balance stage's give-back follows the clock pins of a path's own
+registers, not the register that an input's budget refers to, so speeding a
+branch can take hold margin from input paths that it does not touch (a
+weakness listed in the run record).
 
 ## Status of `pvm`
 
-`pvm` was built again from the commits that added `pvm_l8` (fresh clone,
-`make signoff` finishing at c39db18; record *pvm rebuilt with the
-derivative* in `runs/`): its netlists and DEF equal release 1.0's, sign-off
-ended SIGNOFF PASS with 29 checks and every figure equal to the table's,
-and only the stamp line of its committed views moved.
+`pvm` is as released in 1.0. The release 2.0 build wrote its final netlist
+and DEF byte for byte equal to release 1.0's, although the ECO stage now
+takes its detailed route from `flow/routed.tcl` and placement carries the
+port-buffer rule above, which moved nothing in `pvm`. Sign-off ended SIGNOFF PASS in `make signoff` (29 checks) and with `--release` (30 checks). Its
+committed views were stamped again with 6bbc509, the last commit that
+changed the flow's inputs; only that line moved. The clock check fails as
+released (302.7 ps and 50.7 ps at SS), and its row in `signoff/pending`
+stands.
 
-Release 1.0, commit 4f552a7; see the release note, *Emerita-PVM release
-1.0*, in `doc/`. The release build ended SIGNOFF PASS with 29 checks passed,
-among them the committed hand-off views in `views/`, each equal to the one
-the build wrote (`[[rebuilt]]`). Setup is +4.7 ps at SS and hold +9.6 ps at
-FF. `signoff run signoff/pvm.toml --release` in the same build ended SIGNOFF
-PASS as well, with 30 checks passed, `record` included. Of the project's own
-checks, every one passed but the clock check, which reads the plan's
-figures: that is the one row in `signoff/pending`, and the release's one
-open item. The leakage stage closed the −1.0 ps that the ECO left on its
-extracted wires by moving one capturing clock leaf buffer from LVT to RVT,
-and then moved cells toward RVT by setup slack.
+Release 1.0 was commit 4f552a7 (release note *Emerita-PVM release 1.0*).
 
 The closure pass changed the RTL after the freeze at ec57be3, a second
 time (see *Specification*, section RTL freeze): the core's record of both slots
@@ -167,7 +183,7 @@ only.
 | `signoff/` | Sign-off configuration, the specification's locked limits, open items |
 | `doc/` | Specification, interface, numerics, constraints, verification, design review, integration notes, release note |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `views/` | The committed hand-off views (LEF, SS and FF Liberty, mode SDC files, per-Vt report), written by `make views` and compared by sign-off with each rebuild |
+| `views/` | The committed hand-off views of `pvm`, and of `pvm_l8` in `views/pvm_l8/` (LEF, SS and FF Liberty, mode SDC files, per-Vt report), written by `make views` and compared by sign-off with each rebuild |
 
 ## Tools
 
@@ -191,23 +207,24 @@ in turn (`pvm`, then `pvm_l8`), it runs `signoff run signoff/DESIGN.toml
 floorplan and scan check on the placed design (`scripts/check_floorplan.tcl`,
 which for `pvm_l8` also holds the `cr_*` pins and zone 1 to the positions of
 `pvm`), and `signoff run --early` on the placed database. It ends with one
-line, `ci: N passed, N failed`. From a fresh clone it took 16.5 minutes
-(commit 37e3f57, 8 of 8 steps passed).
+line, `ci: N passed, N failed`. From a fresh clone of the release commit
+d1e7263 with an empty home folder, `.ci/run` ended `ci: 8 passed, 0 failed`
+in 20.7 minutes, beside the release build. Later commits changed only
+documents and run records.
 
     make signoff
     make signoff DESIGN=pvm_l8
 
 rebuilds one block from a clean checkout to GDS (about two hours on 8
-threads), writes the hand-off views of `pvm` (`make views`; `pvm_l8` has no
-views yet), runs `signoff run signoff/DESIGN.toml --record` in every mode at
+threads), writes the block's hand-off views (`make views`), runs `signoff run signoff/DESIGN.toml --record` in every mode at
 every corner, and then the project's own checks: the scan shift through
 every chain (`make scan-shift`), the four-state check, the floorplan, pin
 and scan check on the final database, the Vt mix (`make vt-mix`), the
 per-Vt cell count and leakage (`make vt-leakage`), the clock tree's
 insertion and skew at SS and FF with the clock arrivals of the worst setup
 path (`make clock-check`), the hold buffers by kind after repair and on the
-final database (`make hold-census`), and, for `pvm`, the views against flat
-timing and the pin plan (`make views-check`). It ends with one line,
+final database (`make hold-census`), and the views against flat timing and
+the pin plan (`make views-check`). It ends with one line,
 `signoff DESIGN: N passed, N failed`. Each stage keeps its database under
 `build/DESIGN/` (synthesis, floorplan, pdn, place_global, place, cts,
 repair, route_global, route, eco, leakage, final), and `make image` draws
@@ -220,6 +237,7 @@ scan-en-timing` reports the worst `scan_en` paths in shift on the final
 database.
 
     tests/views/faults.sh build/pvm/views build/views-faults
+    DESIGN=pvm_l8 tests/views/faults.sh build/pvm_l8/views build/views-faults-l8
 
 runs the view check and the LEF check on damaged copies of the views that
 `make views` wrote (a removed arc, shifted arcs, the models without their
