@@ -210,7 +210,7 @@ which for `pvm_l8` also holds the `cr_*` pins and zone 1 to the positions of
 line, `ci: N passed, N failed`. From a fresh clone of the release commit
 d1e7263 with an empty home folder, `.ci/run` ended `ci: 8 passed, 0 failed`
 in 20.7 minutes, beside the release build. Later commits changed only
-documents and run records.
+documents, run records and the reason text of a row in `signoff/pending`.
 
     make signoff
     make signoff DESIGN=pvm_l8
