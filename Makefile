@@ -20,7 +20,7 @@ OPENROAD = openroad -no_init -exit
 RTL = $(sort $(wildcard rtl/*.sv rtl/*.svh))
 FLOW_COMMON = flow/settings.tcl flow/load.tcl $(wildcard flow/$(DESIGN).tcl)
 
-.PHONY: ci synth floorplan pdn place_global place cts repair route_global route balance eco leakage final gds signoff ci-flow check-floorplan early image clean-flow
+.PHONY: ci synth floorplan pdn place_global place cts repair route_global route balance trim eco leakage final gds signoff ci-flow check-floorplan early image clean-flow
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -32,6 +32,7 @@ repair: $(BUILD_DIR)/repair.odb
 route_global: $(BUILD_DIR)/route_global.odb
 route: $(BUILD_DIR)/route.odb
 balance: $(BUILD_DIR)/balance.odb
+trim: $(BUILD_DIR)/trim.odb
 eco: $(BUILD_DIR)/eco.odb
 leakage: $(BUILD_DIR)/leakage.odb
 final: $(BUILD_DIR)/final.odb
@@ -65,15 +66,19 @@ $(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/repair.odb flow/route_global.tcl flo
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route_global.odb flow/route.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
 
-# pvm_l8 balances its clock leaves again on the routed database before the ECO
+# pvm_l8 balances its clock leaves again on the routed database before the
+# ECO, and trims the tree's flavours on the extracted wires after that
 ifeq ($(DESIGN),pvm_l8)
-ROUTED_STAGE = balance
+ROUTED_STAGE = trim
 else
 ROUTED_STAGE = route
 endif
 
-$(BUILD_DIR)/balance.odb: $(BUILD_DIR)/route.odb flow/clock_balance.tcl flow/routed.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+$(BUILD_DIR)/balance.odb: $(BUILD_DIR)/route.odb flow/clock_balance.tcl flow/clock_procs.tcl flow/routed.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/clock_balance.tcl 2>&1 | tee $(BUILD_DIR)/balance.log
+
+$(BUILD_DIR)/trim.odb: $(BUILD_DIR)/balance.odb flow/clock_trim.tcl flow/clock_procs.tcl flow/routed.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+	$(OPENROAD) flow/clock_trim.tcl 2>&1 | tee $(BUILD_DIR)/trim.log
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/eco.tcl flow/routed.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
