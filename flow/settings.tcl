@@ -137,7 +137,7 @@ if {[info exists ::env(CTS_OPTIONS)]} {
   set cts_options $::env(CTS_OPTIONS)
 }
 # stages whose database holds a built clock tree
-set tree_stages {cts repair route_global route balance eco leakage final}
+set tree_stages {cts repair route_global route balance trim eco leakage final}
 # the stage that the ECO starts from
 set routed_stage route
 set route_adjustment 0.25
