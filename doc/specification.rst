@@ -1209,6 +1209,18 @@ is not counted. The report ``balance.rpt`` lists each edit that was kept,
 with the earliest and latest sink below it at SS before and after the
 stage.
 
+The balance stage judges its edits on estimated wires for the cells that it
+adds or resizes, and their detailed route moves some sinks by a few ps. The
+stage ``trim`` (``flow/clock_trim.tcl``) follows it on the extracted wires
+and changes only the threshold flavour of tree cells, in place, so no wire
+changes and the timing that it judges is the routed one. While the skew at
+SS is over 36 ps, the lowest node of a branch with sinks past the window
+takes the faster flavour (LVT to SLVT) and an early leaf driver the slower
+one (LVT to RVT), each under the balance stage's guards and give-back rules.
+Its report ``trim.rpt`` lists each swap with the earliest and latest sink
+below it before and after. The leakage stage leaves tree cells at their
+flavour.
+
 The give-back follows the clock pins of a path's registers only. An input's
 budget refers to the earliest register clock at its corner, so a branch that
 is sped up can bring every input's data sooner and take hold margin from
