@@ -14,9 +14,11 @@ from its own final database and ended SIGNOFF PASS, and then ``make
 views``. The views that a
 rebuild writes are the reference for the chip; sign-off compares the
 committed copies in ``views/`` with them. The release 2.0 build (commit
-d1e7263, run record *Release 2.0 build*) wrote the final netlist and DEF of
+d1e7263, run record *Release 2.0 build*) and the release 2.1 build (commit
+afce55d, run record *Release 2.1 build*) wrote the final netlist and DEF of
 ``pvm`` byte for byte again, and views that differ from release 1.0's only
-in the stamp line, so the figures of ``pvm`` hold for release 2.0. The last
+in the stamp line, so the figures of ``pvm`` hold for releases 2.0 and
+2.1. The last
 section gives ``pvm_l8``.
 
 Hand-off files
@@ -668,7 +670,7 @@ DESIGN=pvm_l8`` write and check them as described above for ``pvm``; the
 check's wrapper is ``scripts/pvm_wrapper.v`` with the cell ``pvm_l8`` in
 place of ``pvm``. Ports, clocks, modes, budgets, resets and the limits of
 the models are those of ``pvm``. Every figure in this section comes from the
-release 2.0 build of ``pvm_l8`` (run record *Release 2.0 build*).
+release 2.1 build of ``pvm_l8`` (run record *Release 2.1 build*).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -740,11 +742,11 @@ The grid is that of ``pvm`` over the longer outline: 29 ``VDD`` and 29
 block's supply pins. The abstract obstructs M1 to M9 over the core.
 
 Sign-off's static analysis, with ideal supplies on every M9 strap and the
-workload's power at TT (105.96 mW), read a worst drop of 1.24% (8.71 mV) on
+workload's power at TT (105.95 mW), read a worst drop of 1.24% (8.71 mV) on
 ``VDD`` and 1.41% (9.84 mV) on ``VSS``, both at the clock buffer
 ``clkbal_0_7015829`` near the north-east end of the macro row, against 2%.
 ``scripts/strap_current.py`` on that analysis's segment currents gives
-151.37 mA into ``VDD`` and out of ``VSS``. The most loaded straps are the
+151.36 mA into ``VDD`` and out of ``VSS``. The most loaded straps are the
 ``VDD`` strap at x = 187.9 µm (16.0 mA) and the ``VSS`` strap at
 x = 185.9 µm (14.3 mA), and 5 ``VDD`` and 6 ``VSS`` straps carry under
 0.5 mA each, so the chip's bumps or straps should not be placed for an even
@@ -757,14 +759,14 @@ of ``pvm_l8`` and 1.10% on the way to those of ``pvm``.
 Clocks and views
 ~~~~~~~~~~~~~~~~
 
-The clock check on the final database read ``clk_core`` at 294.9 ps of
-insertion and 40.0 ps of skew at SS (184.1 ps and 27.4 ps at FF), and
-``pclk`` at 126.7 ps and 8.8 ps (78.7 ps and 7.7 ps). The ``clk_core`` skew
-is over the plan's 40 ps by less than 0.05 ps, an open item of the block.
+The clock check on the final database read ``clk_core`` at 292.4 ps of
+insertion and 33.5 ps of skew at SS (183.0 ps and 25.2 ps at FF), and
+``pclk`` at 126.7 ps and 8.8 ps (78.7 ps and 7.7 ps), inside the plan's
+300 ps and 40 ps.
 The clock pin stands under the trunk's root in the middle of the south
 edge, at x = 156.060 µm. The budgets count from the mean clock arrival at
 the registers, as in ``pvm``, so the chip's tree should reach ``clk_core``
-about 275.5 ps (SS) ahead of the registers that exchange data with
+about 275.6 ps (SS) ahead of the registers that exchange data with
 the block.
 
 The view check (``make views-check DESIGN=pvm_l8``) on the release build's
@@ -774,6 +776,5 @@ at ``scan_out[0]``) and within 2.0 ps at FF, against 10 ps and 6 ps, and
 the largest input-pin slew was 31.2 ps at SS and 13.8 ps at FF (both at
 ``pclk``). The LEF check passed with 242 signal pins at their planned
 positions and 29 ``VDD`` and 29 ``VSS`` straps. ``tests/views/faults.sh``
-with ``DESIGN=pvm_l8`` passed on the views of clone-XL, which the release
-build wrote again byte for byte: each damaged model and abstract failed its
-check, and the undamaged abstract passed.
+with ``DESIGN=pvm_l8`` passed on the release build's views: each damaged
+model and abstract failed its check, and the undamaged abstract passed.

@@ -285,13 +285,47 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - clean
      - 10,535.1
      - 61.7%
+   * - trim-trial pvm_l8
+     - 4015e78, on release-2.0 pvm_l8's balance stage
+     - final (ECO, leakage and final by hand, 4 threads)
+     - 75,253
+     - +4.7
+     - 0
+     - +4.0 (trim stage)
+     - none
+     - not checked
+     - 10,535.1
+     - 61.7%
+   * - release-2.1 pvm
+     - afce55d
+     - sign-off (PASS)
+     - 66,679
+     - +4.7
+     - 0
+     - +9.6
+     - none
+     - clean
+     - 9,448.9
+     - 61.8%
+   * - release-2.1 pvm_l8
+     - afce55d
+     - sign-off (PASS)
+     - 75,253
+     - +4.7
+     - 0
+     - +5.4
+     - none
+     - clean
+     - 10,535.1
+     - 61.7%
 
 Rows from tree-balanced on use propagated clocks. The scout, clone-1 and
 clone-2 timing is the flow's own after extraction in the final stage;
 sign-off read −6.5 ps for clone-1, −8.1 ps for clone-2 and +3.7 ps for
-clone-3. The clone-4, clone-Y, clone-D, clone-G, clone-H, release 1.0 and release 2.0 setup and hold
-figures are sign-off's; clone-E's are the flow's own after detailed routing.
-Sign-off's figures for the release 2.0 build of both blocks are in
+clone-3. The clone-4, clone-Y, clone-D, clone-G, clone-H, release 1.0, release 2.0 and release 2.1 setup and hold
+figures are sign-off's; clone-E's are the flow's own after detailed routing,
+and the trim trial's the final stage's own setup and the trim stage's hold.
+Sign-off's figures for the release 2.1 build of both blocks are in
 ``signoff.csv`` (those of ``pvm`` equal release 1.0's and clone-H's); the
 others' are in their records.
 
@@ -314,10 +348,12 @@ Records
 * ``2026-12-24-l8-first-pass.rst``: the first full pass of ``pvm_l8`` (*First full pass of pvm_l8*), with its placed worst path ``2026-12-24-l8-placed-setup-ss.txt``; ``2026-12-24-clock-balance-next.patch`` is the correction of its clock balance stage that the pass did not use.
 * ``2026-12-24-l8-balance.rst``: the corrected balance stage of ``pvm_l8`` (*Balance stage of pvm_l8, corrected*), its trial on the first pass's routed database (report ``2026-12-24-l8-balance-trial.txt``) and its result in the release build.
 * ``2026-12-25-release-2.rst``: the release 2.0 build of both blocks (*Release 2.0 build*), with the worst-path excerpts of ``pvm_l8``, ``2026-12-25-release-l8-setup-ss.txt`` and ``2026-12-25-release-l8-hold-ff.txt``.
+* ``2026-12-25-l8-trim.rst``: the flavour trim of ``pvm_l8``'s clock tree (*Flavour trim of pvm_l8's clock tree*), what limited the skew of release 2.0, and the trial on its balanced database (report ``2026-12-25-l8-trim-trial.txt``).
+* ``2026-12-25-release-2.1.rst``: the release 2.1 build of both blocks (*Release 2.1 build*), with the worst-path excerpts of ``pvm_l8``, ``2026-12-25-release-2.1-l8-setup-ss.txt`` and ``2026-12-25-release-2.1-l8-hold-ff.txt``.
 
 ``pvm_final.png`` is the final database of the release 1.0 build drawn by
 ``flow/image.tcl`` and ``flow/image.py`` as ``make image`` does, 1,600
-pixels wide, in the same colours; it equals clone-H's picture byte for byte. ``pvm_l8_placed.png`` and ``pvm_l8_first_pass.png`` are the placed and final databases of ``pvm_l8``'s first pass, and ``pvm_l8_final.png`` the final database of its release 2.0 build, drawn the same way 1,600 pixels wide. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
+pixels wide, in the same colours; it equals clone-H's picture byte for byte. ``pvm_l8_placed.png`` and ``pvm_l8_first_pass.png`` are the placed and final databases of ``pvm_l8``'s first pass, and ``pvm_l8_final.png`` the final database of its release 2.0 build, drawn the same way 1,600 pixels wide (the release 2.1 build draws it byte for byte again, since the trim moves no cell). ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
 dark blue, front end B cyan, bank green, statistics orange, correlator red,
 register file purple, macros grey, M9 straps yellow.

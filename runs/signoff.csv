@@ -19,10 +19,10 @@ pvm_l8,core_area_um2,23516.7
 pvm_l8,die_area_um2,24354.7
 pvm_l8,excepted_endpoints,1310
 pvm_l8,exceptions,7
-pvm_l8,hold_slack_ns,0.004858
+pvm_l8,hold_slack_ns,0.005407
 pvm_l8,max_delays_ns,27.278
 pvm_l8,period_ns,0.889
-pvm_l8,power_mw,105.961
+pvm_l8,power_mw,105.952
 pvm_l8,setup_slack_ns,0.004702
 pvm_l8,synth_cells,66485
 pvm_l8,timed_endpoints,53603

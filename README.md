@@ -11,18 +11,18 @@ blocks come from the same RTL, model, testbench and flow.
 
 | Block | Lanes | Lags | Macros | Planned size (first synthesis) | State |
 | --- | --- | --- | --- | --- | --- |
-| `pvm` | 6 | 768 | 8 | 57,847 cells | release 2.0 (as released in 1.0), signed off; clock tree plan open |
-| `pvm_l8` | 8 | 1,024 | 9 | 66,485 cells | release 2.0, signed off; clock tree skew open by under 0.05 ps |
+| `pvm` | 6 | 768 | 8 | 57,847 cells | release 2.1 (as released in 1.0), signed off; clock tree plan open |
+| `pvm_l8` | 8 | 1,024 | 9 | 66,485 cells | release 2.1, signed off; every own check passes |
 
 `make` builds `pvm` by default and `pvm_l8` with `DESIGN=pvm_l8`, each in
 `build/DESIGN/` with its own sign-off configuration, `signoff/DESIGN.toml`,
 and hand-off views in `views/` (`pvm`) and `views/pvm_l8/`.
 
-Release 2.0 is commit d1e7263 (release note *Emerita-PVM release 2.0* in
+Release 2.1 is commit afce55d (release note *Emerita-PVM release 2.1* in
 `doc/`). Both blocks were built side by side from a fresh clone of that
 commit, each with an empty build folder and an empty home folder at 8
 threads: `make signoff` and then `signoff run signoff/DESIGN.toml
---release` for each (run record *Release 2.0 build* in `runs/`). No database
+--release` for each (run record *Release 2.1 build* in `runs/`). No database
 or stage was taken from another run. Every figure in the two tables below
 comes from that build; `runs/signoff.csv` holds sign-off's figures. Rows
 marked "own check" come from the project's checks in the same `make
@@ -32,14 +32,14 @@ signoff`.
 
 ## Targets and results of `pvm`
 
-The release 2.0 build of `pvm` wrote its synthesized and final netlists
+The release 2.1 build of `pvm` wrote its synthesized and final netlists
 and its DEF byte for byte equal to release 1.0's (commit 4f552a7), and
-its sign-off figures equal release 1.0's (86 of 87, the RTL simulation's
-run time aside). `make signoff` ended SIGNOFF PASS with 29 checks, and
+its sign-off figures equal release 1.0's and release 2.0's (86 of 87, the
+RTL simulation's run time aside). `make signoff` ended SIGNOFF PASS with 29 checks, and
 `signoff run signoff/pvm.toml --release` SIGNOFF PASS with 30, `rebuilt`
 and `record` among them. The table is therefore release 1.0's.
 
-| Target | Specification | Measured (release 2.0 build, d1e7263) | Source | State |
+| Target | Specification | Measured (release 2.1 build, afce55d) | Source | State |
 | --- | --- | --- | --- | --- |
 | `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +239.7 ps at TT, +363.3 ps at FF | sign-off | met |
 | Hold, every mode and corner | no violation | +9.6 ps (FF) | sign-off | met |
@@ -68,26 +68,26 @@ and `record` among them. The table is therefore release 1.0's.
 
 ## Targets and results of `pvm_l8`
 
-| Target | Specification | Measured (release 2.0 build, d1e7263) | Source | State |
+| Target | Specification | Measured (release 2.1 build, afce55d) | Source | State |
 | --- | --- | --- | --- | --- |
 | `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +250.9 ps at TT, +384.2 ps at FF | sign-off | met |
-| Hold, every mode and corner | no violation | +4.9 ps (FF) | sign-off | met |
+| Hold, every mode and corner | no violation | +5.4 ps (FF) | sign-off | met |
 | `pclk` and shift | 5 ns, 10 ns | shift setup +5.64 ns at SS | sign-off | met |
 | Slew, capacitance | Liberty and SDC limits | no violation | sign-off | met |
 | Static IR drop | 2% per rail | 1.41% (`VSS`), 1.24% (`VDD`) | sign-off | met |
 | Final netlist against the RTL | proved | passed | sign-off | met |
 | DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off | met |
 | Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
-| Power (workload, TT) | reported | 105.96 mW, 1.21 mW leakage | sign-off | reported |
+| Power (workload, TT) | reported | 105.95 mW, 1.21 mW leakage | sign-off | reported |
 | Cell count | 8 lanes planned | 66,485 synthesized (its planned size), 75,253 in the final netlist | sign-off | reported |
 | Outline | 4:1 die, fixed at RTL freeze | core 309.96 x 75.87 µm, die 312.12 x 78.03 µm (24,354.7 µm²), 61.7% utilization | sign-off (locked goal `die_area_um2`) | met |
 | Pins | `cr_*`, APB group and zone 1 as in `pvm`, every pin planned | 242 signal pins at their planned positions; `cr_*` pins and zone 1 at the positions of `pvm` | own check (`make check-floorplan DESIGN=pvm_l8`) | met |
-| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 294.9 ps insertion, 40.0 ps skew at SS; 184.1 ps, 27.4 ps at FF | own check (`make clock-check`) | open (skew over 40 ps by under 0.05 ps) |
+| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 292.4 ps insertion, 33.5 ps skew at SS; 183.0 ps, 25.2 ps at FF | own check (`make clock-check`) | met |
 | Worst setup path's clocks | reported (design review R18) | +4.7 ps, launch 292.3 ps, capture 244.8 ps at SS | own check (`make clock-check`) | reported |
-| Port skew | 5% of the period or 30 ps | 19.3 ps at SS | sign-off | met |
+| Port skew | 5% of the period or 30 ps | 16.8 ps at SS | sign-off | met |
 | SLVT share | at most 25% | 2.5% | own check (`make vt-mix`) | met |
 | RVT share | at least 35% | 88.4% | own check (`make vt-mix`) | met |
-| Leakage recovery, per-Vt report | reported by flavour | 19,183 cells moved toward RVT; standard-cell leakage 63.3 µW at TT | own check (`make vt-leakage`) | met |
+| Leakage recovery, per-Vt report | reported by flavour | 19,204 cells moved toward RVT; standard-cell leakage 63.3 µW at TT | own check (`make vt-leakage`) | met |
 | Hold buffers | reported | 2,213 after repair, 2,245 in the final netlist | own check (`make hold-census`) | reported |
 | Hand-off views | flat timing within 10 ps (SS) and 6 ps (FF), pins as planned | every port path within 6.0 ps (SS) and 2.0 ps (FF) of flat timing; 242 pins at their planned positions; 6 of 6 committed views rebuilt equal | own check (`make views-check DESIGN=pvm_l8`), sign-off `rebuilt` | met |
 | Signal layers | M2 to M7 | no net above M7 | sign-off | met |
@@ -101,45 +101,48 @@ and `record` among them. The table is therefore release 1.0's.
 `pvm_l8` is the requirements' eight-lane configuration: 1,024 lags, five
 accumulator macros and nine macros in all, with the ports, clocks, modes,
 budgets and targets of `pvm`. Its RTL froze at f959821 with the die above,
-which its locked limits now hold. In the release 2.0 build, `signoff run --record` ended SIGNOFF PASS with
-29 checks and `signoff run --release` SIGNOFF PASS with 30, `rebuilt` (6 of
-6 views) and `record` among them; of the project's own checks 11 passed and
-the clock check failed.
-Its hand-off views are in `views/pvm_l8/`, and *Integration* gives its
-outline, pins, macros, identification value, power and drop.
+which its locked limits now hold. In the release 2.1 build, `signoff run
+--record` ended SIGNOFF PASS with 29 checks and `signoff run --release`
+SIGNOFF PASS with 30, `rebuilt` (6 of 6 views) and `record` (16 of 16)
+among them, and all 12 of the project's own checks passed. Its hand-off
+views are in `views/pvm_l8/`, and *Integration* gives its outline, pins,
+macros, identification value, power and drop.
 
-The one open item is the clock tree's skew: the clock check read 40.0 ps
-at SS against the plan's 40 ps, over it by less than 0.05 ps (row
-`clock-check-pvm_l8` in `signoff/pending`). The balance stage, now
-corrected (run record *Balance stage of pvm_l8, corrected*), estimated
-37.4 ps before its detailed route, and the latest sink then came 2.8 ps
-later while the earliest sinks, whose paths have no hold margin for a later
-clock, stayed. Sign-off's clock checks (reach, port skew, clock slew)
-passed, and timing closes with this tree.
+Release 2.0 (d1e7263) left the clock check failing on 40.0 ps of skew at
+SS, 2.8 ps of it from the detailed route of the balance stage's new and
+resized cells, which that stage had judged on estimated wires. A trim stage
+now follows the balance stage on the extracted wires and swaps the
+threshold flavour of tree cells in place, so that no wire moves: in the
+release 2.1 build it made 19 swaps (6 late leaves to SLVT, 13 early leaf
+drivers to RVT, one of them the statistics SRAM's, whose single sink had
+been the earliest), and the clock check reads 292.4 ps and 33.5 ps at SS
+against 300 ps and 40 ps (run record *Flavour trim of pvm_l8's clock
+tree*). Setup stayed at +4.7 ps and hold at FF rose from +4.9 to +5.4 ps.
+The row `clock-check-pvm_l8` is gone from `signoff/pending`.
 
-Hold at FF has 4.9 ps, against 9.6 ps in `pvm`. The static drop is 1.41%,
+Hold at FF has 5.4 ps, against 9.6 ps in `pvm`. The static drop is 1.41%,
 against 0.90% in `pvm`, within the 2% limit; the chip grid's own drop adds
-to it (see *Integration*). Placement now moves a synthesized buffer that is
-a port's only load to its pin when it stands more than 10 µm away: the
+to it (see *Integration*). Placement moves a synthesized buffer that is a
+port's only load to its pin when it stands more than 10 µm away: the
 buffer of `apb_paddr[5]` stood 65 µm from its pin and the view check failed
 on that input's slew. In `pvm` no such buffer is that far, and nothing
-moved. The balance stage's give-back follows the clock pins of a path's own
-registers, not the register that an input's budget refers to, so speeding a
-branch can take hold margin from input paths that it does not touch (a
-weakness listed in the run record).
+moved. The balance and trim stages guard the paths that cross a moved
+subtree's boundary, not the register clock that an input's budget refers
+to, so a moved branch can take hold margin from input paths that it does
+not touch (a weakness listed in the run records).
 
 ## Status of `pvm`
 
-`pvm` is as released in 1.0. The release 2.0 build wrote its final netlist
-and DEF byte for byte equal to release 1.0's, although the ECO stage now
-takes its detailed route from `flow/routed.tcl` and placement carries the
-port-buffer rule above, which moved nothing in `pvm`. Sign-off ended SIGNOFF PASS in `make signoff` (29 checks) and with `--release` (30 checks). Its
-committed views were stamped again with 6bbc509, the last commit that
-changed the flow's inputs; only that line moved. The clock check fails as
-released (302.7 ps and 50.7 ps at SS), and its row in `signoff/pending`
-stands.
+`pvm` is as released in 1.0. The release 2.1 build wrote its synthesized
+and final netlists and its DEF byte for byte equal to release 1.0's; its
+flow runs neither the balance nor the trim stage, and the port-buffer rule
+above moved nothing in it. Sign-off ended SIGNOFF PASS in `make signoff`
+(29 checks) and with `--release` (30 checks). Its committed views were
+stamped again with 0d67f87, the last commit that changed the flow's inputs;
+only that line moved. The clock check fails as released (302.7 ps and
+50.7 ps at SS), and its row in `signoff/pending` stands.
 
-Release 1.0 was commit 4f552a7 (release note *Emerita-PVM release 1.0*).
+Release 2.0 was commit d1e7263 (release note *Emerita-PVM release 2.0*) and release 1.0 commit 4f552a7 (release note *Emerita-PVM release 1.0*).
 
 The closure pass changed the RTL after the freeze at ec57be3, a second
 time (see *Specification*, section RTL freeze): the core's record of both slots
@@ -208,9 +211,9 @@ floorplan and scan check on the placed design (`scripts/check_floorplan.tcl`,
 which for `pvm_l8` also holds the `cr_*` pins and zone 1 to the positions of
 `pvm`), and `signoff run --early` on the placed database. It ends with one
 line, `ci: N passed, N failed`. From a fresh clone of the release commit
-d1e7263 with an empty home folder, `.ci/run` ended `ci: 8 passed, 0 failed`
-in 20.7 minutes, beside the release build. Later commits changed only
-documents, run records and the reason text of a row in `signoff/pending`.
+afce55d with an empty home folder, `.ci/run` ended `ci: 8 passed, 0 failed`
+in 17.8 minutes, beside the release build. Later commits changed only
+documents and run records.
 
     make signoff
     make signoff DESIGN=pvm_l8
@@ -228,8 +231,10 @@ the pin plan (`make views-check`). It ends with one line,
 `signoff DESIGN: N passed, N failed`. Each stage keeps its database under
 `build/DESIGN/` (synthesis, floorplan, pdn, place_global, place, cts,
 repair, route_global, route, eco, leakage, final), and `make image` draws
-the final one. `pvm_l8` has one more stage, balance, between route and eco,
-which balances the clock leaves again on the routed wires. The
+the final one. `pvm_l8` has two more stages between route and eco: balance,
+which balances the clock leaves again on the routed wires, and trim, which
+swaps the threshold flavour of tree cells in place on the extracted wires
+while the skew at SS is over 36 ps. The
 leakage stage first swaps the paths under its setup margin to faster
 flavours in place, then moves cells toward RVT by setup slack on the routed
 database (see *Specification*, section Leakage recovery). `make
