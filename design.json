@@ -66,6 +66,7 @@
       "+test=reset_core",
       "+test=reset_pclk",
       "+test=reset_both",
+      "+test=reset_crossing",
       "+test=square",
       "+test=workload"
     ]

@@ -659,23 +659,20 @@ module pvm_corr #(
     end
   end
 
+  // The published peak crosses to pclk as held data, so a core reset must not
+  // change it while the pclk side may be loading its shadow: these registers
+  // have no reset and load only at the end of a search.
   pvm_clock_gate u_publish_gate (
     .clk         (clk),
-    .enable      (search_end || reset),
+    .enable      (search_end),
     .test_enable (scan_en),
     .gated_clk   (publish_clk)
   );
 
   always_ff @(posedge publish_clk) begin
-    if (reset) begin
-      peak_lag <= 10'd0;
-      peak_mag <= '0;
-      peak_window <= 32'd0;
-    end else begin
-      peak_lag <= candidate_wins ? candidate_lag : best_lag;
-      peak_mag <= candidate_wins ? candidate_magnitude : best_magnitude;
-      peak_window <= search_window;
-    end
+    peak_lag <= candidate_wins ? candidate_lag : best_lag;
+    peak_mag <= candidate_wins ? candidate_magnitude : best_magnitude;
+    peak_window <= search_window;
   end
 
   // events and counters

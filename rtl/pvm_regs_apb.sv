@@ -213,7 +213,8 @@ module pvm_regs_apb #(
   assign apb_pslverr = error_q && presetn;
   assign apb_prdata = presetn ? rdata_q : 32'd0;
 
-  // slot flags and release
+  // slot flags and release: the core's record of both slots restarts free on
+  // a reset of either side, so the flags clear while the core is seen in reset
   logic [1:0] slot_flags;
   logic [1:0] slot_release;
 
@@ -223,6 +224,8 @@ module pvm_regs_apb #(
     if (reset) begin
       slot_flags <= '0;
       release_toggle <= '0;
+    end else if (core_in_reset) begin
+      slot_flags <= '0;
     end else begin
       slot_flags <= (slot_flags & ~slot_release) | slot_event;
       release_toggle <= release_toggle ^ slot_release;
