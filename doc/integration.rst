@@ -268,9 +268,11 @@ cycles), and may be released at any time. Either reset may be applied
 alone:
 
 * ``rst_core_n`` alone clears the core and restarts its window count. The
-  ``pclk`` side keeps its registers; a core request that is waiting ends
-  with ``apb_pslverr``, slot flags that were set stay set, and the core's
-  record of both slots restarts free.
+  ``pclk`` side keeps its registers but the slot flags, which clear with
+  the core's record of both slots, so the frames in the slots are
+  discarded. A core request that is waiting ends with ``apb_pslverr``. The
+  last published peak stays readable, and a reset that meets a publish
+  never shows a cleared result as a new peak.
 * ``presetn`` alone clears the interrupt status and enable, the slot flags
   and the captured peak, and ends any APB transfer; ``apb_pready`` stays
   low during it. The core keeps running, drops any event that it has not
@@ -280,7 +282,7 @@ alone:
 
 The ``cr_*`` inputs are ignored while the core is in reset. The
 specification's section Resets gives every case; the testbench's runs
-``reset_core``, ``reset_pclk`` and ``reset_both`` cover them, on the RTL
+``reset_core``, ``reset_pclk``, ``reset_both`` and ``reset_crossing`` cover them, on the RTL
 and on both netlists.
 
 Vt mix and leakage

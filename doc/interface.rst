@@ -192,7 +192,8 @@ Register map
      - RO
      - pclk
      - 0
-     - Bit s: frame buffer slot s holds a frame that has not been released
+     - Bit s: frame buffer slot s holds a frame that has not been released.
+       Both bits clear on a reset of either side
    * - 0x010
      - ``SLOT_RELEASE``
      - WO
@@ -339,6 +340,14 @@ Requests that meet
      - A move that ends while the core sees the ``pclk`` side in reset, or
        in the 15 ``clk_core`` cycles after, sets no slot flag and is counted
        in ``FRAMES_DROPPED``. The slots are free for the next frames
+   * - ``rst_core_n`` pulse against a frame move
+     - The move sets no flag if the reset cuts it short, and its flag is
+       cleared with the other if it ended before. FRAME_READY may already
+       be set for it. Both slots are free for the next frames, and the
+       discarded frames are not counted
+   * - ``rst_core_n`` pulse against a peak publish
+     - ``PEAK_LAG`` and the captured values show either the published peak
+       or the previous one, never a cleared result
    * - Control write during a handshake
      - Cannot occur: the APB transfer of the write is the handshake, and a
        second transfer starts only after it ends

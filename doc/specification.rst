@@ -403,8 +403,8 @@ accumulators is a request to ``clk_core``, with ``apb_pready`` low until the
 core answers. The one state held on both sides is the record of which
 frame-buffer slots are filled: the slot flags on the ``pclk`` side and the
 core's own record, which decides whether a close may use a slot. Each side
-clears its copy when the ``pclk`` side is reset (see Resets), so the two
-agree after a reset of either.
+clears its copy on a reset of either side (see Resets), so the two agree
+after it.
 
 Request channel
 ~~~~~~~~~~~~~~~
@@ -426,6 +426,9 @@ Core events (slot filled, peak ready, frame dropped, event dropped,
 correlator pair dropped) cross as toggles into two-stage synchronizers on
 ``pclk``. The peak result crosses as held data qualified by the peak-ready
 toggle, and the ``pclk`` side loads it into a shadow register on the edge.
+The core's peak registers have no reset and change only when a search ends,
+so the shadow loads the peak of the frame that raised the toggle even when
+a core reset follows the publish.
 Reading ``PEAK_LAG`` copies the whole shadow into the registers that
 ``PEAK_MAG_LO``, ``PEAK_MAG_HI`` and ``PEAK_WINDOW`` return, so a read
 sequence never mixes two frames.
@@ -436,16 +439,26 @@ Resets
 ``rst_core_n`` and ``presetn`` are active low and asynchronous at the pins.
 Each enters a two-flop synchronizer in its own domain, and every other
 flip-flop resets synchronously, because ASAP7 has no scan flip-flop with an
-asynchronous reset. Every clock gate is enabled while its domain's reset is
-asserted, so gated banks reset too. Each side sees the other side's reset
+asynchronous reset. Every clock gate of a bank with a reset is enabled
+while its domain's reset is asserted, so gated banks reset too. Each side sees the other side's reset
 state through a two-flop synchronizer.
 
 A core reset alone clears every unit, the statistics and correlator
 controls, the counters, the first-term flags and the correlator, and
 restarts the window count. The ``pclk`` side keeps its registers. A core
 request that is waiting when the ``pclk`` side sees the core in reset, or
-that is made while it does, ends with ``apb_pslverr``. Slot flags that were
-set stay set, and the core's record of both slots restarts free.
+that is made while it does, ends with ``apb_pslverr``. The core's record of
+both slots restarts free, and the ``pclk`` side clears both slot flags
+while it sees the core in reset, so the frames in the slots are discarded
+without being counted. This holds whatever move the reset meets. A move
+that the reset cuts short sets no flag, and the flag of a move that ended
+just before the reset is cleared with the other, so a partly written slot
+is never flagged. Such a move may still have raised FRAME_READY, so
+software takes ``SLOT_STATUS`` as the record of filled slots. A release
+written while the ``pclk`` side sees the core in reset finds no flag and
+has no effect. The peak registers keep the last published peak, and the
+``pclk`` side keeps its shadow and captured peak, so ``PEAK_LAG`` never
+shows a peak that the reset cleared.
 
 A ``pclk`` reset alone clears the interrupt status and enable, the slot
 flags and the captured and shadow peak, and ends any transfer on the APB
