@@ -158,11 +158,10 @@ Crossings
 
 Every path between the clocks ends either at the first stage of a
 ``pvm_sync`` or at a register that takes data which its sender holds stable
-until a synchronized level or toggle selects it. No clock groups and no
-false path on a whole clock pair are used. Instead, every path between the
-clocks is bounded by one ``clk_core`` period with
-``set_max_delay -ignore_clock_latency``, and only the hold checks at the
-synchronizer inputs and at the capture registers of held data are removed.
+until a synchronized level or toggle selects it. Every path between the
+clocks is bounded by one clk_core period with set_max_delay
+-ignore_clock_latency, and hold is removed between the two clocks in both
+directions (see Exceptions).
 
 The bound keeps held data ahead of its qualifier. Held data is launched no
 later than its level or toggle. The receiver samples that signal in a first
@@ -205,10 +204,6 @@ also leaves most of a receiving period for the first stage to resolve.
    * - ``presetn``
      - ``u_pclk_reset``, ``u_regs.u_core.u_pclk_reset_sync``
      - reset
-
-The exceptions find these registers by their RTL names, which flat
-synthesis keeps with ``.`` between levels. A renamed register makes an
-exception match nothing, which sign-off reports.
 
 Exceptions
 ----------

@@ -732,9 +732,9 @@ The nine macros stand in one row along the north edge: the statistics SRAM
 (``fakeram7_128x64``), the frame buffer and the two history macros
 (``fakeram_256x64``), and five accumulator register files
 (``fakeregfile_128x64``), at the positions given in the specification's
-section on the floorplan of ``pvm_l8``. The ``ID`` register reads 0x50560400
-in ``pvm_l8`` and 0x50564D01 in ``pvm``, so that software can tell the
-blocks apart.
+section on the floorplan of ``pvm_l8``. The ``ID`` register gives the lag
+count, so that software can tell the blocks apart (*Emerita-PVM
+interface*, Register map).
 
 Power
 ~~~~~

@@ -137,7 +137,8 @@ APB transfers
 -------------
 
 Registers on the ``pclk`` side (0x000 to 0x03F) complete with no wait
-state. Every other address is served by the core, and ``apb_pready`` stays
+state. A ``pclk``-side read returns the value at the start of its access
+phase, and a write takes effect there. Every other address is served by the core, and ``apb_pready`` stays
 low until the core answers, typically 8 ``pclk`` cycles. Only one transfer is
 outstanding at a time, so two APB requests never meet. While ``presetn`` is
 low ``apb_pready`` is low.
@@ -171,9 +172,9 @@ Register map
      - ``ID``
      - RO
      - pclk
-     - 0x50564D01 (``pvm``), 0x50560400 (``pvm_l8``)
-     - Block identification. In ``pvm_l8`` bits 31 to 16 read 0x5056 and
-       bits 15 to 0 the lag count N
+     - See fields
+     - Block identification: 0x50564D01 when N is 768, otherwise 0x5056 in
+       bits 31 to 16 and N in bits 15 to 0
    * - 0x004
      - ``INT_STATUS``
      - RW1C
@@ -238,7 +239,9 @@ Register map
      - RW
      - core
      - 0
-     - Bit 0 ENABLE, bit 1 SINGLE
+     - Bit 0 ENABLE, bit 1 SINGLE. While ``CORR_STATUS.IDLE`` is clear, a
+       write changes ENABLE only, and SINGLE keeps the mode of the run.
+       Both bits keep the written values when a run ends
    * - 0x048
      - ``CORR_CFG``
      - RW
@@ -301,7 +304,8 @@ Register map
        0x3800 to 0x3FFF is unmapped. In ``pvm_l8`` the window 0x2000 to
        0x3FFF is fully mapped
 
-Counters are 32 bits and wrap. A ``STATS_CTRL`` or ``CORR_CTRL`` write
+Bits outside the listed fields read as zero and ignore writes. Counters
+are 32 bits and wrap. A ``STATS_CTRL`` or ``CORR_CTRL`` write
 completes when the core has taken the value. Reads of the core registers
 return the value at the time the core serves the request.
 
@@ -336,6 +340,8 @@ Requests that meet
        frame and counts it
    * - Release of a slot whose flag is clear
      - No effect, no error
+   * - Release at the edge that sets the slot's flag
+     - No effect. The flag stays set and the core keeps the slot
    * - ``presetn`` pulse against a frame move
      - A move that ends while the core sees the ``pclk`` side in reset, or
        in the 15 ``clk_core`` cycles after, sets no slot flag and is counted

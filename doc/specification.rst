@@ -235,7 +235,9 @@ A frame is L consecutive windows, with L from ``STATS_CTRL.LENGTH``. Values
 The first frame starts with the first window whose events follow the write
 that sets the enable, and frames then follow one another without gaps. L is
 read at the start of each frame. Clearing the enable ends accumulation at
-once and discards the open frame.
+once and discards the open frame. A frame stays open until the bank has
+delivered its last window's events, 63 ``clk_core`` cycles after the edge
+that registers that window's last pair.
 
 An event belongs to the frame that contains its window. The close of a frame
 is queued behind the events of its last window, so every event of the frame
@@ -353,7 +355,8 @@ Writing ``CORR_CTRL.ENABLE`` = 0 while a correlation runs stops it at the end
 of the frame in progress, after its last update has drained, so the
 accumulators then hold that whole frame. A single frame stops the same way.
 ``CORR_STATUS.IDLE`` is set when no correlation runs and no update is in
-flight.
+flight. PEAK_READY, not ``CORR_STATUS.IDLE``, shows that the last frame's
+peak has reached ``PEAK_LAG``.
 
 While the correlator is not idle, an accumulator read, a write to
 ``CORR_CFG`` and a write of ``CORR_CTRL`` with ENABLE = 1 end at once with
@@ -1092,11 +1095,11 @@ update as in ``pvm``.
 Identification
 ~~~~~~~~~~~~~~
 
-``ID`` keeps its released value 0x50564D01 in ``pvm``, so that software
-written for that block still matches it. In ``pvm_l8`` it reads 0x50560400,
-which is 0x5056 in bits 31 to 16 and the lag count (1,024 = 0x400) in bits
-15 to 0. The register file takes this value, and the end of the lag
-accumulator window, from its LAGS parameter (128 · LANES).
+``ID`` tells the blocks apart by their lag count, and keeps the value of
+the six-lane block, so that software written for it still matches (see
+*Emerita-PVM interface*, Register map). The register file takes the value,
+and the end of the lag accumulator window, from its LAGS parameter
+(128 · LANES).
 
 Size
 ~~~~
