@@ -62,7 +62,7 @@ reason = "held while the acknowledge level is high, and taken when the synchroni
 [[crossing]]
 scheme = "qualified"
 from = ["peak_lag", "peak_mag", "peak_window"]
-reason = "held from one peak to the next, and loaded into the shadow on the edge of the synchronized peak toggle"
+reason = "held from one peak to the next by registers without a reset, which load only at a search's end, and loaded into the shadow on the edge of the synchronized peak toggle"
 
 [power]
 workload = "test=workload"
