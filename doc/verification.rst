@@ -36,19 +36,16 @@ cases.
      - Define
      - Lanes
      - Lags
-     - ``ID``
    * - ``pvm``
      - ``design.json``
      - none
      - 6
      - 0 to 767
-     - 0x50564D01
    * - ``pvm_l8``
      - ``design_pvm_l8.json``
      - ``PVM_L8``
      - 8
      - 0 to 1,023
-     - 0x50560400
 
 Each block's function checks run the testbench on that block
 (``signoff run signoff/pvm.toml --only lock,design,bench,coverage,mutants``,
@@ -187,7 +184,8 @@ n ≡ 0 (mod 128).
    * - ``resets``
      - 0, part valid
      - 1,500
-     - ``reset_core``, ``reset_pclk``, ``reset_both``, ``corr_band``
+     - ``reset_core``, ``reset_pclk``, ``reset_both``, ``reset_crossing``,
+       ``corr_band``
    * - ``workload``
      - 0, full valid
      - 2,200
@@ -376,11 +374,12 @@ Every run is made on both blocks.
        the reset ends, with an error or its own data. In the first
        ``pclk`` cycle after the release the statistics enable is written
        (an error is accepted while the ``pclk`` side still sees the core in
-       reset, and the write is repeated). Then: slot flags kept, core
-       registers and counters at reset values, the captured peak kept, and
-       the first frame number 0 equal to the model started from zero. The
-       last reset is followed by a 130-window frame that holds the second
-       output of every band and by a single correlation frame.
+       reset, and the write is repeated). Then: both slot flags clear with
+       no release, core registers and counters at reset values, the
+       captured peak kept, and the first frame number 0 equal to the model
+       started from zero. The last reset is followed by a 130-window frame
+       that holds the second output of every band and by a single
+       correlation frame.
    * - ``reset_pclk``
      - After an odd number of slot fills, frame drops and peaks, with no
        traffic, ``presetn`` for 24 ns: the first read after it, then 20
@@ -418,6 +417,32 @@ Every run is made on both blocks.
        ``ID`` at the block's value in the first cycle after, every reset
        value, then the first frame and an 8-pair correlation frame equal to
        the model from zero.
+   * - ``reset_crossing``
+     - Core resets of 24 ns swept across a peak publish, then both slots
+       held across a core reset. In the first part the correlator runs
+       continuous one-pair frames of the undivided stream (S1), one peak
+       every 128 ``clk_core`` cycles, with only PEAK_READY enabled, so
+       ``irq`` rises when the ``pclk`` side loads a peak. Each of 44 points
+       starts a new correlation, waits for a rise of ``irq`` and places the
+       reset one window after it, offset by −22 ns to +6 ns in steps of
+       0.65 ns. After the reset a peak shown with PEAK_READY must be the
+       next frame's, equal to the testbench's own peak of that frame and
+       never lag 0, magnitude 0 and window 0. Without PEAK_READY the
+       previous peak must be shown unchanged. The run counts the outcomes
+       (loaded before the reset, in its first four ``clk_core`` cycles or
+       later, or the previous peak kept) and fails unless some peak was
+       loaded four or more ``clk_core`` cycles after ``rst_core_n`` fell,
+       when the core has already cleared its banks. In the second part
+       two-window frames fill both slots with no release and are disabled.
+       During the next core reset ``SLOT_STATUS`` is read at the fourth
+       ``pclk`` edge and must be 0, and it must stay 0 after a release
+       written at the sixth edge. ``FRAMES_CLOSED`` and ``FRAMES_DROPPED``
+       must then read 0. Two-window frames are enabled again with no
+       release. ``SLOT_STATUS`` must go from 0 to 1 and then 3, and words 0
+       and 100 of each held slot, read in turn until 8 windows after both
+       are full, must not change. Frames 0 and 1 must equal the model, and
+       ``FRAMES_CLOSED`` − ``FRAMES_DROPPED`` must be 2 with the later
+       closes dropped and FRAME_DROPPED raised.
    * - ``square``
      - ``square2`` and ``square16`` with 64-window frames: all bands
        bit-exact through the statistics, with S2 swinging between its
@@ -587,8 +612,8 @@ Review findings
        frame, all 768 or 1,024 of them
    * - D5
      - ``regs``, ``reset_both``, four-state check
-     - ``ID`` reads 0x50564D01 in ``pvm`` and 0x50560400 in ``pvm_l8``,
-       after power-up, with byte address bits set and in the first cycle
+     - ``ID`` reads the value of the block's lag count (*Emerita-PVM
+       interface*, Register map), after power-up, with byte address bits set and in the first cycle
        after each reset
    * - D6
      - ``corr_stop``

@@ -259,6 +259,15 @@ module pvm_tb;
     end
   end
 
+  // interrupt rises, which time the shadow loads while only PEAK_READY is enabled
+  int  irq_rises     = 0;
+  real irq_rise_time = 0.0;
+
+  always @(posedge irq) begin
+    irq_rises = irq_rises + 1;
+    irq_rise_time = $realtime;
+  end
+
   // APB master outputs, put on the ports at the falling edge of pclk
   logic        psel_next    = 0;
   logic        penable_next = 0;
@@ -1654,10 +1663,8 @@ module pvm_tb;
                        reg_name(address), data, known[31:0]));
       end
 
-      // state after the reset
-      expect_reg(SLOT_STATUS, 32'h3);
-      release_slot(0);
-      release_slot(1);
+      // state after the reset, slot flags cleared with the core's record
+      expect_reg(SLOT_STATUS, 32'h0);
       expect_reg(STATS_CTRL, {16'(next_length), 16'h0001});
       expect_reg(CORR_CFG, CORR_CFG_RESET);
       expect_reg(CORR_CTRL, 32'd0);
@@ -2150,6 +2157,261 @@ module pvm_tb;
       end
     endtask
 
+    // the next shadow load after PEAK_READY is cleared, seen as a rise of irq
+    task automatic peak_rise(input int timeout_windows, output real rise);
+      int rises;
+      int deadline;
+
+      // a peak that lands with the clearing write keeps the bit set, so the write is repeated
+      do begin
+        rises = irq_rises;
+        reg_write(INT_STATUS, 32'h02);
+        @(negedge pclk);
+      end while (irq && irq_rises == rises);
+
+      deadline = window_now() + timeout_windows;
+      while (irq_rises == rises && window_now() <= deadline) begin
+        @(posedge pclk);
+      end
+      rise = irq_rise_time;
+      if (irq_rises == rises) begin
+        fail($sformatf("no peak reached the pclk side within %0d windows", timeout_windows));
+        rise = -1.0;
+      end
+    endtask
+
+    // core reset swept across the publish of a one-pair frame, one point a correlation
+    task automatic publish_sweep();
+      logic [31:0] data;
+      logic [31:0] pending;
+      int          lag;
+      longint      magnitude;
+      int          window;
+      bit          published;
+      int          start;
+      int          previous_lag;
+      longint      previous_magnitude;
+      int          previous_window;
+      real         previous_rise;
+      real         offset;
+      real         settle;
+      real         asserted;
+      real         loaded;
+      int          points;
+      int          outcomes [5] = '{0, 0, 0, 0, 0};
+
+      // The reset steps by 0.65 ns over 28 ns, which covers the publish and the pclk edges that
+      // synchronize and load it at any pclk phase. The step is no multiple of the clk_core
+      // period, so the reset meets every phase of that clock.
+      points = 44;
+      reg_write(INT_ENABLE, 32'h02);
+      for (int point = 0; point < points; point++) begin
+        reg_read_retry(CORR_CFG, data);
+        corr_configure(UNDIVIDED, 0, 1);
+        corr_begin(0);
+        corr_first_peak(start);
+        if (start < 0) begin
+          return;
+        end
+
+        // the previous publish, whose interrupt places the reset
+        peak_rise(3, previous_rise);
+        if (previous_rise < 0.0) begin
+          return;
+        end
+        reg_write(INT_STATUS, 32'h02);
+        read_peak(previous_lag, previous_magnitude, previous_window, published);
+        check_peak(previous_lag, previous_magnitude, previous_window);
+
+        // the next peak reaches the pclk side one window later, give or take a pclk cycle
+        offset = -22.0 + 0.65 * point;
+        settle = previous_rise + WINDOW_CYCLES * core_period + offset - $realtime;
+        if (settle <= 0.0) begin
+          fail($sformatf("sweep point %0d was passed while the previous peak was read", point));
+          continue;
+        end
+        #(settle);
+        assert_core_reset();
+        asserted = $realtime;
+        #(RESET_MINIMUM);
+        release_core_reset();
+        wait_pclk(4);
+
+        // the peak shown is the next frame's with PEAK_READY, else the previous one
+        reg_read(INT_STATUS, pending);
+        read_peak(lag, magnitude, window, published);
+        if (!published) begin
+          fail("PEAK_LAG bit 31 is clear after a core reset");
+        end
+        if (!pending[1]) begin
+          if (lag != previous_lag || magnitude != previous_magnitude || window != previous_window) begin
+            fail($sformatf("without PEAK_READY the peak changed from lag %0d magnitude %0d window %0d to lag %0d magnitude %0d window %0d",
+                           previous_lag, previous_magnitude, previous_window, lag, magnitude, window));
+          end
+          outcomes[3]++;
+          continue;
+        end
+        if (lag == 0 && magnitude == 0 && window == 0) begin
+          if (outcomes[4] < 3) begin
+            fail($sformatf("a core reset %0.3f ns before the shadow load gave lag 0, magnitude 0 and window 0 as a new peak",
+                           irq_rise_time - asserted));
+          end
+          outcomes[4]++;
+          continue;
+        end
+        if (window != previous_window + 1) begin
+          fail($sformatf("the peak of window %0d followed that of window %0d across a core reset", window, previous_window));
+        end
+        check_peak(lag, magnitude, window);
+
+        // four clk_core cycles after the fall the core has cleared its gated banks
+        loaded = irq_rise_time - asserted;
+        if (loaded < 0.0) begin
+          outcomes[0]++;
+        end else if (loaded < 4.0 * core_period) begin
+          outcomes[1]++;
+        end else begin
+          outcomes[2]++;
+        end
+      end
+      reg_write(INT_ENABLE, 32'h0);
+      reg_write(INT_STATUS, 32'h1F);
+      $display("core reset at %0d points across a peak publish: %0d peaks loaded before it, %0d in its first four clk_core cycles, %0d after the core had cleared, %0d previous peaks kept, %0d cleared results shown as new",
+               points, outcomes[0], outcomes[1], outcomes[2], outcomes[3], outcomes[4]);
+      if (outcomes[2] == 0) begin
+        fail("no core reset fell after a peak had left the core and before the pclk side loaded it");
+      end
+    endtask
+
+    // both slots held across a core reset, then the next frames with no release
+    task automatic held_slots();
+      logic [31:0] status;
+      logic [31:0] previous;
+      logic [31:0] closed;
+      logic [31:0] dropped;
+      logic [31:0] data;
+      logic [63:0] word;
+      logic [63:0] held [2][2];
+      bit          taken [2][2] = '{'{0, 0}, '{0, 0}};
+      int          indices [2] = '{0, 100};
+      int          deadline;
+      int          full_window;
+      int          step;
+      int          slot;
+      int          which;
+      int          changed;
+
+      reg_read_retry(STATS_CTRL, data);
+      stats_enable(2);
+      deadline = window_now() + 12;
+      do begin
+        reg_read(SLOT_STATUS, status);
+      end while (status != 3 && window_now() < deadline);
+      stats_disable();
+      if (status != 3) begin
+        fail($sformatf("SLOT_STATUS reads %h 12 windows after the enable, expected 3", status));
+        return;
+      end
+
+      // status read on the fourth pclk edge of the reset, the release on the sixth
+      fork
+        core_reset_pulse(RESET_MINIMUM);
+        begin
+          wait (!rst_core_n);
+          wait_pclk(3);
+          reg_read(SLOT_STATUS, status);
+          reg_write(SLOT_RELEASE, 32'h3);
+          reg_read(SLOT_STATUS, data);
+        end
+      join
+      if (status != 0) begin
+        fail($sformatf("SLOT_STATUS reads %h while the pclk side sees the core in reset, expected 0", status));
+      end
+      if (data != 0) begin
+        fail($sformatf("SLOT_STATUS reads %h after a release written during the core reset, expected 0", data));
+      end
+      reg_read_retry(STATS_CTRL, data);
+      expect_reg(FRAMES_CLOSED, 32'd0);
+      expect_reg(FRAMES_DROPPED, 32'd0);
+      reg_write(INT_STATUS, 32'h1F);
+
+      // slot 0 then slot 1 fill, later closes drop, and a held slot never changes
+      stats_enable(2);
+      previous = 0;
+      full_window = -1;
+      step = 0;
+      changed = 0;
+      deadline = window_now() + 12;
+      forever begin
+        reg_read(SLOT_STATUS, status);
+        if ((previous & ~status) != 0) begin
+          fail($sformatf("SLOT_STATUS fell from %h to %h with no release", previous, status));
+        end
+        if (status != previous && !(previous == 0 && status == 1) && !(previous == 1 && status == 3)) begin
+          fail($sformatf("SLOT_STATUS went from %h to %h, expected 0, 1 and then 3", previous, status));
+        end
+        previous = status;
+        if (status == 3 && full_window < 0) begin
+          full_window = window_now();
+        end
+        if (full_window >= 0 && window_now() >= full_window + 8) begin
+          break;
+        end
+        if (full_window < 0 && window_now() > deadline) begin
+          fail($sformatf("SLOT_STATUS reads %h 12 windows after the enable that followed the core reset, expected 3", status));
+          break;
+        end
+        if (status == 0) begin
+          continue;
+        end
+        slot = status == 3 ? step % 2 : (status[0] ? 0 : 1);
+        which = (step / 2) % 2;
+        read_word(frame_address(slot, indices[which]), word);
+        if (!taken[slot][which]) begin
+          held[slot][which] = word;
+          taken[slot][which] = 1;
+        end else if (word != held[slot][which]) begin
+          if (changed < 3) begin
+            fail($sformatf("slot %0d word %0d changed from %h to %h while its flag was set",
+                           slot, indices[which], held[slot][which], word));
+          end
+          changed++;
+        end
+        step++;
+      end
+      stats_disable();
+
+      // the frames kept are 0 and 1, and every later close was dropped and counted
+      reg_read(FRAMES_CLOSED, closed);
+      reg_read(FRAMES_DROPPED, dropped);
+      $display("after the core reset: %0d frames closed, %0d dropped, %0d slot words read while held", closed, dropped, step);
+      if (closed - dropped != 2 || dropped == 0) begin
+        fail($sformatf("%0d frames closed and %0d dropped with both slots held, expected two kept and the rest dropped",
+                       closed, dropped));
+      end
+      expect_reg(INT_STATUS, 32'h05, 32'h05);
+      check_slot(0, 1, 0);
+      check_slot(1, 0, 1);
+      for (int s = 0; s < 2; s++) begin
+        for (int i = 0; i < 2; i++) begin
+          if (taken[s][i] && slot_words[s][indices[i]] != held[s][i]) begin
+            fail($sformatf("slot %0d word %0d reads %h after it was held with %h", s, indices[i], slot_words[s][indices[i]], held[s][i]));
+          end
+        end
+      end
+      release_slot(0);
+      release_slot(1);
+      reg_write(INT_STATUS, 32'h1F);
+    endtask
+
+    task automatic test_reset_crossing();
+      start_test("resets", 150000.0);
+      wait_window(2);
+      publish_sweep();
+      held_slots();
+      expect_quiet_counters();
+    endtask
+
     // square waves: every band bit-exact through the statistics
     task automatic square_case(int band, int length, int last_window);
       stats_enable(64);
@@ -2251,18 +2513,19 @@ module pvm_tb;
       test_name = "workload";
     end
     case (test_name)
-      "regs":       bench.test_regs();
-      "stats_min":  bench.test_stats_min();
-      "stats_long": bench.test_stats_long();
-      "corr_delay": bench.test_corr_delay();
-      "corr_band":  bench.test_corr_band();
-      "corr_stop":  bench.test_corr_stop();
-      "reset_core": bench.test_reset_core();
-      "reset_pclk": bench.test_reset_pclk();
-      "reset_both": bench.test_reset_both();
-      "square":     bench.test_square();
-      "workload":   bench.test_workload();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "regs":           bench.test_regs();
+      "stats_min":      bench.test_stats_min();
+      "stats_long":     bench.test_stats_long();
+      "corr_delay":     bench.test_corr_delay();
+      "corr_band":      bench.test_corr_band();
+      "corr_stop":      bench.test_corr_stop();
+      "reset_core":     bench.test_reset_core();
+      "reset_pclk":     bench.test_reset_pclk();
+      "reset_both":     bench.test_reset_both();
+      "reset_crossing": bench.test_reset_crossing();
+      "square":         bench.test_square();
+      "workload":       bench.test_workload();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
