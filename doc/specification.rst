@@ -587,6 +587,19 @@ Changes after the freeze:
        slots free while the core keeps them filled and drops every later
        frame. The run ``reset_pclk`` failed on the RTL before the change
        (record of 2026-12-23, closure pass).
+   * - The correlator's published peak (``peak_lag``, ``peak_mag``,
+       ``peak_window``) has no reset and loads only when a search ends
+       (see Events and results).
+     - A core reset between a publish and the ``pclk`` side's shadow load
+       changed the held data, and the shadow took lag 0, magnitude 0 and
+       window 0 as a new peak. The run ``reset_crossing`` failed on the RTL
+       before the change (record *Core reset against the crossings*).
+   * - The ``pclk`` side clears both slot flags while it sees the core in
+       reset (see Resets).
+     - A core reset alone left both flags set while the core's record
+       restarted free, and the next frames were written into the flagged
+       slots. The runs ``reset_crossing`` and ``reset_core`` failed on the
+       RTL before the change (same record).
 
 Unit interfaces
 ---------------
@@ -1193,9 +1206,10 @@ every lane.
 RTL freeze of ``pvm_l8``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL of ``pvm_l8`` is frozen at commit f959821, the commit that made
-LANES a parameter, added the top ``pvm_l8`` and its identification value,
-and the last commit that changed ``rtl/``. The first full pass of
+The RTL of ``pvm_l8`` was frozen at commit f959821, the commit that made
+LANES a parameter and added the top ``pvm_l8`` and its identification
+value. The one change since is the core reset repair of fafa598, which both
+blocks share (see RTL freeze). The first full pass of
 ``pvm_l8`` was built from that RTL without a change, so its die is fixed:
 312.12 µm wide and 78.03 µm high, 24,354.7 µm² (core 309.96 x 75.87 µm,
 23,516.7 µm²). From the freeze an RTL change of either block needs a reason
