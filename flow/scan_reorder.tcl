@@ -29,6 +29,28 @@ proc scan_loads {net buffers_name} {
   return $loads
 }
 
+# the pin that the chain's last flop must drive to reach a scan output: the
+# input of the furthest buffer toward the flop that serves the port alone.
+# Repair can buffer a flop's output for the port and for logic at once, and
+# moving such a buffer would hand the logic another flop's value.
+proc scan_out_feed {bterm} {
+  set feed $bterm
+  set net [$bterm getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} break
+    set feed [$driver findITerm A]
+    set net [$feed getNet]
+  }
+  return $feed
+}
+
 proc manhattan {from to} {
   return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
@@ -99,7 +121,7 @@ proc reorder_scan_chains {} {
         }
         lassign $loads load attach
         if {[string match scan_out* [$load getName]]} {
-          set tail $attach
+          set tail [scan_out_feed $load]
           break
         }
         if {$head eq ""} {
