@@ -318,16 +318,59 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - clean
      - 10,535.1
      - 61.7%
+   * - reset-repair pvm
+     - fafa598 (views 1d95f9a)
+     - sign-off (FAIL, equivalence)
+     - 66,084
+     - +4.7
+     - 0
+     - +7.6
+     - none
+     - clean
+     - 9,451.1
+     - 61.8%
+   * - reset-repair pvm_l8
+     - fafa598 (views 1d95f9a)
+     - sign-off (FAIL, equivalence)
+     - 74,461
+     - +4.7
+     - 0
+     - +8.0
+     - none
+     - clean
+     - 10,459.2
+     - 61.4%
+   * - release-2.2 pvm
+     - 67090b9
+     - sign-off (PASS)
+     - 66,077
+     - +4.8
+     - 0
+     - +4.4
+     - none
+     - clean
+     - 9,450.3
+     - 61.8%
+   * - release-2.2 pvm_l8
+     - 67090b9
+     - sign-off (PASS)
+     - 74,464
+     - +4.7
+     - 0
+     - +8.1
+     - none
+     - clean
+     - 10,459.0
+     - 61.4%
 
 Rows from tree-balanced on use propagated clocks. The scout, clone-1 and
 clone-2 timing is the flow's own after extraction in the final stage;
 sign-off read −6.5 ps for clone-1, −8.1 ps for clone-2 and +3.7 ps for
-clone-3. The clone-4, clone-Y, clone-D, clone-G, clone-H, release 1.0, release 2.0 and release 2.1 setup and hold
+clone-3. The clone-4, clone-Y, clone-D, clone-G, clone-H, release 1.0, release 2.0, release 2.1, reset-repair and release 2.2 setup and hold
 figures are sign-off's; clone-E's are the flow's own after detailed routing,
 and the trim trial's the final stage's own setup and the trim stage's hold.
-Sign-off's figures for the release 2.1 build of both blocks are in
-``signoff.csv`` (those of ``pvm`` equal release 1.0's and clone-H's); the
-others' are in their records.
+Sign-off's figures for the release 2.2 build of both blocks are in
+``signoff.csv``; the others' are in their records.
 
 Records
 -------
@@ -350,10 +393,12 @@ Records
 * ``2026-12-25-release-2.rst``: the release 2.0 build of both blocks (*Release 2.0 build*), with the worst-path excerpts of ``pvm_l8``, ``2026-12-25-release-l8-setup-ss.txt`` and ``2026-12-25-release-l8-hold-ff.txt``.
 * ``2026-12-25-l8-trim.rst``: the flavour trim of ``pvm_l8``'s clock tree (*Flavour trim of pvm_l8's clock tree*), what limited the skew of release 2.0, and the trial on its balanced database (report ``2026-12-25-l8-trim-trial.txt``).
 * ``2026-12-25-release-2.1.rst``: the release 2.1 build of both blocks (*Release 2.1 build*), with the worst-path excerpts of ``pvm_l8``, ``2026-12-25-release-2.1-l8-setup-ss.txt`` and ``2026-12-25-release-2.1-l8-hold-ff.txt``.
+* ``2026-12-25-core-reset.rst``: the core reset repair (*Core reset against the crossings*), its tests before and after, and the first layout of it, whose scan reorder broke the final netlists.
+* ``2026-12-25-release-2.2.rst``: the release 2.2 build of both blocks (*Release 2.2 build*), with the worst-path excerpts ``2026-12-25-release-2.2-pvm-setup-ss.txt``, ``2026-12-25-release-2.2-pvm-hold-ff.txt``, ``2026-12-25-release-2.2-l8-setup-ss.txt`` and ``2026-12-25-release-2.2-l8-hold-ff.txt``.
 
-``pvm_final.png`` is the final database of the release 1.0 build drawn by
+``pvm_final.png`` and ``pvm_l8_final.png`` are the final databases of the release 2.2 build drawn by
 ``flow/image.tcl`` and ``flow/image.py`` as ``make image`` does, 1,600
-pixels wide, in the same colours; it equals clone-H's picture byte for byte. ``pvm_l8_placed.png`` and ``pvm_l8_first_pass.png`` are the placed and final databases of ``pvm_l8``'s first pass, and ``pvm_l8_final.png`` the final database of its release 2.0 build, drawn the same way 1,600 pixels wide (the release 2.1 build draws it byte for byte again, since the trim moves no cell). ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
+pixels wide. ``pvm_l8_placed.png`` and ``pvm_l8_first_pass.png`` are the placed and final databases of ``pvm_l8``'s first pass, drawn the same way. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
 dark blue, front end B cyan, bank green, statistics orange, correlator red,
 register file purple, macros grey, M9 straps yellow.
