@@ -226,10 +226,10 @@ records. No flow was run for it.
        last clock buffer would.
      - Clock check (``make clock-check``) on the final database with its
        extracted parasitics, and hold buffers by path kind (``make
-       hold-census``). The release build read 302.7 ps and 50.7 ps at SS
-       (189.3 ps and 33.5 ps at FF), so the finding is still open and
-       stands in ``signoff/pending``. Its repair inserted 2,037 hold
-       buffers. See also R18.
+       hold-census``). The release 2.2 build of ``pvm`` read 310.6 ps and
+       55.7 ps at SS (198.5 ps and 42.6 ps at FF), so the finding is still
+       open and stands in ``signoff/pending``. Its repair inserted 1,875
+       hold buffers. See also R18.
    * - R14
      - high
      - The pin placer put the 130 carrier-recovery pins within 12.4 µm,
@@ -262,8 +262,9 @@ records. No flow was run for it.
        setup paths at the functional period.
      - Sign-off's ``shift`` mode at SS and FF, and the worst ``scan_en``
        paths on the final database with its extracted parasitics (``make
-       scan-en-timing``). On the release build they read +5,800.9 ps of
-       setup at SS and +26.1 ps of hold at FF.
+       scan-en-timing``). On the release 2.2 build they read +5,617.1 ps
+       of setup at SS and +42.7 ps of hold at FF in ``pvm``, and
+       +5,699.9 ps and +22.3 ps in ``pvm_l8``.
    * - R16
      - medium
      - Two frames fill both slots, then ``presetn`` is pulsed alone.
@@ -293,14 +294,14 @@ records. No flow was run for it.
        back. The small views are committed with a stamp, and sign-off
        compares each with the one that the build has just written
        (``[[rebuilt]]``). The README, the release note and the integration
-       notes take every figure from one release build, a fresh clone of
-       4f552a7.
-     - ``tests/views/faults.sh`` on the release build's views. Every
-       damaged model and abstract failed its check, the models as
-       ``write_timing_model`` wrote them failed on 813 (SS) and 828 (FF)
+       notes take every figure from one release build, for release 2.2 a
+       fresh clone of 67090b9.
+     - ``tests/views/faults.sh`` on the release 2.2 build's views. Every
+       damaged model and abstract failed its check, the models of ``pvm``
+       as ``write_timing_model`` wrote them failed on 802 (SS) and 835 (FF)
        of 890 edges, and the undamaged abstract passed. The LEF check of
-       the release commit passed an abstract without its east-most strap,
-       and was tightened after the release. The release build passed the
+       release 1.0 passed an abstract without its east-most strap, and
+       was tightened after that release. The release 2.2 build passed the
        view check at both corners, and ``signoff run --release`` with
        ``rebuilt`` 6 of 6 and ``record`` 16 of 16.
 

@@ -7,19 +7,26 @@ models of the slow and fast corners, or flat with its netlist and SPEF.
 Every view is written from the final database by ``make views``. The
 eight-lane block ``pvm_l8`` is handed over in the same way (last section).
 
-Every figure of ``pvm`` below comes from the release 1.0 build (run record *Release
-1.0 build*): ``make signoff`` in a fresh clone of 4f552a7 with an empty
-build folder and an empty home folder at 8 threads, which wrote the views
-from its own final database and ended SIGNOFF PASS, and then ``make
-views``. The views that a
-rebuild writes are the reference for the chip; sign-off compares the
-committed copies in ``views/`` with them. The release 2.0 build (commit
-d1e7263, run record *Release 2.0 build*) and the release 2.1 build (commit
-afce55d, run record *Release 2.1 build*) wrote the final netlist and DEF of
-``pvm`` byte for byte again, and views that differ from release 1.0's only
-in the stamp line, so the figures of ``pvm`` hold for releases 2.0 and
-2.1. The last
-section gives ``pvm_l8``.
+Every figure of ``pvm`` below comes from the release 2.2 build (run record
+*Release 2.2 build*): a fresh clone of the release commit 67090b9 with an
+empty build folder and an empty home folder, in which ``make gds``, ``make
+views`` and ``make signoff`` ran at 8 threads, ``make signoff`` writing the
+views again from the build's own final database. The views that a rebuild
+writes are the reference for the chip, and sign-off compares the committed
+copies in ``views/`` with them. Release 2.2 lays the block out anew for the
+repair of the core reset. Its abstract differs from release 2.1's in the
+stamp line only, so the outline, the pins, the straps and the obstructions
+stand where they stood.
+
+In that build ``signoff run signoff/pvm.toml --record`` ended SIGNOFF PASS
+with 28 checks passed (``lock`` not applicable in a clone): the final
+netlist proved equal to the synthesized netlist and to the RTL, and every
+testbench run passed on it. ``signoff run signoff/pvm.toml --release`` also
+ended SIGNOFF PASS, with 29 checks passed, ``rebuilt`` (6 of 6 views) and
+``record`` (16 of 16) among them. Of the project's own checks in ``make
+signoff`` 11 passed. The one that failed is the clock check (see Clocks
+and port budgets), an open item in ``signoff/pending``. The last section
+gives ``pvm_l8``.
 
 Hand-off files
 --------------
@@ -142,12 +149,17 @@ over the full height, pins included, so the chip routes nothing across the
 block.
 
 Sign-off's static analysis, with ideal supplies on every M9 strap and the
-workload's power at TT (93.94 mW), read a worst drop of 0.83% (5.84 mV, at ``clock_macro_3``) on
-``VDD`` and 0.90% (6.29 mV, at ``u_corr.g_acc[3].u_rf.u_rf``) on ``VSS``, against 2%. ``scripts/strap_current.py``
-on that analysis's segment currents gives 134.21 mA into
-``VDD`` and 134.21 mA out of ``VSS``. The most loaded straps
-are the ``VDD`` strap at x = 187.9 µm (16.0 mA) and the ``VSS`` strap at x = 185.9 µm (14.4 mA); 12 straps carry under 0.5 mA each. The chip's bumps or straps should
-therefore not be placed for an even share.
+workload's power at TT (94.56 mW), read a worst drop of 0.84% (5.88 mV, at
+``_102973_``) on ``VDD`` and 0.92% (6.46 mV, at
+``clkbuf_leaf_37_clock_tap_registers_1_net``) on ``VSS``, against 2%.
+Power and drop are estimates, because the macros' power is only what their
+Liberty views and the sign-off configuration state.
+``scripts/strap_current.py`` on that analysis's segment currents gives
+135.08 mA into ``VDD`` and out of ``VSS``. The most loaded straps are the
+``VDD`` strap at x = 187.9 µm (16.0 mA) and the ``VSS`` strap at
+x = 185.9 µm (14.4 mA), while 5 ``VDD`` and 7 ``VSS`` straps carry under
+0.5 mA each. The chip's bumps or straps should therefore not be placed for
+an even share.
 
 Clocks and port budgets
 -----------------------
@@ -214,7 +226,7 @@ registers that drive the ``cr_*`` inputs late enough to meet them.
 Clock pins and the block's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block was signed off with ``clk_core`` and ``pclk`` driven by
+Sign-off times the block with ``clk_core`` and ``pclk`` driven by
 ``BUFx8_ASAP7_75t_R``, the last buffer of the chip's clock tree, and every
 other input by ``BUFx2_ASAP7_75t_R``, with 10 fF on every output. A weaker
 clock driver, or a longer wire between it and the pin, slows the edge at
@@ -237,25 +249,28 @@ parasitics read:
      - FF insertion, skew
    * - ``clk_core``
      - 9,396
-     - 302.7 ps insertion, 50.7 ps skew
-     - 189.3 ps insertion, 33.5 ps skew
+     - 310.6 ps insertion, 55.7 ps skew
+     - 198.5 ps insertion, 42.6 ps skew
    * - ``pclk``
      - 265
-     - 135.3 ps insertion, 13.1 ps skew
-     - 84.3 ps insertion, 11.9 ps skew
+     - 130.0 ps insertion, 15.3 ps skew
+     - 81.9 ps insertion, 13.2 ps skew
 
 Insertion is the latest arrival at a register or macro clock pin after the
 edge at the port, skew the spread of those arrivals. The specification
-plans 300 ps and 40 ps for ``clk_core`` at SS; the tree misses that plan,
-an open item of the block (see the README's Status). The mean arrival at
-the registers that the port budgets count from is 269.7 ps at
-SS and 167.3 ps at FF for ``clk_core``, and 126.3 ps
-and 77.5 ps for ``pclk``. The chip's tree should therefore
-reach the ``clk_core`` pin about 269.7 ps (SS) ahead of the
-clock pins of the chip registers that exchange data with the block, or
-time those paths flat. Sign-off's port-skew check, which holds every
-register behind a port to within 5% of the period of that mean, passed
-with 13.2 ps at SS.
+plans 300 ps and 40 ps for ``clk_core``. The tree misses that plan, which
+is an open item of the block (see the README's Status), and the clock check
+fails on the insertion and skew of ``clk_core`` at SS and on its skew at FF.
+That is worse than the release 1.0 tree (run record *Release 1.0 build*),
+which read 302.7 ps and 50.7 ps at SS and kept within the plan at FF. The
+mean arrival at the registers that the port budgets count from is 276.6 ps
+at SS and 171.8 ps at FF for ``clk_core``, and 119.5 ps and 73.4 ps for
+``pclk``. The chip's tree should therefore reach the ``clk_core`` pin
+ahead of the clock pins of the chip registers that exchange data with the
+block by about the mean arrival at SS, or those paths must be timed flat. Sign-off's port-skew check, which
+holds every register behind a port to within 5% of the period of that
+mean, passed with 27.1 ps at SS in the functional mode and 34.0 ps in the
+shift mode.
 
 Resets
 ------
@@ -288,17 +303,52 @@ and on both netlists.
 Vt mix and leakage
 ------------------
 
-The final netlist holds 66,679 standard cells: 5,612 LVT
-(8.4%), 58,831 RVT (88.2%) and 2,236 SLVT
-(3.4%), against the requirements' SLVT at most 25% and RVT at least
-35%. The leakage stage first changed the flavour of 1 cells to
-bring setup on the extracted wires over its margin (faster data cells, or a
-slower buffer at a capturing clock leaf), then moved cells toward RVT by
-setup slack; 18,463 cells end in another flavour than after the ECO. From
-the kit's Liberty (``pvm_vt_leakage.txt``), the standard cells leak
-65.4 µW at TT, 535.0 µW at SS and 40.4 µW at FF; the
-macros' views give no leakage by flavour. Sign-off's power analysis of the
-workload at TT gives 1.08 mW of leakage in all, macros included.
+The table gives the final netlist's standard cells by Vt flavour, with
+their leakage from the kit's Liberty, as the per-Vt report
+(``pvm_vt_leakage.txt``) gives them. The requirements allow at most 25%
+SLVT and ask for at least 35% RVT. The macros' views give no leakage by
+flavour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Cells
+     - Share
+     - Leakage at TT
+     - At SS
+     - At FF
+   * - LVT
+     - 5,879
+     - 8.9%
+     - 20.1 µW
+     - 193.5 µW
+     - 11.0 µW
+   * - RVT
+     - 58,931
+     - 89.2%
+     - 9.3 µW
+     - 127.2 µW
+     - 6.1 µW
+   * - SLVT
+     - 1,267
+     - 1.9%
+     - 21.4 µW
+     - 130.2 µW
+     - 13.8 µW
+   * - All standard cells
+     - 66,077
+     - 100%
+     - 50.8 µW
+     - 450.9 µW
+     - 30.9 µW
+
+The leakage stage found setup at SS on the extracted wires at +6.0 ps, over
+its 5 ps margin, so it gave no cell a faster flavour first (faster data
+cells, or a slower buffer at a capturing clock leaf). It then moved cells
+toward RVT by setup slack, and 16,968 cells end in another flavour than
+after the ECO. Sign-off's power analysis of the workload at TT gives
+1.07 mW of leakage in all, macros included.
 
 Timing views
 ------------
@@ -326,15 +376,15 @@ registers (rise, fall):
      - FF min
      - FF max
    * - ``clk_core``
-     - 234.1, 250.9 ps
-     - 298.9, 320.3 ps
-     - 147.2, 152.5 ps
-     - 189.2, 197.2 ps
+     - 238.2, 258.2 ps
+     - 308.3, 330.1 ps
+     - 148.3, 154.0 ps
+     - 199.2, 209.2 ps
    * - ``pclk``
-     - 103.6, 113.6 ps
-     - 122.1, 131.6 ps
-     - 65.9, 68.5 ps
-     - 80.6, 83.5 ps
+     - 98.6, 108.6 ps
+     - 119.6, 129.2 ps
+     - 62.9, 65.1 ps
+     - 79.2, 82.2 ps
 
 Clock-to-output from the clock pin at the smallest load of the tables
 (1.44 fF), over the ports of each group: the later of rise and fall in the
@@ -350,32 +400,32 @@ the FF model, which holds the earliest:
      - FF
    * - ``apb_prdata[31:0]``
      - ``pclk``
-     - 337.7 to 418.4 ps
-     - 156.0 to 183.7 ps
+     - 329.4 to 425.2 ps
+     - 150.4 to 184.9 ps
    * - ``apb_pready``
      - ``pclk``
-     - 375.5 ps
-     - 168.7 ps
+     - 368.3 ps
+     - 164.9 ps
    * - ``apb_pslverr``
      - ``pclk``
-     - 369.3 ps
-     - 167.5 ps
+     - 354.0 ps
+     - 158.0 ps
    * - ``irq``
      - ``pclk``
-     - 548.4 ps
-     - 193.8 ps
+     - 484.2 ps
+     - 179.2 ps
    * - ``scan_out[6:0]``
      - ``clk_core``
-     - 480.8 to 543.3 ps
-     - 235.8 to 263.1 ps
+     - 503.0 to 564.8 ps
+     - 245.2 to 280.9 ps
    * - ``scan_out[7]``
      - ``pclk``
-     - 375.4 ps
-     - 180.2 ps
+     - 370.0 ps
+     - 178.2 ps
 
-The sessions that wrote the models reported a worst setup slack of
-+4.7 ps at SS and a worst hold slack of +9.6 ps
-at FF inside the block, under the view constraints.
+The sessions that wrote the models reported a worst setup slack of +4.8 ps
+at SS and a worst hold slack of +4.4 ps at FF inside the block, under the
+view constraints.
 
 What the views leave out
 ------------------------
@@ -491,11 +541,11 @@ planned positions come from the floorplan's plan, or from a file named by
 ``PLANNED_PINS`` with one line of pin, edge and x for each pin.
 
 The models as ``write_timing_model`` wrote them failed the check on the
-release build's views: at SS, 813 of the 890 compared edges were out of
-tolerance, the largest +71.2 ps at the setup of ``apb_paddr[3]``; at FF,
-828, the largest +68.6 ps at the earliest arrival at ``irq``. Their setup
-and hold values leave out
-the block's derates, and each clock-to-output table holds the latest path.
+release build's views (``tests/views/faults.sh``, below). At SS, 802 of
+the 890 compared edges were out of tolerance, the largest by +57.2 ps at
+the setup of ``apb_paddr[3]``. At FF, 835 were, the largest by +58.7 ps at
+the earliest arrival at ``irq``. Their setup and hold values leave out the
+block's derates, and each clock-to-output table holds the latest path.
 ``views-ss`` and ``views-ff`` therefore keep the written model
 (``pvm_ss_written.lib``, ``pvm_ff_written.lib``) only for its pins,
 capacitances, arcs and clock tree arcs. A second OpenROAD session,
@@ -513,8 +563,9 @@ model. ``scripts/port_timing.tcl`` failed on an unknown corner and on a
 missing written model.
 
 On the views that ``make views`` wrote from the release build's final
-database, the timing check passed at both corners. Each corner took about
-50 s with 8 threads. The largest differences per port group, model less flat, were:
+database, the timing check passed at both corners, in 78 s at SS and 72 s
+at FF with 8 threads. The largest differences per port group, model less
+flat, were:
 
 .. list-table::
    :header-rows: 1
@@ -525,80 +576,80 @@ database, the timing check passed at both corners. Each corner took about
      - FF
    * - ``cr_a`` setup slack at ``clk_core``
      - 130
-     - +2.2 ps (``cr_a_data[21]``)
-     - +1.0 ps (``cr_a_data[39]``)
+     - +1.4 ps (``cr_a_data[31]``)
+     - +0.8 ps (``cr_a_data[31]``)
    * - ``cr_a`` hold slack at ``clk_core``
      - 130
-     - +2.4 ps (``cr_a_data[63]``)
-     - +0.4 ps (``cr_a_data[63]``)
+     - +2.4 ps (``cr_a_data[10]``)
+     - +0.4 ps (``cr_a_data[10]``)
    * - ``cr_b`` setup slack at ``clk_core``
      - 130
-     - +2.4 ps (``cr_b_data[1]``)
-     - +1.1 ps (``cr_b_data[1]``)
+     - +1.9 ps (``cr_b_data[28]``)
+     - +0.9 ps (``cr_b_data[28]``)
    * - ``cr_b`` hold slack at ``clk_core``
      - 130
-     - +2.4 ps (``cr_b_data[61]``)
-     - +0.4 ps (``cr_b_data[61]``)
+     - +2.5 ps (``cr_b_data[63]``)
+     - +0.4 ps (``cr_b_data[63]``)
    * - ``apb_inputs`` setup slack at ``pclk``
      - 84
-     - −0.9 ps (``apb_paddr[5]``)
-     - +2.1 ps (``apb_pstrb[0]``)
+     - +0.6 ps (``apb_paddr[8]``)
+     - +1.6 ps (``apb_pwdata[23]``)
    * - ``apb_inputs`` hold slack at ``pclk``
      - 84
-     - +2.2 ps (``apb_paddr[5]``)
-     - −1.7 ps (``apb_pwdata[3]``)
+     - +2.3 ps (``apb_pwrite``)
+     - −1.0 ps (``apb_pwdata[23]``)
    * - ``apb_outputs`` latest (SS) and earliest (FF) arrival at ``pclk``
      - 70
-     - −4.9 ps (``apb_prdata[20]``)
-     - −0.3 ps (``apb_prdata[20]``)
+     - −5.5 ps (``apb_prdata[22]``)
+     - −0.8 ps (``apb_prdata[22]``)
    * - ``scan_clk_core`` setup slack at ``clk_core``
      - 14
-     - +1.4 ps (``scan_in[4]``)
-     - +0.8 ps (``scan_in[4]``)
+     - +1.1 ps (``scan_in[3]``)
+     - +0.6 ps (``scan_in[3]``)
    * - ``scan_clk_core`` hold slack at ``clk_core``
      - 14
-     - +2.6 ps (``scan_in[6]``)
-     - +0.5 ps (``scan_in[6]``)
+     - +2.4 ps (``scan_in[5]``)
+     - +0.5 ps (``scan_in[0]``)
    * - ``scan_clk_core`` latest (SS) and earliest (FF) arrival at ``clk_core``
      - 14
-     - −5.9 ps (``scan_out[1]``)
-     - −1.8 ps (``scan_out[1]``)
+     - −6.1 ps (``scan_out[2]``)
+     - −2.1 ps (``scan_out[1]``)
    * - ``scan_pclk`` setup slack at ``pclk``
      - 2
-     - +0.7 ps (``scan_in[7]``)
-     - +2.0 ps (``scan_in[7]``)
+     - +0.4 ps (``scan_in[7]``)
+     - +1.6 ps (``scan_in[7]``)
    * - ``scan_pclk`` hold slack at ``pclk``
      - 2
-     - +1.4 ps (``scan_in[7]``)
-     - −1.6 ps (``scan_in[7]``)
+     - +1.9 ps (``scan_in[7]``)
+     - −1.0 ps (``scan_in[7]``)
    * - ``scan_pclk`` latest (SS) and earliest (FF) arrival at ``pclk``
      - 2
-     - −4.8 ps (``scan_out[7]``)
-     - −0.3 ps (``scan_out[7]``)
+     - −5.3 ps (``scan_out[7]``)
+     - −0.7 ps (``scan_out[7]``)
    * - ``resets`` setup slack at ``clk_core``
      - 4
-     - −0.4 ps (``presetn``)
-     - +0.5 ps (``presetn``)
+     - −0.3 ps (``presetn``)
+     - +0.4 ps (``presetn``)
    * - ``resets`` setup slack at ``pclk``
      - 4
-     - +0.5 ps (``rst_core_n``)
-     - +2.0 ps (``presetn``)
+     - −0.4 ps (``presetn``)
+     - +1.5 ps (``presetn``)
    * - ``resets`` hold slack at ``clk_core``
      - 4
-     - +2.6 ps (``presetn``)
-     - +0.5 ps (``rst_core_n``)
+     - +2.5 ps (``rst_core_n``)
+     - +0.5 ps (``presetn``)
    * - ``resets`` hold slack at ``pclk``
      - 4
-     - +1.6 ps (``presetn``)
-     - −1.6 ps (``presetn``)
+     - +2.0 ps (``rst_core_n``)
+     - −0.9 ps (``presetn``)
    * - ``resets`` latest (SS) and earliest (FF) arrival at ``pclk`` to the outputs
      - 68
-     - −4.8 ps (``apb_prdata[20]``)
-     - −1.9 ps (``apb_prdata[20]``)
+     - −5.1 ps (``apb_prdata[22]``)
+     - −1.9 ps (``apb_prdata[22]``)
 
 The ``scan_en`` input and the 14 unused inputs have no path in either
-reading. The largest input-pin slew was 31.0 ps (``pclk``) at SS and
-13.5 ps (``pclk``) at FF. The limits of the models are these:
+reading. The largest input-pin slew was 26.3 ps (``pclk``) at SS and
+11.3 ps (``pclk``) at FF. The limits of the models are these:
 
 * Hold at SS and setup at FF against the outputs. Each model holds one path
   for each output edge, so those analyses must use the other corner's model
@@ -621,7 +672,7 @@ On a copy of the release build's FF model with the setup arc of
 ``cr_a_data[7]`` removed, 20 ps added to the rise clock-to-output of
 ``scan_out[3]`` and 10 ps taken from the rise hold of ``apb_psel``, the
 check reported both edges of the setup of ``cr_a_data[7]`` as missing in
-the model reading, +18.2 ps at ``scan_out[3]`` and +8.5 ps at ``apb_psel``.
+the model reading, +18.2 ps at ``scan_out[3]`` and +9.2 ps at ``apb_psel``.
 In an earlier version of the check, which did not compare the edges apart,
 only the missing arc was reported, because the fall edge gave the earliest
 arrival and the worst hold at those ports.
@@ -632,17 +683,17 @@ at the north and south edges, each at its planned position, 27 ``VDD`` and
 the core. On copies of that abstract damaged on purpose it reported a
 missing pin (``apb_psel``), a pin on M4 (``cr_a_data[3]``), a pin moved by
 one pin step (``irq``, 0.432 µm), the east-most ``VDD`` strap missing, and
-M3 unobstructed. The check as the release build ran it held only the pitch
-between straps, so a strap missing at either end passed it; it now also
+M3 unobstructed. The check as the release 1.0 build ran it held only the
+pitch between straps, so a strap missing at either end passed it; it now also
 holds each net's outer straps to the grid's offset and to the core's east
 edge, and it passes the release build's abstract.
 
 ``tests/views/faults.sh VIEWS_DIR OUT_DIR`` writes each of these damaged
 views with ``tests/views/damage.py``, runs the check on it, and passes only
 when every damaged view fails and the undamaged abstract passes. On the
-release build's views it passed, at 4 threads.
-With the LEF check of the release commit it failed, on the missing end
-strap.
+release build's views it passed, at 4 threads. On the release 1.0 build's
+views with the LEF check of release 1.0 (commit 4f552a7), it failed on the
+missing end strap.
 
 Checks not made, each with its reason:
 
@@ -668,11 +719,19 @@ after its own cell: ``pvm_l8.lef``, ``pvm_l8_ss.lib`` and ``pvm_l8_ff.lib``
 ``pvm_l8.spef`` and ``pvm_l8.gds`` in ``build/pvm_l8/views/``. The small
 views are committed in ``views/pvm_l8/`` and listed under ``[[rebuilt]]`` in
 ``signoff/pvm_l8.toml``. ``make views DESIGN=pvm_l8`` and ``make views-check
-DESIGN=pvm_l8`` write and check them as described above for ``pvm``; the
+DESIGN=pvm_l8`` write and check them as described above for ``pvm``. The
 check's wrapper is ``scripts/pvm_wrapper.v`` with the cell ``pvm_l8`` in
 place of ``pvm``. Ports, clocks, modes, budgets, resets and the limits of
-the models are those of ``pvm``. Every figure in this section comes from the
-release 2.1 build of ``pvm_l8`` (run record *Release 2.1 build*).
+the models are those of ``pvm``.
+
+Every figure in this section comes from the release 2.2 build of
+``pvm_l8`` (run record *Release 2.2 build*), made beside that of ``pvm``
+in a fresh clone of 67090b9 in the same way. Its abstract differs from
+release 2.1's in the stamp line only. ``signoff run signoff/pvm_l8.toml
+--record`` ended SIGNOFF PASS with 28 checks passed (``lock`` not
+applicable in a clone), and ``--release`` SIGNOFF PASS with 29,
+``rebuilt`` (6 of 6 views) and ``record`` (16 of 16) among them. All 12
+of the project's own checks in ``make signoff DESIGN=pvm_l8`` passed.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -682,8 +741,11 @@ The die is 312.12 x 78.03 µm with its origin at 0, 0, and the core
 carrier-recovery and APB groups keep the x positions of ``pvm``, so that one
 abutting carrier-recovery block serves both blocks; the ``cr_*`` pins stand
 on the north edge at y = 78.03 µm instead of 74.25 µm. The clock pin and the
-two scan groups around it follow the middle of the die, 7.584 µm east of
-their place in ``pvm``.
+first pin of each scan group around it follow the middle of the die,
+7.584 µm east of their place in ``pvm``, and the other pins of those groups
+7.536 µm. Every planned x of the two scan groups falls half-way between two
+M5 tracks, and only the first pin of each group was rounded to the east
+track, so it stands 0.384 µm from the second.
 
 .. list-table::
    :header-rows: 1
@@ -712,8 +774,8 @@ their place in ``pvm``.
    * - south
      - ``scan_in[0:6]``, ``rst_core_n``
      - 151.596
-     - 154.620
-     - moved 7.584 µm east
+     - 154.572
+     - moved 7.584 µm east (first pin) and 7.536 µm (the others)
    * - south
      - ``clk_core``
      - 156.060
@@ -722,8 +784,8 @@ their place in ``pvm``.
    * - south
      - ``scan_en``, ``scan_out[0:6]``
      - 157.500
-     - 160.524
-     - moved 7.584 µm east
+     - 160.476
+     - moved 7.584 µm east (first pin) and 7.536 µm (the others)
 
 Macros and identification
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -744,38 +806,39 @@ The grid is that of ``pvm`` over the longer outline: 29 ``VDD`` and 29
 block's supply pins. The abstract obstructs M1 to M9 over the core.
 
 Sign-off's static analysis, with ideal supplies on every M9 strap and the
-workload's power at TT (105.95 mW), read a worst drop of 1.24% (8.71 mV) on
-``VDD`` and 1.41% (9.84 mV) on ``VSS``, both at the clock buffer
-``clkbal_0_7015829`` near the north-east end of the macro row, against 2%.
+workload's power at TT (106.45 mW), read a worst drop of 1.15% (8.06 mV, at
+``clock_macro_3``) on ``VDD`` and 1.29% (9.00 mV, at ``clkbal_0_14015820``)
+on ``VSS``, both near the north edge, against 2%.
 ``scripts/strap_current.py`` on that analysis's segment currents gives
-151.36 mA into ``VDD`` and out of ``VSS``. The most loaded straps are the
+152.07 mA into ``VDD`` and out of ``VSS``. The most loaded straps are the
 ``VDD`` strap at x = 187.9 µm (16.0 mA) and the ``VSS`` strap at
-x = 185.9 µm (14.3 mA), and 5 ``VDD`` and 6 ``VSS`` straps carry under
+x = 185.9 µm (14.4 mA), while 6 ``VDD`` and 7 ``VSS`` straps carry under
 0.5 mA each, so the chip's bumps or straps should not be placed for an even
 share.
 
 The chip grid's own drop adds to the block's. With the requirements' 2% on
-each rail, the chip's grid and bumps may lose at most 0.59% (4.2 mV at 0.7 V) on the way to the M9 straps
-of ``pvm_l8`` and 1.10% on the way to those of ``pvm``.
+each rail, the chip's grid and bumps may lose at most 0.71% (5.0 mV at
+0.7 V) on the way to the M9 straps of ``pvm_l8`` and 1.08% (7.5 mV) on the
+way to those of ``pvm``.
 
 Clocks and views
 ~~~~~~~~~~~~~~~~
 
-The clock check on the final database read ``clk_core`` at 292.4 ps of
-insertion and 33.5 ps of skew at SS (183.0 ps and 25.2 ps at FF), and
-``pclk`` at 126.7 ps and 8.8 ps (78.7 ps and 7.7 ps), inside the plan's
+The clock check on the final database read ``clk_core`` at 290.5 ps of
+insertion and 31.4 ps of skew at SS (183.7 ps and 23.2 ps at FF), and
+``pclk`` at 126.4 ps and 6.2 ps (78.4 ps and 6.6 ps), inside the plan's
 300 ps and 40 ps.
 The clock pin stands under the trunk's root in the middle of the south
 edge, at x = 156.060 µm. The budgets count from the mean clock arrival at
 the registers, as in ``pvm``, so the chip's tree should reach ``clk_core``
-about 275.6 ps (SS) ahead of the registers that exchange data with
+about 278.7 ps (SS) ahead of the registers that exchange data with
 the block.
 
 The view check (``make views-check DESIGN=pvm_l8``) on the release build's
 views passed at both corners: every port path of the models lay within
 6.0 ps of flat timing at SS (the largest difference at the latest arrival
-at ``scan_out[0]``) and within 2.0 ps at FF, against 10 ps and 6 ps, and
-the largest input-pin slew was 31.2 ps at SS and 13.8 ps at FF (both at
+at ``scan_out[1]``) and within 2.0 ps at FF, against 10 ps and 6 ps, and
+the largest input-pin slew was 30.7 ps at SS and 13.9 ps at FF (both at
 ``pclk``). The LEF check passed with 242 signal pins at their planned
 positions and 29 ``VDD`` and 29 ``VSS`` straps. ``tests/views/faults.sh``
 with ``DESIGN=pvm_l8`` passed on the release build's views: each damaged

@@ -499,7 +499,8 @@ check covers the outputs and register reads rather than every internal
 flip-flop.
 
 Runs of ``scripts/xcheck.sh --design pvm`` and ``--design pvm_l8`` on
-commit bef1cfe, with Icarus 13.0:
+commit 67090b9 in the release 2.2 build (the four-state step of ``make
+signoff``), with Icarus 13.0:
 
 .. list-table::
    :header-rows: 1
@@ -650,11 +651,10 @@ Run time
 
 All runs of one block together must stay under 40 s of processor time on
 Verilator, because the gate-level and mutant checks repeat them. The figures
-below are from ``signoff run signoff/pvm.toml --only
-lock,design,bench,coverage,mutants`` and the same run of
-``signoff/pvm_l8.toml``, both on commit bef1cfe with Verilator 5.046.
-Simulated time is where each run ended, and processor time is Verilator's
-figure for the run.
+below are from the bench check of ``signoff run signoff/pvm.toml --record``
+and of ``signoff/pvm_l8.toml`` in the release 2.2 build (commit 67090b9,
+run record *Release 2.2 build*), with Verilator 5.046. Simulated time is
+where each run ended, and processor time is Verilator's figure for the run.
 
 .. list-table::
    :header-rows: 1
@@ -668,77 +668,83 @@ figure for the run.
    * - ``regs``
      - 60
      - 22
-     - 0.15
+     - 0.18
      - 22
-     - 0.26
+     - 0.25
    * - ``stats_min``
      - 150
      - 73
-     - 0.70
+     - 0.76
      - 73
-     - 0.86
+     - 0.52
    * - ``stats_long``
      - 400
      - 194
-     - 1.88
+     - 1.34
      - 194
-     - 2.20
+     - 1.33
    * - ``corr_delay``
      - 1,080 in ``pvm``, 1,440 in ``pvm_l8``
      - 504
-     - 3.53
+     - 3.69
      - 814
-     - 6.64
+     - 6.52
    * - ``corr_band``
      - 300
      - 129
-     - 1.06
+     - 1.42
      - 129
-     - 1.29
+     - 1.02
    * - ``corr_stop``
      - 350
      - 152
-     - 1.87
+     - 1.55
      - 170
-     - 1.38
+     - 1.36
    * - ``reset_core``
      - 250
      - 91
-     - 0.62
+     - 0.94
      - 91
-     - 0.89
+     - 0.86
    * - ``reset_pclk``
      - 300
      - 153
      - 1.78
      - 153
-     - 1.54
+     - 1.12
    * - ``reset_both``
      - 200
      - 76
-     - 0.57
+     - 0.83
      - 76
-     - 0.81
+     - 0.50
+   * - ``reset_crossing``
+     - 150
+     - 55
+     - 0.65
+     - 55
+     - 0.39
    * - ``square``
      - 300
      - 150
-     - 1.24
+     - 1.74
      - 150
-     - 1.37
+     - 1.79
    * - ``workload``
      - 400
      - 200
-     - 1.39
+     - 1.62
      - 218
-     - 1.67
+     - 2.09
    * - All
-     - 3,790 in ``pvm``, 4,150 in ``pvm_l8``
-     - 1,744
-     - 14.8
-     - 2,090
-     - 18.9
+     - 3,940 in ``pvm``, 4,300 in ``pvm_l8``
+     - 1,799
+     - 16.5
+     - 2,145
+     - 17.8
 
-The runs simulate 1.96 million ``clk_core`` cycles in ``pvm`` and 2.35
+The runs simulate 2.02 million ``clk_core`` cycles in ``pvm`` and 2.41
 million in ``pvm_l8``. Most of the difference is ``corr_delay``, which holds
 one frame for each lane and reads every lag of each. ``corr_stop`` and
 ``workload`` also read 1,024 lags in ``pvm_l8`` where ``pvm`` reads 768. The
@@ -749,8 +755,8 @@ the design explains (``corr_stop`` took longer in ``pvm`` than in
 Each watchdog is 1.8 to 2.8 times its run's simulated time. That of
 ``corr_delay`` is 180 µs for each lane, because the run holds one frame for
 each lane. Scaled by each run's processor time per simulated microsecond
-above, runs that all hang until their watchdogs would take about 32 s in
-``pvm`` and 38 s in ``pvm_l8``. That figure is an estimate and was not run.
+above, runs that all hang until their watchdogs would take about 36 s in
+``pvm`` and 36 s in ``pvm_l8``. That figure is an estimate and was not run.
 
 Coverage
 --------
@@ -758,7 +764,8 @@ Coverage
 All runs of one block together must cover 90% of the RTL's lines and
 branches, as ``signoff run --only coverage`` measures it. No line or branch
 is excluded. CI runs the coverage check with the bench and the mutants for
-both blocks. The same runs on commit bef1cfe gave:
+both blocks. The coverage check of ``signoff run --record`` in the release
+2.2 build (commit 67090b9) gave:
 
 .. list-table::
    :header-rows: 1
@@ -767,11 +774,11 @@ both blocks. The same runs on commit bef1cfe gave:
      - Lines
      - Branches
    * - ``pvm``
-     - 97.85% (911 of 931)
-     - 96.71% (382 of 395)
-   * - ``pvm_l8``
      - 97.84% (908 of 928)
-     - 96.71% (382 of 395)
+     - 96.70% (381 of 394)
+   * - ``pvm_l8``
+     - 97.84% (905 of 925)
+     - 96.70% (381 of 394)
 
 Both blocks leave the same 13 branches unreached. Among them are both
 saturation arms of the band output, which no input at the ports can reach
@@ -791,13 +798,14 @@ pair count up read zero. Lag sums that hold products up to lag 1,023 are
 compared only in the last frame of ``workload`` in ``pvm_l8``.
 
 The gate-level runs (three random starts and all ones, on the synthesized
-and the final netlist) have not yet been made with this testbench at either
-lane count. They run in the full sign-off of each block.
+and the final netlist) run only in the full sign-off of each block, not in
+CI. In the release 2.2 build every one of the 12 runs passed from all four
+starts on both netlists of both blocks.
 
 Surviving mutants
 -----------------
 
-The mutant check of the same runs on commit bef1cfe caught 27 of 30 mutants,
+The mutant check of the same runs in the release 2.2 build caught 27 of 30 mutants,
 and 20 of 20 in control logic, in each block. The three survivors are the
 same in both blocks and are those of release 1.0. None of them changes
 port behaviour that a functional RTL simulation can show, so no test at the
@@ -837,7 +845,7 @@ not a pass.
 
 A second draw (``--seed 2``) on the six-lane RTL of commit 76a8393 left the
 mutants below alive, beside the variant of the magnitude gate's mutant noted
-above. That draw has not been repeated on commit bef1cfe or on ``pvm_l8``.
+above. That draw has not been repeated on a later commit or on ``pvm_l8``.
 The peak search's mutant moves a status bit by one ``clk_core`` cycle behind
 a crossing, and the others change no port behaviour.
 
