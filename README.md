@@ -11,87 +11,99 @@ blocks come from the same RTL, model, testbench and flow.
 
 | Block | Lanes | Lags | Macros | Planned size (first synthesis) | State |
 | --- | --- | --- | --- | --- | --- |
-| `pvm` | 6 | 768 | 8 | 57,847 cells | release 2.1 (as released in 1.0), signed off; clock tree plan open |
-| `pvm_l8` | 8 | 1,024 | 9 | 66,485 cells | release 2.1, signed off; every own check passes |
+| `pvm` | 6 | 768 | 8 | 57,847 cells | release 2.2, signed off; clock tree plan open |
+| `pvm_l8` | 8 | 1,024 | 9 | 66,485 cells | release 2.2, signed off; every own check passes |
 
 `make` builds `pvm` by default and `pvm_l8` with `DESIGN=pvm_l8`, each in
 `build/DESIGN/` with its own sign-off configuration, `signoff/DESIGN.toml`,
 and hand-off views in `views/` (`pvm`) and `views/pvm_l8/`.
 
-Release 2.1 is commit afce55d (release note *Emerita-PVM release 2.1* in
-`doc/`). Both blocks were built side by side from a fresh clone of that
-commit, each with an empty build folder and an empty home folder at 8
-threads: `make signoff` and then `signoff run signoff/DESIGN.toml
---release` for each (run record *Release 2.1 build* in `runs/`). No database
-or stage was taken from another run. Every figure in the two tables below
-comes from that build; `runs/signoff.csv` holds sign-off's figures. Rows
-marked "own check" come from the project's checks in the same `make
-signoff`.
+Release 2.2 is commit 67090b9 (release note *Emerita-PVM release 2.2* in
+`doc/`). It carries the core reset repair of the shared RTL (fafa598), for
+which both blocks were laid out anew, and the scan reorder fix (2a9dd39)
+that the first layout of it needed. No ECO was made, so no ECO script or
+patch belongs to this release. Both blocks were built side by side from a
+fresh clone of that commit, each with an empty build folder and an empty
+home folder at 8 threads: `make gds`, `make views`, `make signoff`, then
+`signoff run signoff/DESIGN.toml --release` and `make scan-en-timing` for
+each (run record *Release 2.2 build* in `runs/`). No database or stage was
+taken from another run. Every figure in the two tables below comes from
+that build; `runs/signoff.csv` holds sign-off's figures. Rows marked "own
+check" come from the project's checks in the same `make signoff`.
 
 ![pvm_l8, final layout](runs/pvm_l8_final.png)
 
 ## Targets and results of `pvm`
 
-The release 2.1 build of `pvm` wrote its synthesized and final netlists
-and its DEF byte for byte equal to release 1.0's (commit 4f552a7), and
-its sign-off figures equal release 1.0's and release 2.0's (86 of 87, the
-RTL simulation's run time aside). `make signoff` ended SIGNOFF PASS with 29 checks, and
-`signoff run signoff/pvm.toml --release` SIGNOFF PASS with 30, `rebuilt`
-and `record` among them. The table is therefore release 1.0's.
+`make signoff` ended SIGNOFF PASS with 28 checks passed (`lock` is not
+applicable in a clone outside the project's own folder; `signoff run
+signoff/pvm.toml --only lock` passes in the project's checkout), and
+`signoff run signoff/pvm.toml --release` SIGNOFF PASS with 29, `rebuilt` (6 of 6 views) and `record` (16 of 16) among them.
 
-| Target | Specification | Measured (release 2.1 build, afce55d) | Source | State |
+| Target | Specification | Measured (release 2.2 build) | Source | State |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +239.7 ps at TT, +363.3 ps at FF | sign-off | met |
-| Hold, every mode and corner | no violation | +9.6 ps (FF) | sign-off | met |
-| `pclk` and shift | 5 ns, 10 ns | shift setup +5.42 ns at SS | sign-off | met |
-| `scan_en` in shift | timed at 10 ns, 30% outside | setup +5,800.9 ps at SS, hold +26.1 ps at FF | own check (`make scan-en-timing`), on the release 1.0 build, whose final netlist and DEF this build repeats | met |
+| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.8 ps at SS, +257.1 ps at TT, +387.8 ps at FF | sign-off | met |
+| Hold, every mode and corner | no violation | +4.4 ps (FF) | sign-off | met |
+| `pclk` and shift | 5 ns, 10 ns | shift setup +5.61 ns at SS | sign-off | met |
+| `scan_en` in shift | timed at 10 ns, 30% outside | setup +5,617.1 ps at SS, hold +42.7 ps at FF | own check (`make scan-en-timing`, run on the release build's final database after `make signoff`) | met |
 | Slew, capacitance | Liberty and SDC limits | no violation | sign-off | met |
-| Static IR drop | 2% per rail | 0.90% | sign-off | met |
-| Final netlist against the RTL | proved | passed; 164 of 30,218 compare points rest on 20,000 random cycles, not on a proof | sign-off | met |
+| Static IR drop | 2% per rail | 0.92% (`VSS`), 0.84% (`VDD`) | sign-off | met |
+| Final netlist against the RTL | proved | passed; 697 of 30,218 compare points rest on 20,000 random cycles, not on a proof | sign-off | met |
+| Final netlist against the synthesized netlist | proved | passed, 9,649 of 9,649 registers | sign-off | met |
 | DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off | met |
 | Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
-| Power (workload, TT) | reported | 93.94 mW, 1.08 mW leakage (macros about 1.0 mW) | sign-off | reported |
-| Cell count | about 50,000 | 57,847 synthesized, 66,679 in the final netlist | sign-off, own check (`make vt-mix`) | above the estimate |
+| Power (workload, TT) | reported | 94.56 mW, 1.07 mW leakage | sign-off | reported |
+| Cell count | about 50,000 | 58,687 synthesized, 66,077 in the final netlist | sign-off, own check (`make vt-mix`) | above the estimate |
 | Outline | 4:1 die, fixed at RTL freeze | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 61.8% utilization | sign-off | met |
 | Pins | planned positions | 242 signal pins at their planned positions | own check (`make check-floorplan`) | met |
-| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 302.7 ps insertion, 50.7 ps skew at SS; 189.3 ps insertion, 33.5 ps skew at FF | own check (`make clock-check`) | open |
-| Port skew | 5% of the period or 30 ps | 13.2 ps at SS | sign-off | met |
-| SLVT share | at most 25% | 3.4% | own check (`make vt-mix`) | met |
-| RVT share | at least 35% | 88.2% | own check (`make vt-mix`) | met |
-| Leakage recovery, per-Vt report | recovered after closure, reported by flavour | 18,463 cells moved toward RVT; standard-cell leakage 65.4 µW at TT | own check (`make vt-leakage`) | met |
-| Hold buffers | (closure review) | 2,037 after repair, 2,070 in the final netlist (7,380 after repair before the closure pass) | own check (`make hold-census`) | reported |
+| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 310.6 ps insertion, 55.7 ps skew at SS; 198.5 ps insertion, 42.6 ps skew at FF | own check (`make clock-check`) | open |
+| Worst setup path's clocks | reported | +4.8 ps, launch 303.6 ps, capture 242.7 ps at SS | own check (`make clock-check`) | reported |
+| Port skew | 5% of the period or 30 ps | 27.1 ps at SS (func) | sign-off | met |
+| SLVT share | at most 25% | 1.9% | own check (`make vt-mix`) | met |
+| RVT share | at least 35% | 89.2% | own check (`make vt-mix`) | met |
+| Leakage recovery, per-Vt report | recovered after closure, reported by flavour | 16,968 cells moved toward RVT; standard-cell leakage 50.8 µW at TT | own check (`make vt-leakage`) | met |
+| Hold buffers | (closure review) | 1,875 after repair, 1,982 in the final netlist | own check (`make hold-census`) | reported |
+| Hand-off views | flat timing within 10 ps (SS) and 6 ps (FF), pins as planned | passed at both corners; 242 pins at their planned positions; 6 of 6 committed views rebuilt equal | own check (`make views-check`), sign-off `rebuilt` | met |
 | Signal layers | M2 to M7 | no net above M7 | sign-off | met |
-| Testbench | every run passes | bench 15 of 15 items on the RTL, gatesim 22 of 22 on the netlists | sign-off | met |
-| Coverage | 90% of lines and branches | 97.9%, 96.7% | sign-off | met |
+| Testbench | every run passes | bench 16 of 16 items on the RTL, gatesim 24 of 24 on the netlists | sign-off | met |
+| Coverage | 90% of lines and branches | 97.8%, 96.7% | sign-off | met |
 | Mutants | 85% of all, 70% in control | 27 of 30 caught, 20 of 20 in control | sign-off | met, survivors listed |
 | Scan | full scan, chains by domain | 8 chains, 9,649 flops flushed | own check (`make scan-shift`) | met |
 
 ## Targets and results of `pvm_l8`
 
-| Target | Specification | Measured (release 2.1 build, afce55d) | Source | State |
+`make signoff DESIGN=pvm_l8` ended SIGNOFF PASS with 28 checks passed
+(`lock` not applicable in the clone, as for `pvm`; `--only lock` passes in
+the project's checkout), and `signoff run signoff/pvm_l8.toml --release`
+SIGNOFF PASS with 29, `rebuilt` (6 of 6 views) and `record` (16 of 16)
+among them.
+
+| Target | Specification | Measured (release 2.2 build) | Source | State |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +250.9 ps at TT, +384.2 ps at FF | sign-off | met |
-| Hold, every mode and corner | no violation | +5.4 ps (FF) | sign-off | met |
-| `pclk` and shift | 5 ns, 10 ns | shift setup +5.64 ns at SS | sign-off | met |
+| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +256.2 ps at TT, +382.8 ps at FF | sign-off | met |
+| Hold, every mode and corner | no violation | +8.1 ps (FF) | sign-off | met |
+| `pclk` and shift | 5 ns, 10 ns | shift setup +5.60 ns at SS | sign-off | met |
+| `scan_en` in shift | timed at 10 ns, 30% outside | setup +5,699.9 ps at SS, hold +22.3 ps at FF | own check (`make scan-en-timing DESIGN=pvm_l8`, run on the release build's final database after `make signoff`) | met |
 | Slew, capacitance | Liberty and SDC limits | no violation | sign-off | met |
-| Static IR drop | 2% per rail | 1.41% (`VSS`), 1.24% (`VDD`) | sign-off | met |
-| Final netlist against the RTL | proved | passed | sign-off | met |
+| Static IR drop | 2% per rail | 1.29% (`VSS`), 1.15% (`VDD`) | sign-off | met |
+| Final netlist against the RTL | proved | passed; 806 of 32,384 compare points rest on 20,000 random cycles, not on a proof | sign-off | met |
+| Final netlist against the synthesized netlist | proved | passed, 10,320 of 10,320 registers | sign-off | met |
 | DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off | met |
 | Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
-| Power (workload, TT) | reported | 105.95 mW, 1.21 mW leakage | sign-off | reported |
-| Cell count | 8 lanes planned | 66,485 synthesized (its planned size), 75,253 in the final netlist | sign-off | reported |
-| Outline | 4:1 die, fixed at RTL freeze | core 309.96 x 75.87 µm, die 312.12 x 78.03 µm (24,354.7 µm²), 61.7% utilization | sign-off (locked goal `die_area_um2`) | met |
+| Power (workload, TT) | reported | 106.45 mW, 1.21 mW leakage | sign-off | reported |
+| Cell count | 8 lanes planned | 65,689 synthesized, 74,464 in the final netlist | sign-off | reported |
+| Outline | 4:1 die, fixed at RTL freeze | core 309.96 x 75.87 µm, die 312.12 x 78.03 µm (24,354.7 µm²), 61.4% utilization | sign-off (locked goal `die_area_um2`) | met |
 | Pins | `cr_*`, APB group and zone 1 as in `pvm`, every pin planned | 242 signal pins at their planned positions; `cr_*` pins and zone 1 at the positions of `pvm` | own check (`make check-floorplan DESIGN=pvm_l8`) | met |
-| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 292.4 ps insertion, 33.5 ps skew at SS; 183.0 ps, 25.2 ps at FF | own check (`make clock-check`) | met |
-| Worst setup path's clocks | reported (design review R18) | +4.7 ps, launch 292.3 ps, capture 244.8 ps at SS | own check (`make clock-check`) | reported |
-| Port skew | 5% of the period or 30 ps | 16.8 ps at SS | sign-off | met |
+| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 290.5 ps insertion, 31.4 ps skew at SS; 183.7 ps, 23.2 ps at FF | own check (`make clock-check`) | met |
+| Worst setup path's clocks | reported (design review R18) | +4.7 ps, launch 288.5 ps, capture 245.0 ps at SS | own check (`make clock-check`) | reported |
+| Port skew | 5% of the period or 30 ps | 11.4 ps at SS (func) | sign-off | met |
 | SLVT share | at most 25% | 2.5% | own check (`make vt-mix`) | met |
-| RVT share | at least 35% | 88.4% | own check (`make vt-mix`) | met |
-| Leakage recovery, per-Vt report | reported by flavour | 19,204 cells moved toward RVT; standard-cell leakage 63.3 µW at TT | own check (`make vt-leakage`) | met |
-| Hold buffers | reported | 2,213 after repair, 2,245 in the final netlist | own check (`make hold-census`) | reported |
+| RVT share | at least 35% | 88.3% | own check (`make vt-mix`) | met |
+| Leakage recovery, per-Vt report | reported by flavour | 19,094 cells moved toward RVT; standard-cell leakage 64.1 µW at TT | own check (`make vt-leakage`) | met |
+| Hold buffers | reported | 2,209 after repair, 2,237 in the final netlist | own check (`make hold-census`) | reported |
 | Hand-off views | flat timing within 10 ps (SS) and 6 ps (FF), pins as planned | every port path within 6.0 ps (SS) and 2.0 ps (FF) of flat timing; 242 pins at their planned positions; 6 of 6 committed views rebuilt equal | own check (`make views-check DESIGN=pvm_l8`), sign-off `rebuilt` | met |
 | Signal layers | M2 to M7 | no net above M7 | sign-off | met |
-| Testbench | every run passes | bench 15 of 15 items on the RTL, gatesim on the netlists passed | sign-off | met |
+| Testbench | every run passes | bench 16 of 16 items on the RTL, gatesim 24 of 24 on the netlists | sign-off | met |
 | Coverage | 90% of lines and branches | 97.8%, 96.7% | sign-off | met |
 | Mutants | 85% of all, 70% in control | 27 of 30, 20 of 20 | sign-off | met, survivors listed |
 | Scan | full scan, chains by domain | 8 chains, 10,320 flops flushed | own check (`make scan-shift`) | met |
@@ -101,31 +113,27 @@ and `record` among them. The table is therefore release 1.0's.
 `pvm_l8` is the requirements' eight-lane configuration: 1,024 lags, five
 accumulator macros and nine macros in all, with the ports, clocks, modes,
 budgets and targets of `pvm`. Its RTL froze at f959821 with the die above,
-which its locked limits now hold. In the release 2.1 build, `signoff run
---record` ended SIGNOFF PASS with 29 checks and `signoff run --release`
-SIGNOFF PASS with 30, `rebuilt` (6 of 6 views) and `record` (16 of 16)
-among them, and all 12 of the project's own checks passed. Its hand-off
-views are in `views/pvm_l8/`, and *Integration* gives its outline, pins,
-macros, identification value, power and drop.
+which its locked limits now hold; the one RTL change since is the core
+reset repair of release 2.2, which both blocks share. In the release 2.2
+build `signoff run --record` ended SIGNOFF PASS with 28 checks and
+`signoff run --release` SIGNOFF PASS with 29, and all 12 of the project's
+own checks passed. Its hand-off views are in `views/pvm_l8/`, and
+*Integration* gives its outline, pins, macros, identification value, power
+and drop.
 
-Release 2.0 (d1e7263) left the clock check failing on 40.0 ps of skew at
-SS, 2.8 ps of it from the detailed route of the balance stage's new and
-resized cells, which that stage had judged on estimated wires. A trim stage
-now follows the balance stage on the extracted wires and swaps the
-threshold flavour of tree cells in place, so that no wire moves: in the
-release 2.1 build it made 19 swaps (6 late leaves to SLVT, 13 early leaf
-drivers to RVT, one of them the statistics SRAM's, whose single sink had
-been the earliest), and the clock check reads 292.4 ps and 33.5 ps at SS
-against 300 ps and 40 ps (run record *Flavour trim of pvm_l8's clock
-tree*). Setup stayed at +4.7 ps and hold at FF rose from +4.9 to +5.4 ps.
-The row `clock-check-pvm_l8` is gone from `signoff/pending`.
+Its flow runs a balance stage and a trim stage after routing. The trim
+stage swaps the threshold flavour of tree cells in place on the extracted
+wires, so that no wire moves; in the release 2.2 build it made 30 swaps
+and took `clk_core` from 40.0 ps to 31.4 ps of skew at SS, and the clock
+check reads 290.5 ps and 31.4 ps at SS against 300 ps and 40 ps (the
+stage's first use is in run record *Flavour trim of pvm_l8's clock tree*).
 
-Hold at FF has 5.4 ps, against 9.6 ps in `pvm`. The static drop is 1.41%,
-against 0.90% in `pvm`, within the 2% limit; the chip grid's own drop adds
+Hold at FF has 8.1 ps, against 4.4 ps in `pvm`. The static drop is 1.29%,
+against 0.92% in `pvm`, within the 2% limit; the chip grid's own drop adds
 to it (see *Integration*). Placement moves a synthesized buffer that is a
 port's only load to its pin when it stands more than 10 µm away: the
-buffer of `apb_paddr[5]` stood 65 µm from its pin and the view check failed
-on that input's slew. In `pvm` no such buffer is that far, and nothing
+buffer of `apb_paddr[5]` moved 67.9 µm to its pin in the release 2.2 build (without the move the view check had failed
+on that input's slew). In `pvm` no such buffer is that far, and nothing
 moved. The balance and trim stages guard the paths that cross a moved
 subtree's boundary, not the register clock that an input's budget refers
 to, so a moved branch can take hold margin from input paths that it does
@@ -133,20 +141,24 @@ not touch (a weakness listed in the run records).
 
 ## Status of `pvm`
 
-`pvm` is as released in 1.0. The release 2.1 build wrote its synthesized
-and final netlists and its DEF byte for byte equal to release 1.0's; its
-flow runs neither the balance nor the trim stage, and the port-buffer rule
-above moved nothing in it. Sign-off ended SIGNOFF PASS in `make signoff`
-(29 checks) and with `--release` (30 checks). Its committed views were
-stamped again with 0d67f87, the last commit that changed the flow's inputs;
-only that line moved. The clock check fails as released (302.7 ps and
-50.7 ps at SS), and its row in `signoff/pending` stands.
+`pvm` was laid out anew in release 2.2 for the core reset repair, with the
+flow of release 2.1 and the scan reorder fix of 2a9dd39; its flow runs
+neither the balance nor the trim stage. Sign-off ended SIGNOFF PASS in
+`make signoff` (28 checks) and with `--release` (29 checks). The final
+netlist proves equal to the synthesized one, which the first layout of the
+repair did not (run record *Core reset against the crossings*). The clock
+check still fails, by more than in release 1.0 (310.6 ps and 55.7 ps at SS,
+and 42.6 ps of skew at FF, against 302.7 ps and 50.7 ps at SS before), and
+its row in `signoff/pending` carries these figures. Hold at FF has 4.4 ps,
+against 9.6 ps in release 1.0.
 
-Release 2.0 was commit d1e7263 (release note *Emerita-PVM release 2.0*) and release 1.0 commit 4f552a7 (release note *Emerita-PVM release 1.0*).
+Release 2.1 was commit afce55d (release note *Emerita-PVM release 2.1*), release 2.0 commit d1e7263 and release 1.0 commit 4f552a7.
 
-The closure pass changed the RTL after the freeze at ec57be3, a second
-time (see *Specification*, section RTL freeze): the core's record of both slots
-restarts free while the `pclk` side is in reset, and for 15 cycles after.
+The RTL has changed since the freeze at ec57be3 as the specification's
+section RTL freeze lists: in the closure pass the core's record of both
+slots came to restart free while the `pclk` side is in reset, and for 15
+cycles after, and in release 2.2 the published peak lost its reset and the
+`pclk` side came to clear the slot flags while it sees the core in reset.
 Every pin stands at a planned position, `scan_en` is timed in shift, the
 scan chains are stitched again by clock leaf after the tree, and the clock
 tree is a designed trunk. The one open row is the clock tree's plan figures
@@ -211,8 +223,8 @@ floorplan and scan check on the placed design (`scripts/check_floorplan.tcl`,
 which for `pvm_l8` also holds the `cr_*` pins and zone 1 to the positions of
 `pvm`), and `signoff run --early` on the placed database. It ends with one
 line, `ci: N passed, N failed`. From a fresh clone of the release commit
-afce55d with an empty home folder, `.ci/run` ended `ci: 8 passed, 0 failed`
-in 17.8 minutes, beside the release build. Later commits changed only
+67090b9 with an empty home folder, `.ci/run` ended `ci: 8 passed, 0 failed`
+in 18.7 minutes, beside the release build. Later commits changed only
 documents and run records.
 
     make signoff
