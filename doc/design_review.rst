@@ -413,11 +413,12 @@ changed for each.
        Placed timing of the ``cr_*`` input paths.
    * - D5
      - low
-     - The ``ID`` register is the constant 0x50564D01 with no lane field.
-       A lane field in both blocks would change the netlist of ``pvm`` and
-       the value that its software matches.
-     - ``pvm`` keeps 0x50564D01. ``pvm_l8`` reads 0x5056 above its lag
-       count, 0x50560400, and the interface lists both values.
+     - The ``ID`` register was one constant with no lane field. A lane
+       field in both blocks would change the netlist of ``pvm`` and the
+       value that its software matches.
+     - ``pvm`` keeps its released value, and any other lag count gives
+       its own value, by the rule of the ``ID`` row of the interface's
+       register map.
      - ``regs`` at six and at eight lanes: the ``ID`` read returns each
        block's value.
    * - D6
