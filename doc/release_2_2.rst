@@ -225,9 +225,12 @@ Weaknesses listed
   few ps worse than the block alone.
 * Sign-off's comparison of the final netlist with the RTL is not a full
   proof: 697 of 30,218 compare points in ``pvm`` and 806 of 32,384 in
-  ``pvm_l8`` rest on 20,000 random cycles, and the share varies between
-  runs on the same netlist (165 of 30,218 in an earlier run of ``pvm``'s).
-  The comparison with the synthesized netlist proves every register.
+  ``pvm_l8`` rest on 20,000 random cycles, the same in each of the three
+  sign-off runs of each block on the release build. The run on the
+  rebuilt clone of ``pvm`` read 165 of 30,218; its report was lost with
+  that clone, so whether the share varies between runs of one netlist was
+  not settled. The comparison with the synthesized netlist proves every
+  register.
 * The static drop of ``pvm_l8`` (1.29%) leaves 0.71% of the 2% for the
   chip's grid, against 1.08% for ``pvm`` (*Integration*).
 * The three surviving mutants of release 1.0 survive in both blocks, for

@@ -40,9 +40,10 @@ the views took 336 s and ``signoff run --record`` 1,174 s.
   ``views/`` byte for byte, and the 14 figures of ``pvm`` that
   ``signoff run --record`` wrote to ``runs/signoff.csv`` equal those of the
   rebuilt clone, so the fresh build repeats the rebuild of 2a9dd39. One
-  figure that the file does not hold moved: sign-off's comparison with the
-  RTL left 697 of 30,218 compare points to random cycles here, against 165
-  in the rebuilt clone's run, on the same netlist.
+  figure that the file does not hold differs: sign-off's comparison with
+  the RTL left 697 of 30,218 compare points to random cycles here (in all
+  three sign-off runs of this build), against 165 read from the rebuilt
+  clone's run, whose report was lost with that clone.
 * ``signoff run signoff/pvm.toml --record``: SIGNOFF PASS, 28 passed; not
   applicable: lock (no lock folder beside a clone under ``/var/cache``),
   frozen, antenna, levels, faults, record.
@@ -161,6 +162,15 @@ sign-off's timing reports of ``signoff run --record``, are
 ``2026-12-25-release-2.2-l8-hold-ff.txt``. ``pvm_final.png`` and
 ``pvm_l8_final.png`` are the final databases of this build drawn by ``make
 image``.
+
+After the documents landed
+--------------------------
+
+Both clones were moved to 643fcac, which changes only documents and run
+records, and ``signoff run signoff/DESIGN.toml --release`` ran again on
+their builds: SIGNOFF PASS for ``pvm`` (29 passed, 1,075 s) and for
+``pvm_l8`` (29 passed, 1,180 s), ``rebuilt`` 6 of 6 and ``record`` 16 of 16
+in each.
 
 CI
 --
