@@ -66,21 +66,22 @@ $(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/repair.odb flow/route_global.tcl flo
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route_global.odb flow/route.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
 
-# pvm_l8 balances its clock leaves again on the routed database before the
-# ECO, and trims the tree's flavours on the extracted wires after that
+# The tree's flavours are trimmed on the extracted wires of the routed
+# database before the ECO. pvm_l8 first balances its clock leaves again on
+# the routed database, and trims after that.
 ifeq ($(DESIGN),pvm_l8)
-ROUTED_STAGE = trim
+TRIM_FROM = balance
 else
-ROUTED_STAGE = route
+TRIM_FROM = route
 endif
 
 $(BUILD_DIR)/balance.odb: $(BUILD_DIR)/route.odb flow/clock_balance.tcl flow/clock_procs.tcl flow/routed.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/clock_balance.tcl 2>&1 | tee $(BUILD_DIR)/balance.log
 
-$(BUILD_DIR)/trim.odb: $(BUILD_DIR)/balance.odb flow/clock_trim.tcl flow/clock_procs.tcl flow/routed.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+$(BUILD_DIR)/trim.odb: $(BUILD_DIR)/$(TRIM_FROM).odb flow/clock_trim.tcl flow/clock_procs.tcl flow/routed.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/clock_trim.tcl 2>&1 | tee $(BUILD_DIR)/trim.log
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/eco.tcl flow/routed.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/trim.odb flow/eco.tcl flow/routed.tcl flow/buffer_chains.tcl $(FLOW_COMMON) $(SDC_FLOW) sdc/pvm_func.sdc sdc/pvm_common.sdc
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 
 # leakage recovery: the swaps are chosen on extracted wires in one session and

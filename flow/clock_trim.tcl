@@ -1,31 +1,33 @@
 # flavour trim of the clk_core tree on the routed wires
-# The balance stage judges its edits on estimated wires for the cells that it
-# adds or resizes, and their detailed route moves the latest sinks by a few
-# ps (2.8 ps in the release 2.0 build of pvm_l8, which ended at 40.0 ps of
-# skew at SS). This stage reads the balanced database with its extracted
-# wires and changes only the threshold flavour of tree cells, in place, so
-# that no wire changes and the timing it judges is the routed one: a leaf
-# with sinks past the window takes the faster flavour (LVT to SLVT, about
-# 4 ps at SS), on the lowest node of its branch whose paths allow it, and a
-# leaf driver with sinks before the window the slower one (LVT to RVT, about
-# 9 ps), until the skew at SS is inside the target. Every shift is held to
-# the balance stage's guards, and a swap whose sinks did not move, or that a
-# path under its floor blames, is given back.
+# This stage reads a routed database with its extracted wires and changes
+# only the threshold flavour of tree cells, in place, so that no wire changes
+# and the timing it judges is the routed one. pvm_l8 runs it after its
+# balance stage, whose edits are judged on estimated wires and move the
+# latest sinks by a few ps once routed; pvm runs it straight after routing.
+# A leaf with sinks past the window takes the faster flavour (LVT to SLVT,
+# about 4 ps at SS), on the lowest node of its branch whose paths allow it,
+# and a leaf driver with sinks before the window the slower one (LVT to RVT,
+# about 9 ps), until the skew and the insertion at SS are inside their
+# targets. Every shift is held to the balance stage's guards, and a swap
+# whose sinks did not move, or that a path under its floor blames, is given
+# back.
 set started [clock seconds]
 source flow/load.tcl
 source flow/routed.tcl
-load_design balance
+load_design $trim_from
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # each corner reads the file, as in the balance stage
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $out/balance.spef
+  read_spef -corner $corner $out/$trim_from.spef
 }
 
 source flow/clock_procs.tcl
 
-# skew at SS that the trim stops at (ps), 4 ps inside the plan's 40 ps
+# skew and insertion at SS that the trim stops at (ps), 4 ps inside the
+# plan's 40 ps and 300 ps
 set trim_target 36.0
+set trim_insertion_target 296.0
 # what one flavour step moves a subtree on the routed tree (ps at SS and FF),
 # a little over the steps seen, since the guards take them as the shift
 set faster_step {5.0 3.0}
@@ -66,14 +68,15 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   set now [figures $sinks]
   set latest [dict get $now insertion_ss]
   set earliest [expr {$latest - [dict get $now skew_ss]}]
-  if {[dict get $now skew_ss] <= $trim_target} break
+  if {[dict get $now skew_ss] <= $trim_target && $latest <= $trim_insertion_target} break
   set claimed {}
   set covered {}
   set changes {}
 
   # late leaves: the lowest node of the branch that may take a faster flavour
   # without moving any of its sinks before the earliest one
-  foreach leaf [late_leaves $spans $tree [expr {$earliest + $trim_target}]] {
+  set late_limit [expr {min($earliest + $trim_target, $trim_insertion_target)}]
+  foreach leaf [late_leaves $spans $tree $late_limit] {
     foreach node [branch $tree $leaf] {
       if {![is_free $tree $node]} break
       if {[dict exists $trimmed $node]} continue
@@ -148,7 +151,7 @@ set after [dict merge [figures $sinks] [slacks]]
 
 # Flavours share a footprint, so the wires and their extraction stand.
 save_stage trim
-file copy -force $out/balance.spef $out/trim.spef
+file copy -force $out/$trim_from.spef $out/trim.spef
 
 set file [open $out/trim.rpt w]
 puts $file [format "%-18s %9s %9s" figure before after]
@@ -159,6 +162,7 @@ foreach {key label} {insertion_ss "insertion SS" mean_ss "mean SS" skew_ss "skew
 }
 puts $file ""
 puts $file [format "%-22s %.1f ps" skew_target_ss $trim_target]
+puts $file [format "%-22s %.1f ps" insertion_target_ss $trim_insertion_target]
 puts $file [format "%-22s %d" flavours_changed [dict size $edits]]
 puts $file [format "%-22s %d" swaps_given_back [dict size $given_back]]
 puts $file [format "%-22s %d" swaps_refused [llength $refused_edits]]

@@ -32,6 +32,6 @@ set pin_plan [list \
   bottom [expr {$clock_pin_x + 1.44}] {scan_en scan_out[0:6]}]
 
 # routing
-# the clock leaves are balanced again on the routed wires before the ECO, and
-# the tree's flavours trimmed on the extracted wires
-set routed_stage trim
+# the clock leaves are balanced again on the routed wires before the tree's
+# flavours are trimmed on the extracted wires
+set trim_from balance

@@ -138,8 +138,11 @@ if {[info exists ::env(CTS_OPTIONS)]} {
 }
 # stages whose database holds a built clock tree
 set tree_stages {cts repair route_global route balance trim eco leakage final}
-# the stage that the ECO starts from
-set routed_stage route
+# the stage that the ECO starts from: the flavour trim of the clock tree,
+# and the routed stage that the trim reads (a block's own settings may put a
+# balance stage between them)
+set routed_stage trim
+set trim_from route
 set route_adjustment 0.25
 
 # scan, chains 0 to 6 on clk_core, 7 on pclk
