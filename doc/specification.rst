@@ -1226,8 +1226,8 @@ branches, by taking out a single-load delay buffer fed by another buffer or
 by one size up of a buffer or clock gate, and then delays the early leaves,
 by a buffer ahead of the highest node that fits the window. Each move is
 first checked against the setup and hold of the paths that cross its
-subtree's boundary. The changed nets are routed again. ``pvm`` keeps its
-tree as released and does not run this stage.
+subtree's boundary. The changed nets are routed again. ``pvm`` does not
+run this stage.
 
 Where a leaf's paths have no room for a whole buffer, its driver is made
 smaller instead (BUFx12 to BUFx4). A smaller driver whose sinks did not come
@@ -1241,15 +1241,16 @@ stage.
 
 The balance stage judges its edits on estimated wires for the cells that it
 adds or resizes, and their detailed route moves some sinks by a few ps. The
-stage ``trim`` (``flow/clock_trim.tcl``) follows it on the extracted wires
-and changes only the threshold flavour of tree cells, in place, so no wire
-changes and the timing that it judges is the routed one. While the skew at
-SS is over 36 ps, the lowest node of a branch with sinks past the window
-takes the faster flavour (LVT to SLVT) and an early leaf driver the slower
-one (LVT to RVT), each under the balance stage's guards and give-back rules.
-Its report ``trim.rpt`` lists each swap with the earliest and latest sink
-below it before and after. The leakage stage leaves tree cells at their
-flavour.
+stage ``trim`` (``flow/clock_trim.tcl``) follows it on the extracted wires;
+in ``pvm`` it follows detailed routing directly. It changes only the
+threshold flavour of tree cells, in place, so no wire changes and the
+timing that it judges is the routed one. While the skew at SS is over 36 ps
+or the latest sink later than 296 ps, 4 ps inside the plan for each, the
+lowest node of a branch with sinks past the window takes the faster flavour
+(LVT to SLVT) and an early leaf driver the slower one (LVT to RVT), each
+under the balance stage's guards and give-back rules. Its report
+``trim.rpt`` lists each swap with the earliest and latest sink below it
+before and after. The leakage stage leaves tree cells at their flavour.
 
 The give-back follows the clock pins of a path's registers only. An input's
 budget refers to the earliest register clock at its corner, so a branch that

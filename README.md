@@ -242,11 +242,12 @@ final database (`make hold-census`), and the views against flat timing and
 the pin plan (`make views-check`). It ends with one line,
 `signoff DESIGN: N passed, N failed`. Each stage keeps its database under
 `build/DESIGN/` (synthesis, floorplan, pdn, place_global, place, cts,
-repair, route_global, route, eco, leakage, final), and `make image` draws
-the final one. `pvm_l8` has two more stages between route and eco: balance,
-which balances the clock leaves again on the routed wires, and trim, which
-swaps the threshold flavour of tree cells in place on the extracted wires
-while the skew at SS is over 36 ps. The
+repair, route_global, route, trim, eco, leakage, final), and `make image`
+draws the final one. The trim stage swaps the threshold flavour of clock
+tree cells in place on the extracted wires of the routed database, while
+the skew at SS is over 36 ps or the insertion over 296 ps. `pvm_l8` has
+one more stage between route and trim: balance, which balances the clock
+leaves again on the routed wires. The
 leakage stage first swaps the paths under its setup margin to faster
 flavours in place, then moves cells toward RVT by setup slack on the routed
 database (see *Specification*, section Leakage recovery). `make
