@@ -1,6 +1,6 @@
 # Emerita-PVM hand-off view pvm_l8.lef, generated: do not edit.
 # Written by write_abstract_lef in flow/views.tcl,
-# from the final database of a build of commit 2a9dd39 (the last commit
+# from the final database of a build of commit defa594 (the last commit
 # that changed the flow's inputs); 'make signoff' and 'make views' write it
 # again and sign-off compares this copy with the one just built.
 VERSION 5.8 ;

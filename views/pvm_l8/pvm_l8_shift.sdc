@@ -1,6 +1,6 @@
 # Emerita-PVM hand-off view pvm_l8_shift.sdc, generated: do not edit.
 # Written by write_sdc of sdc/pvm_shift.sdc in flow/views.tcl, derates on library cells sorted by scripts/stamp_views.py,
-# from the final database of a build of commit 2a9dd39 (the last commit
+# from the final database of a build of commit defa594 (the last commit
 # that changed the flow's inputs); 'make signoff' and 'make views' write it
 # again and sign-off compares this copy with the one just built.
 ###############################################################################
