@@ -223,13 +223,16 @@ records. No flow was run for it.
        registers, gates and macros. ``flow/scan_reorder.tcl`` stitches the
        chains again by clock leaf after the tree. The locked limits drive
        ``clk_core`` and ``pclk`` with ``BUFx8_ASAP7_75t_R``, as the chip's
-       last clock buffer would.
+       last clock buffer would. After routing, ``flow/clock_trim.tcl``
+       swaps the threshold flavour of tree cells in place on the extracted
+       wires until the skew at SS is at most 36 ps and the insertion at
+       most 296 ps.
      - Clock check (``make clock-check``) on the final database with its
        extracted parasitics, and hold buffers by path kind (``make
-       hold-census``). The release 2.2 build of ``pvm`` read 310.6 ps and
-       55.7 ps at SS (198.5 ps and 42.6 ps at FF), so the finding is still
-       open and stands in ``signoff/pending``. Its repair inserted 1,875
-       hold buffers. See also R18.
+       hold-census``). The release 2.3 build of ``pvm`` read 295.8 ps and
+       32.6 ps at SS (193.6 ps and 34.3 ps at FF), within the plan; the
+       routed database before the trim had read 310.8 ps and 55.7 ps. Its
+       repair inserted 1,875 hold buffers. See also R18.
    * - R14
      - high
      - The pin placer put the 130 carrier-recovery pins within 12.4 µm,
@@ -262,8 +265,8 @@ records. No flow was run for it.
        setup paths at the functional period.
      - Sign-off's ``shift`` mode at SS and FF, and the worst ``scan_en``
        paths on the final database with its extracted parasitics (``make
-       scan-en-timing``). On the release 2.2 build they read +5,617.1 ps
-       of setup at SS and +42.7 ps of hold at FF in ``pvm``, and
+       scan-en-timing``). On the release 2.3 build they read +5,613.0 ps
+       of setup at SS and +40.5 ps of hold at FF in ``pvm``, and
        +5,699.9 ps and +22.3 ps in ``pvm_l8``.
    * - R16
      - medium
@@ -294,8 +297,8 @@ records. No flow was run for it.
        back. The small views are committed with a stamp, and sign-off
        compares each with the one that the build has just written
        (``[[rebuilt]]``). The README, the release note and the integration
-       notes take every figure from one release build, for release 2.2 a
-       fresh clone of 67090b9.
+       notes take every figure from one release build, for release 2.3
+       fresh clones of defa594.
      - ``tests/views/faults.sh`` on the release 2.2 build's views. Every
        damaged model and abstract failed its check, the models of ``pvm``
        as ``write_timing_model`` wrote them failed on 802 (SS) and 835 (FF)
@@ -332,13 +335,15 @@ was run for it.
        skew against the path is twelve times its slack. The gated branches
        arrive early because the leaves were balanced on placement
        parasitics.
-     - ``pvm`` keeps its released tree. In ``pvm_l8`` the leaves are
-       balanced again on the routed database, and the latest branches are
-       sped up to bring insertion down.
-     - Clock check on ``pvm_l8`` (``make clock-check DESIGN=pvm_l8``):
-       insertion, skew, and the launch and capture arrival of the worst
-       setup path. ``pvm`` rebuilt, with its committed views equal to the
-       rebuilt ones (``rebuilt`` in ``signoff run --release``).
+     - In ``pvm_l8`` the leaves are balanced again on the routed database,
+       and the latest branches are sped up to bring insertion down. In both
+       blocks the trim stage then swaps tree cells' flavours on the
+       extracted wires.
+     - Clock check (``make clock-check``): insertion, skew, and the launch
+       and capture arrival of the worst setup path. In the release 2.3
+       build the worst setup path of ``pvm`` (+4.7 ps) launches at
+       297.6 ps and captures at 247.7 ps at SS (release 2.2: 303.6 ps and
+       242.7 ps); in ``pvm_l8`` (+4.7 ps) at 288.5 ps and 245.0 ps.
 
 Review of the derivative plan
 -----------------------------

@@ -7,14 +7,15 @@ models of the slow and fast corners, or flat with its netlist and SPEF.
 Every view is written from the final database by ``make views``. The
 eight-lane block ``pvm_l8`` is handed over in the same way (last section).
 
-Every figure of ``pvm`` below comes from the release 2.2 build (run record
-*Release 2.2 build*): a fresh clone of the release commit 67090b9 with an
-empty build folder and an empty home folder, in which ``make gds``, ``make
-views`` and ``make signoff`` ran at 8 threads, ``make signoff`` writing the
-views again from the build's own final database. The views that a rebuild
-writes are the reference for the chip, and sign-off compares the committed
-copies in ``views/`` with them. Release 2.2 lays the block out anew for the
-repair of the core reset. Its abstract differs from release 2.1's in the
+Every figure of ``pvm`` below comes from the release 2.3 build (run record
+*Release 2.3 build*): a fresh clone of defa594 with an empty build folder
+and an empty home folder, in which ``make gds`` and ``make views`` ran at
+8 threads, and ``make signoff`` then ran at eb034b4, the commit that holds
+the views it wrote, writing the views again from the build's own final
+database. The views that a rebuild writes are the reference for the chip,
+and sign-off compares the committed copies in ``views/`` with them.
+Release 2.3 trims the flavours of the block's clock tree on the routed
+database of release 2.2. Its abstract differs from release 2.2's in the
 stamp line only, so the outline, the pins, the straps and the obstructions
 stand where they stood.
 
@@ -22,11 +23,10 @@ In that build ``signoff run signoff/pvm.toml --record`` ended SIGNOFF PASS
 with 28 checks passed (``lock`` not applicable in a clone): the final
 netlist proved equal to the synthesized netlist and to the RTL, and every
 testbench run passed on it. ``signoff run signoff/pvm.toml --release`` also
-ended SIGNOFF PASS, with 29 checks passed, ``rebuilt`` (6 of 6 views) and
-``record`` (16 of 16) among them. Of the project's own checks in ``make
-signoff`` 11 passed. The one that failed is the clock check (see Clocks
-and port budgets), an open item in ``signoff/pending``. The last section
-gives ``pvm_l8``.
+ended SIGNOFF PASS, with 29 checks passed, ``rebuilt`` (6 of 6
+views) and ``record`` (16 of 16) among them. All 12 of the project's own
+checks in ``make signoff`` passed, the clock check among them (see Clocks
+and port budgets). The last section gives ``pvm_l8``.
 
 Hand-off files
 --------------
@@ -149,13 +149,13 @@ over the full height, pins included, so the chip routes nothing across the
 block.
 
 Sign-off's static analysis, with ideal supplies on every M9 strap and the
-workload's power at TT (94.56 mW), read a worst drop of 0.84% (5.88 mV, at
-``_102973_``) on ``VDD`` and 0.92% (6.46 mV, at
+workload's power at TT (94.37 mW), read a worst drop of 0.83% (5.80 mV, at
+``_102973_``) on ``VDD`` and 0.90% (6.29 mV, at
 ``clkbuf_leaf_37_clock_tap_registers_1_net``) on ``VSS``, against 2%.
 Power and drop are estimates, because the macros' power is only what their
 Liberty views and the sign-off configuration state.
 ``scripts/strap_current.py`` on that analysis's segment currents gives
-135.08 mA into ``VDD`` and out of ``VSS``. The most loaded straps are the
+134.82 mA into ``VDD`` and out of ``VSS``. The most loaded straps are the
 ``VDD`` strap at x = 187.9 µm (16.0 mA) and the ``VSS`` strap at
 x = 185.9 µm (14.4 mA), while 5 ``VDD`` and 7 ``VSS`` straps carry under
 0.5 mA each. The chip's bumps or straps should therefore not be placed for
@@ -249,8 +249,8 @@ parasitics read:
      - FF insertion, skew
    * - ``clk_core``
      - 9,396
-     - 310.6 ps insertion, 55.7 ps skew
-     - 198.5 ps insertion, 42.6 ps skew
+     - 295.8 ps insertion, 32.6 ps skew
+     - 193.6 ps insertion, 34.3 ps skew
    * - ``pclk``
      - 265
      - 130.0 ps insertion, 15.3 ps skew
@@ -258,18 +258,16 @@ parasitics read:
 
 Insertion is the latest arrival at a register or macro clock pin after the
 edge at the port, skew the spread of those arrivals. The specification
-plans 300 ps and 40 ps for ``clk_core``. The tree misses that plan, which
-is an open item of the block (see the README's Status), and the clock check
-fails on the insertion and skew of ``clk_core`` at SS and on its skew at FF.
-That is worse than the release 1.0 tree (run record *Release 1.0 build*),
-which read 302.7 ps and 50.7 ps at SS and kept within the plan at FF. The
-mean arrival at the registers that the port budgets count from is 276.6 ps
-at SS and 171.8 ps at FF for ``clk_core``, and 119.5 ps and 73.4 ps for
-``pclk``. The chip's tree should therefore reach the ``clk_core`` pin
+plans 300 ps and 40 ps for ``clk_core``, and the tree is within that plan
+at both corners: the trim stage swapped the flavour of 639 tree cells on
+the routed wires, nodes of late branches to SLVT and early
+leaf drivers to RVT. The mean arrival at the registers that the port
+budgets count from is 279.3 ps at SS and 172.8 ps at FF for ``clk_core``,
+and 119.5 ps and 73.4 ps for ``pclk``. The chip's tree should therefore reach the ``clk_core`` pin
 ahead of the clock pins of the chip registers that exchange data with the
 block by about the mean arrival at SS, or those paths must be timed flat. Sign-off's port-skew check, which
 holds every register behind a port to within 5% of the period of that
-mean, passed with 27.1 ps at SS in the functional mode and 34.0 ps in the
+mean, passed with 14.6 ps at SS in the functional mode and 16.5 ps in the
 shift mode.
 
 Resets
@@ -319,36 +317,37 @@ flavour.
      - At SS
      - At FF
    * - LVT
-     - 5,879
-     - 8.9%
-     - 20.1 µW
-     - 193.5 µW
-     - 11.0 µW
+     - 5,264
+     - 8.0%
+     - 15.7 µW
+     - 151.2 µW
+     - 8.6 µW
    * - RVT
-     - 58,931
-     - 89.2%
-     - 9.3 µW
-     - 127.2 µW
-     - 6.1 µW
+     - 59,349
+     - 89.8%
+     - 9.6 µW
+     - 131.5 µW
+     - 6.3 µW
    * - SLVT
-     - 1,267
-     - 1.9%
-     - 21.4 µW
-     - 130.2 µW
-     - 13.8 µW
+     - 1,464
+     - 2.2%
+     - 35.4 µW
+     - 214.6 µW
+     - 22.8 µW
    * - All standard cells
      - 66,077
      - 100%
-     - 50.8 µW
-     - 450.9 µW
-     - 30.9 µW
+     - 60.7 µW
+     - 497.3 µW
+     - 37.7 µW
 
 The leakage stage found setup at SS on the extracted wires at +6.0 ps, over
 its 5 ps margin, so it gave no cell a faster flavour first (faster data
 cells, or a slower buffer at a capturing clock leaf). It then moved cells
-toward RVT by setup slack, and 16,968 cells end in another flavour than
-after the ECO. Sign-off's power analysis of the workload at TT gives
-1.07 mW of leakage in all, macros included.
+toward RVT by setup slack, and 16,956 cells end in another flavour than
+after the ECO. The trim stage keeps 205 clock tree cells in SLVT, which
+leak more than the LVT cells they replaced. Sign-off's power analysis of
+the workload at TT gives 1.08 mW of leakage in all, macros included.
 
 Timing views
 ------------
@@ -376,10 +375,10 @@ registers (rise, fall):
      - FF min
      - FF max
    * - ``clk_core``
-     - 238.2, 258.2 ps
-     - 308.3, 330.1 ps
-     - 148.3, 154.0 ps
-     - 199.2, 209.2 ps
+     - 245.8, 267.8 ps
+     - 293.2, 314.7 ps
+     - 151.4, 157.3 ps
+     - 194.1, 203.9 ps
    * - ``pclk``
      - 98.6, 108.6 ps
      - 119.6, 129.2 ps
@@ -416,15 +415,15 @@ the FF model, which holds the earliest:
      - 179.2 ps
    * - ``scan_out[6:0]``
      - ``clk_core``
-     - 503.0 to 564.8 ps
-     - 245.2 to 280.9 ps
+     - 503.0 to 574.8 ps
+     - 245.8 to 284.0 ps
    * - ``scan_out[7]``
      - ``pclk``
      - 370.0 ps
      - 178.2 ps
 
-The sessions that wrote the models reported a worst setup slack of +4.8 ps
-at SS and a worst hold slack of +4.4 ps at FF inside the block, under the
+The sessions that wrote the models reported a worst setup slack of +4.7 ps
+at SS and a worst hold slack of +5.5 ps at FF inside the block, under the
 view constraints.
 
 What the views leave out
@@ -563,7 +562,7 @@ model. ``scripts/port_timing.tcl`` failed on an unknown corner and on a
 missing written model.
 
 On the views that ``make views`` wrote from the release build's final
-database, the timing check passed at both corners, in 78 s at SS and 72 s
+database, the timing check passed at both corners, in 65 s at SS and 68 s
 at FF with 8 threads. The largest differences per port group, model less
 flat, were:
 
@@ -724,14 +723,16 @@ check's wrapper is ``scripts/pvm_wrapper.v`` with the cell ``pvm_l8`` in
 place of ``pvm``. Ports, clocks, modes, budgets, resets and the limits of
 the models are those of ``pvm``.
 
-Every figure in this section comes from the release 2.2 build of
-``pvm_l8`` (run record *Release 2.2 build*), made beside that of ``pvm``
-in a fresh clone of 67090b9 in the same way. Its abstract differs from
-release 2.1's in the stamp line only. ``signoff run signoff/pvm_l8.toml
---record`` ended SIGNOFF PASS with 28 checks passed (``lock`` not
-applicable in a clone), and ``--release`` SIGNOFF PASS with 29,
-``rebuilt`` (6 of 6 views) and ``record`` (16 of 16) among them. All 12
-of the project's own checks in ``make signoff DESIGN=pvm_l8`` passed.
+Every figure in this section comes from the release 2.3 build of
+``pvm_l8`` (run record *Release 2.3 build*), made beside that of ``pvm``
+in a fresh clone of defa594 in the same way, with ``make signoff`` at
+d76c685, the commit that holds its views. Its final netlist and DEF equal
+release 2.2's byte for byte, and its views differ from release 2.2's in
+the stamp line only. ``signoff run signoff/pvm_l8.toml --record`` ended
+SIGNOFF PASS with 28 checks passed (``lock`` not applicable in a clone),
+and ``--release`` SIGNOFF PASS with 29, ``rebuilt`` (6 of 6 views)
+and ``record`` (16 of 16) among them. All 12 of the project's own checks
+in ``make signoff DESIGN=pvm_l8`` passed.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -818,7 +819,7 @@ share.
 
 The chip grid's own drop adds to the block's. With the requirements' 2% on
 each rail, the chip's grid and bumps may lose at most 0.71% (5.0 mV at
-0.7 V) on the way to the M9 straps of ``pvm_l8`` and 1.08% (7.5 mV) on the
+0.7 V) on the way to the M9 straps of ``pvm_l8`` and 1.10% (7.7 mV) on the
 way to those of ``pvm``.
 
 Clocks and views

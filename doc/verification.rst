@@ -799,13 +799,14 @@ compared only in the last frame of ``workload`` in ``pvm_l8``.
 
 The gate-level runs (three random starts and all ones, on the synthesized
 and the final netlist) run only in the full sign-off of each block, not in
-CI. In the release 2.2 build every one of the 12 runs passed from all four
-starts on both netlists of both blocks.
+CI. In the release 2.3 build every one of the 12 runs passed from all four
+starts on both netlists of both blocks (``pvm``'s final netlist is new in
+that release; ``pvm_l8``'s equals release 2.2's).
 
 Surviving mutants
 -----------------
 
-The mutant check of the same runs in the release 2.2 build caught 27 of 30 mutants,
+The mutant check of the same runs in the release 2.2 and 2.3 builds caught 27 of 30 mutants,
 and 20 of 20 in control logic, in each block. The three survivors are the
 same in both blocks and are those of release 1.0. None of them changes
 port behaviour that a functional RTL simulation can show, so no test at the

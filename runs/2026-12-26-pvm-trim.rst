@@ -40,12 +40,16 @@ round edits one branch under each top-level clock driver), sized up 23
 cells, put 15 buffers ahead of early nodes and made 281 leaf drivers
 smaller, and gave back 33 edits. Its estimate was 303.3 ps and 45.3 ps at
 SS. It then routed 489 nets again, with one retry after a pin-access
-failure (DRT-1231), and the detailed route ended with 1,272 violations,
-mostly shorts between clock leaf nets and their neighbours. On the
+failure (DRT-1231), and the detailed route ended with 1,272 violations
+after 64 iterations: 647 shorts, 364 end-of-line keep-outs, 159 metal
+spacings, 52 cut spacings, 48 end-of-line and 2 corner spacings, from M2
+to M6 (the first shorts in its report are between clock leaf nets and
+their neighbours). The stage saved the database all the same. On the
 extracted wires the tree read 308.6 ps and 51.8 ps at SS. The stage was
-not used for ``pvm``: the smaller leaf drivers move every pin of 281
-leaves at once, which the router did not repair, and the estimate missed
-the routed result by 5 ps.
+not used for ``pvm``: its edits sent 489 nets back to the router, against
+85 in ``pvm_l8``'s release 2.0 build, the router did not clear them, and
+the estimate missed the routed result by 5 ps. (The message of defa594
+calls the 1,272 shorts; 647 of them are.)
 
 The trim stage on the routed database
 -------------------------------------

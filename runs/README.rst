@@ -362,14 +362,60 @@ detailed placement. Cells exclude taps. Area is standard-cell area.
      - clean
      - 10,459.0
      - 61.4%
+   * - balance-trial pvm
+     - 67090b9, on release-2.2 pvm's routed database
+     - balance stage (detailed route left 1,272 violations)
+     - 66,077 before the stage
+     - +6.0 (balance stage)
+     - 0
+     - +2.3 (balance stage)
+     - none
+     - 1,272
+     - not read
+     - not read
+   * - trim-trial pvm
+     - defa594, on release-2.2 pvm's routed database
+     - final and sign-off (PASS, 4 threads, no ``make views``)
+     - 66,077
+     - +4.7
+     - 0
+     - +5.5
+     - none
+     - clean
+     - 9,450.3
+     - 61.8%
+   * - release-2.3 pvm
+     - defa594 (views eb034b4)
+     - sign-off (PASS)
+     - 66,077
+     - +4.7
+     - 0
+     - +5.5
+     - none
+     - clean
+     - 9,450.3
+     - 61.8%
+   * - release-2.3 pvm_l8
+     - defa594 (views d76c685)
+     - sign-off (PASS)
+     - 74,464
+     - +4.7
+     - 0
+     - +8.1
+     - none
+     - clean
+     - 10,459.0
+     - 61.4%
 
 Rows from tree-balanced on use propagated clocks. The scout, clone-1 and
 clone-2 timing is the flow's own after extraction in the final stage;
 sign-off read −6.5 ps for clone-1, −8.1 ps for clone-2 and +3.7 ps for
-clone-3. The clone-4, clone-Y, clone-D, clone-G, clone-H, release 1.0, release 2.0, release 2.1, reset-repair and release 2.2 setup and hold
+clone-3. The clone-4, clone-Y, clone-D, clone-G, clone-H, release 1.0, release 2.0, release 2.1, reset-repair, release 2.2 and release 2.3 setup and hold
 figures are sign-off's; clone-E's are the flow's own after detailed routing,
-and the trim trial's the final stage's own setup and the trim stage's hold.
-Sign-off's figures for the release 2.2 build of both blocks are in
+the trim trial's of ``pvm_l8`` the final stage's own setup and the trim
+stage's hold, and the balance trial's of ``pvm`` the balance stage's own on
+its extracted wires. The trim trial of ``pvm`` was signed off.
+Sign-off's figures for the release 2.3 build of both blocks are in
 ``signoff.csv``; the others' are in their records.
 
 Records
@@ -395,10 +441,14 @@ Records
 * ``2026-12-25-release-2.1.rst``: the release 2.1 build of both blocks (*Release 2.1 build*), with the worst-path excerpts of ``pvm_l8``, ``2026-12-25-release-2.1-l8-setup-ss.txt`` and ``2026-12-25-release-2.1-l8-hold-ff.txt``.
 * ``2026-12-25-core-reset.rst``: the core reset repair (*Core reset against the crossings*), its tests before and after, and the first layout of it, whose scan reorder broke the final netlists.
 * ``2026-12-25-release-2.2.rst``: the release 2.2 build of both blocks (*Release 2.2 build*), with the worst-path excerpts ``2026-12-25-release-2.2-pvm-setup-ss.txt``, ``2026-12-25-release-2.2-pvm-hold-ff.txt``, ``2026-12-25-release-2.2-l8-setup-ss.txt`` and ``2026-12-25-release-2.2-l8-hold-ff.txt``.
+* ``2026-12-26-pvm-trim.rst``: the flavour trim of ``pvm``'s clock tree (*Flavour trim of pvm's clock tree*), what set the window of release 2.2, the balance stage tried first, and the trial of defa594's flow on the release 2.2 routed database (report ``2026-12-26-pvm-trim-trial.txt``).
+* ``2026-12-26-release-2.3.rst``: the release 2.3 build of both blocks (*Release 2.3 build*), with the worst-path excerpts ``2026-12-26-release-2.3-pvm-setup-ss.txt`` and ``2026-12-26-release-2.3-pvm-hold-ff.txt``.
 
 ``pvm_final.png`` and ``pvm_l8_final.png`` are the final databases of the release 2.2 build drawn by
 ``flow/image.tcl`` and ``flow/image.py`` as ``make image`` does, 1,600
-pixels wide. ``pvm_l8_placed.png`` and ``pvm_l8_first_pass.png`` are the placed and final databases of ``pvm_l8``'s first pass, drawn the same way. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
+pixels wide. The release 2.3 build drew ``pvm``'s final database byte for
+byte the same, since its trim stage moves no cell, and its ``pvm_l8``
+database equals release 2.2's. ``pvm_l8_placed.png`` and ``pvm_l8_first_pass.png`` are the placed and final databases of ``pvm_l8``'s first pass, drawn the same way. ``pvm_placed.png`` is the place-stokes database drawn by ``make image``
 (``flow/image.tcl`` and ``flow/image.py``, 1,000 pixels wide): front end A
 dark blue, front end B cyan, bank green, statistics orange, correlator red,
 register file purple, macros grey, M9 straps yellow.

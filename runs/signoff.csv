@@ -5,11 +5,11 @@ pvm,core_area_um2,21255
 pvm,die_area_um2,22052.2
 pvm,excepted_endpoints,1310
 pvm,exceptions,7
-pvm,hold_slack_ns,0.004434
+pvm,hold_slack_ns,0.005519
 pvm,max_delays_ns,27.278
 pvm,period_ns,0.889
-pvm,power_mw,94.5562
-pvm,setup_slack_ns,0.004772
+pvm,power_mw,94.3717
+pvm,setup_slack_ns,0.004721
 pvm,synth_cells,58687
 pvm,timed_endpoints,49980
 pvm,wire_length_um,336985

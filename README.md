@@ -11,25 +11,36 @@ blocks come from the same RTL, model, testbench and flow.
 
 | Block | Lanes | Lags | Macros | Planned size (first synthesis) | State |
 | --- | --- | --- | --- | --- | --- |
-| `pvm` | 6 | 768 | 8 | 57,847 cells | release 2.2, signed off; clock tree plan open |
-| `pvm_l8` | 8 | 1,024 | 9 | 66,485 cells | release 2.2, signed off; every own check passes |
+| `pvm` | 6 | 768 | 8 | 57,847 cells | release 2.3, signed off; every own check passes |
+| `pvm_l8` | 8 | 1,024 | 9 | 66,485 cells | release 2.3, signed off; every own check passes |
 
 `make` builds `pvm` by default and `pvm_l8` with `DESIGN=pvm_l8`, each in
 `build/DESIGN/` with its own sign-off configuration, `signoff/DESIGN.toml`,
 and hand-off views in `views/` (`pvm`) and `views/pvm_l8/`.
 
-Release 2.2 is commit 67090b9 (release note *Emerita-PVM release 2.2* in
-`doc/`). It carries the core reset repair of the shared RTL (fafa598), for
-which both blocks were laid out anew, and the scan reorder fix (2a9dd39)
-that the first layout of it needed. No ECO was made, so no ECO script or
-patch belongs to this release. Both blocks were built side by side from a
-fresh clone of that commit, each with an empty build folder and an empty
-home folder at 8 threads: `make gds`, `make views`, `make signoff`, then
-`signoff run signoff/DESIGN.toml --release` and `make scan-en-timing` for
-each (run record *Release 2.2 build* in `runs/`). No database or stage was
-taken from another run. Every figure in the two tables below comes from
-that build; `runs/signoff.csv` holds sign-off's figures. Rows marked "own
-check" come from the project's checks in the same `make signoff`.
+Release 2.3 is commit d76c685 (release note *Emerita-PVM release 2.3* in
+`doc/`). It brings the `clk_core` tree of `pvm` within the plan at both
+corners: from defa594 `pvm`'s flow runs the trim stage after routing, as
+`pvm_l8`'s does after its balance stage. The RTL, the constraints and the
+stages up to routing are those of release 2.2, and `pvm_l8`'s layout is
+release 2.2's. No ECO script or patch outside the flow belongs to this
+release: the trim runs in `make`. Both blocks were built side by side from
+a fresh clone of defa594, each with an empty build folder and an empty
+home folder at 8 threads: `make gds` and `make views`. Each clone then
+moved to the commit that holds its views (eb034b4 for `pvm`, d76c685 for
+`pvm_l8`; the commits since defa594 change only views and documents) and
+ran `make signoff`, `signoff run signoff/DESIGN.toml --release` and `make
+scan-en-timing` (run record *Release 2.3 build* in `runs/`). No database
+or stage was taken from another run. Every figure in the two tables below
+comes from that build; `runs/signoff.csv` holds sign-off's figures. Rows
+marked "own check" come from the project's checks in the same `make
+signoff`.
+
+`runs/` keeps two patches of earlier trials, outside the build and CI:
+`2026-12-24-trunk-rows.patch` (two rows of trunk taps, a tree that no
+release uses) applies to `flow/cts.tcl` at 93d1538, and
+`2026-12-24-clock-balance-next.patch` (the balance stage's correction,
+merged since) applies to `flow/clock_balance.tcl` at 176c48a.
 
 ![pvm_l8, final layout](runs/pvm_l8_final.png)
 
@@ -38,30 +49,30 @@ check" come from the project's checks in the same `make signoff`.
 `make signoff` ended SIGNOFF PASS with 28 checks passed (`lock` is not
 applicable in a clone outside the project's own folder; `signoff run
 signoff/pvm.toml --only lock` passes in the project's checkout), and
-`signoff run signoff/pvm.toml --release` SIGNOFF PASS with 29, `rebuilt` (6 of 6 views) and `record` (16 of 16) among them.
+`signoff run signoff/pvm.toml --release` SIGNOFF PASS with 29, `rebuilt` (6 of 6 views) and `record` (16 of 16) among them. All 12 of the project's own checks passed.
 
-| Target | Specification | Measured (release 2.2 build) | Source | State |
+| Target | Specification | Measured (release 2.3 build) | Source | State |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.8 ps at SS, +257.1 ps at TT, +387.8 ps at FF | sign-off | met |
-| Hold, every mode and corner | no violation | +4.4 ps (FF) | sign-off | met |
+| `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +258.0 ps at TT, +389.6 ps at FF | sign-off | met |
+| Hold, every mode and corner | no violation | +5.5 ps (FF) | sign-off | met |
 | `pclk` and shift | 5 ns, 10 ns | shift setup +5.61 ns at SS | sign-off | met |
-| `scan_en` in shift | timed at 10 ns, 30% outside | setup +5,617.1 ps at SS, hold +42.7 ps at FF | own check (`make scan-en-timing`, run on the release build's final database after `make signoff`) | met |
+| `scan_en` in shift | timed at 10 ns, 30% outside | setup +5,613.0 ps at SS, hold +40.5 ps at FF | own check (`make scan-en-timing`, run on the release build's final database after `make signoff`) | met |
 | Slew, capacitance | Liberty and SDC limits | no violation | sign-off | met |
-| Static IR drop | 2% per rail | 0.92% (`VSS`), 0.84% (`VDD`) | sign-off | met |
+| Static IR drop | 2% per rail | 0.90% (`VSS`), 0.83% (`VDD`) | sign-off | met |
 | Final netlist against the RTL | proved | passed; 697 of 30,218 compare points rest on 20,000 random cycles, not on a proof | sign-off | met |
 | Final netlist against the synthesized netlist | proved | passed, 9,649 of 9,649 registers | sign-off | met |
 | DRC, LVS, routing, placement | clean | clean (macros as black boxes) | sign-off | met |
 | Throughput | at most 128 cycles a sample | 128 | testbench `workload` | met |
-| Power (workload, TT) | reported | 94.56 mW, 1.07 mW leakage | sign-off | reported |
+| Power (workload, TT) | reported | 94.37 mW, 1.08 mW leakage | sign-off | reported |
 | Cell count | about 50,000 | 58,687 synthesized, 66,077 in the final netlist | sign-off, own check (`make vt-mix`) | above the estimate |
 | Outline | 4:1 die, fixed at RTL freeze | core 294.84 x 72.09 µm, die 297.00 x 74.25 µm, 61.8% utilization | sign-off | met |
 | Pins | planned positions | 242 signal pins at their planned positions | own check (`make check-floorplan`) | met |
-| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 310.6 ps insertion, 55.7 ps skew at SS; 198.5 ps insertion, 42.6 ps skew at FF | own check (`make clock-check`) | open |
-| Worst setup path's clocks | reported | +4.8 ps, launch 303.6 ps, capture 242.7 ps at SS | own check (`make clock-check`) | reported |
-| Port skew | 5% of the period or 30 ps | 27.1 ps at SS (func) | sign-off | met |
-| SLVT share | at most 25% | 1.9% | own check (`make vt-mix`) | met |
-| RVT share | at least 35% | 89.2% | own check (`make vt-mix`) | met |
-| Leakage recovery, per-Vt report | recovered after closure, reported by flavour | 16,968 cells moved toward RVT; standard-cell leakage 50.8 µW at TT | own check (`make vt-leakage`) | met |
+| Clock tree (plan) | insertion at most 300 ps, skew at most 40 ps | 295.8 ps insertion, 32.6 ps skew at SS; 193.6 ps insertion, 34.3 ps skew at FF | own check (`make clock-check`) | met |
+| Worst setup path's clocks | reported | +4.7 ps, launch 297.6 ps, capture 247.7 ps at SS | own check (`make clock-check`) | reported |
+| Port skew | 5% of the period or 30 ps | 14.6 ps at SS (func) | sign-off | met |
+| SLVT share | at most 25% | 2.2% | own check (`make vt-mix`) | met |
+| RVT share | at least 35% | 89.8% | own check (`make vt-mix`) | met |
+| Leakage recovery, per-Vt report | recovered after closure, reported by flavour | 16,956 cells moved toward RVT; standard-cell leakage 60.7 µW at TT | own check (`make vt-leakage`) | met |
 | Hold buffers | (closure review) | 1,875 after repair, 1,982 in the final netlist | own check (`make hold-census`) | reported |
 | Hand-off views | flat timing within 10 ps (SS) and 6 ps (FF), pins as planned | passed at both corners; 242 pins at their planned positions; 6 of 6 committed views rebuilt equal | own check (`make views-check`), sign-off `rebuilt` | met |
 | Signal layers | M2 to M7 | no net above M7 | sign-off | met |
@@ -78,7 +89,7 @@ the project's checkout), and `signoff run signoff/pvm_l8.toml --release`
 SIGNOFF PASS with 29, `rebuilt` (6 of 6 views) and `record` (16 of 16)
 among them.
 
-| Target | Specification | Measured (release 2.2 build) | Source | State |
+| Target | Specification | Measured (release 2.3 build) | Source | State |
 | --- | --- | --- | --- | --- |
 | `clk_core` setup, 5% OCV, extracted | 889 ps, WNS >= 0 | +4.7 ps at SS, +256.2 ps at TT, +382.8 ps at FF | sign-off | met |
 | Hold, every mode and corner | no violation | +8.1 ps (FF) | sign-off | met |
@@ -114,25 +125,27 @@ among them.
 accumulator macros and nine macros in all, with the ports, clocks, modes,
 budgets and targets of `pvm`. Its RTL froze at f959821 with the die above,
 which its locked limits now hold; the one RTL change since is the core
-reset repair of release 2.2, which both blocks share. In the release 2.2
-build `signoff run --record` ended SIGNOFF PASS with 28 checks and
-`signoff run --release` SIGNOFF PASS with 29, and all 12 of the project's
-own checks passed. Its hand-off views are in `views/pvm_l8/`, and
+reset repair of release 2.2, which both blocks share. Its layout is
+release 2.2's: the release 2.3 build wrote its final netlist and DEF byte
+for byte equal to the release 2.2 build's. In the release 2.3 build
+`signoff run --record` ended SIGNOFF PASS with 28 checks and
+`signoff run --release` SIGNOFF PASS with 29, and all 12 of the
+project's own checks passed. Its hand-off views are in `views/pvm_l8/`, and
 *Integration* gives its outline, pins, macros, identification value, power
 and drop.
 
 Its flow runs a balance stage and a trim stage after routing. The trim
 stage swaps the threshold flavour of tree cells in place on the extracted
-wires, so that no wire moves; in the release 2.2 build it made 30 swaps
+wires, so that no wire moves; in the release 2.3 build it made 30 swaps
 and took `clk_core` from 40.0 ps to 31.4 ps of skew at SS, and the clock
 check reads 290.5 ps and 31.4 ps at SS against 300 ps and 40 ps (the
 stage's first use is in run record *Flavour trim of pvm_l8's clock tree*).
 
-Hold at FF has 8.1 ps, against 4.4 ps in `pvm`. The static drop is 1.29%,
-against 0.92% in `pvm`, within the 2% limit; the chip grid's own drop adds
+Hold at FF has 8.1 ps, against 5.5 ps in `pvm`. The static drop is 1.29%,
+against 0.90% in `pvm`, within the 2% limit; the chip grid's own drop adds
 to it (see *Integration*). Placement moves a synthesized buffer that is a
 port's only load to its pin when it stands more than 10 µm away: the
-buffer of `apb_paddr[5]` moved 67.9 µm to its pin in the release 2.2 build (without the move the view check had failed
+buffer of `apb_paddr[5]` moved 67.9 µm to its pin in the release 2.3 build (without the move the view check had failed
 on that input's slew). In `pvm` no such buffer is that far, and nothing
 moved. The balance and trim stages guard the paths that cross a moved
 subtree's boundary, not the register clock that an input's budget refers
@@ -141,18 +154,19 @@ not touch (a weakness listed in the run records).
 
 ## Status of `pvm`
 
-`pvm` was laid out anew in release 2.2 for the core reset repair, with the
-flow of release 2.1 and the scan reorder fix of 2a9dd39; its flow runs
-neither the balance nor the trim stage. Sign-off ended SIGNOFF PASS in
-`make signoff` (28 checks) and with `--release` (29 checks). The final
-netlist proves equal to the synthesized one, which the first layout of the
-repair did not (run record *Core reset against the crossings*). The clock
-check still fails, by more than in release 1.0 (310.6 ps and 55.7 ps at SS,
-and 42.6 ps of skew at FF, against 302.7 ps and 50.7 ps at SS before), and
-its row in `signoff/pending` carries these figures. Hold at FF has 4.4 ps,
-against 9.6 ps in release 1.0.
+`pvm` was laid out anew in release 2.2 for the core reset repair. In
+release 2.3 its flow runs the trim stage after routing, and not the
+balance stage: on `pvm`'s routed database the balance stage's reroute
+left 1,272 routing violations, 647 of them shorts (run record *Flavour trim of pvm's clock tree*). The
+routed database is release 2.2's; the trim swapped the flavour of 639 tree
+cells in place, and the clock check passes at 295.8 ps and 32.6 ps at SS
+and 193.6 ps and 34.3 ps at FF, against 300 ps and 40 ps (release 2.2:
+310.6 ps and 55.7 ps at SS, 198.5 ps and 42.6 ps at FF). Sign-off ended
+SIGNOFF PASS in `make signoff` (28 checks) and with `--release`
+(29 checks). Hold at FF has 5.5 ps, against 4.4 ps in release
+2.2.
 
-Release 2.1 was commit afce55d (release note *Emerita-PVM release 2.1*), release 2.0 commit d1e7263 and release 1.0 commit 4f552a7.
+Release 2.2 was commit 67090b9 (release note *Emerita-PVM release 2.2*), release 2.1 commit afce55d, release 2.0 commit d1e7263 and release 1.0 commit 4f552a7.
 
 The RTL has changed since the freeze at ec57be3 as the specification's
 section RTL freeze lists: in the closure pass the core's record of both
@@ -161,10 +175,8 @@ cycles after, and in release 2.2 the published peak lost its reset and the
 `pclk` side came to clear the slot flags while it sees the core in reset.
 Every pin stands at a planned position, `scan_en` is timed in shift, the
 scan chains are stitched again by clock leaf after the tree, and the clock
-tree is a designed trunk. The one open row is the clock tree's plan figures
-(`signoff/pending`): three tree structures were taken to a routed database,
-and the best reached 300.5 ps and 42.4 ps at SS, against 300 ps and 40 ps.
-The macros have typical views only, so their paths are estimates. Hand-off
+tree is a designed trunk whose flavours are trimmed on the routed wires.
+`signoff/pending` holds no row. The macros have typical views only, so their paths are estimates. Hand-off
 views are written by `make views` (see *Integration*).
 
 The correlator of `pvm` runs with six lanes (768 lags) and eight macros,
@@ -223,8 +235,8 @@ floorplan and scan check on the placed design (`scripts/check_floorplan.tcl`,
 which for `pvm_l8` also holds the `cr_*` pins and zone 1 to the positions of
 `pvm`), and `signoff run --early` on the placed database. It ends with one
 line, `ci: N passed, N failed`. From a fresh clone of the release commit
-67090b9 with an empty home folder, `.ci/run` ended `ci: 8 passed, 0 failed`
-in 18.7 minutes, beside the release build. Later commits changed only
+d76c685 with an empty home folder, `.ci/run` ended `ci: 8 passed, 0 failed`
+in 18.5 minutes, beside the release build. Later commits changed only
 documents and run records.
 
     make signoff
