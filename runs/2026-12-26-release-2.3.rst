@@ -134,6 +134,15 @@ ended ``faults: PASS, every damaged view of pvm_l8 failed its check``, the
 models as ``write_timing_model`` wrote them with 793 and 826 compared edges
 out of tolerance, as in release 2.2.
 
+After the documents landed
+--------------------------
+
+Both clones were moved to 3d058a4, which changes only documents and run
+records, and ``signoff run signoff/DESIGN.toml --release`` ran again on
+their builds: SIGNOFF PASS for ``pvm`` (29 passed, 1,041 s) and for
+``pvm_l8`` (29 passed, 1,130 s), ``rebuilt`` 6 of 6 and ``record`` 16 of 16
+in each.
+
 CI
 --
 

@@ -154,17 +154,13 @@ not touch (a weakness listed in the run records).
 
 ## Status of `pvm`
 
-`pvm` was laid out anew in release 2.2 for the core reset repair. In
-release 2.3 its flow runs the trim stage after routing, and not the
-balance stage: on `pvm`'s routed database the balance stage's reroute
-left 1,272 routing violations, 647 of them shorts (run record *Flavour trim of pvm's clock tree*). The
-routed database is release 2.2's; the trim swapped the flavour of 639 tree
-cells in place, and the clock check passes at 295.8 ps and 32.6 ps at SS
-and 193.6 ps and 34.3 ps at FF, against 300 ps and 40 ps (release 2.2:
-310.6 ps and 55.7 ps at SS, 198.5 ps and 42.6 ps at FF). Sign-off ended
-SIGNOFF PASS in `make signoff` (28 checks) and with `--release`
-(29 checks). Hold at FF has 5.5 ps, against 4.4 ps in release
-2.2.
+`pvm` was laid out anew in release 2.2 for the core reset repair. Its
+flow runs the trim stage after routing, and not the balance stage, whose
+reroute on `pvm`'s routed database did not route clean (run record
+*Flavour trim of pvm's clock tree*). The trim swaps the flavour of tree
+cells in place on the routed database, and the clock check passes at both
+corners (figures in the table above). Sign-off ended SIGNOFF PASS in `make
+signoff` (28 checks) and with `--release` (29 checks).
 
 Release 2.2 was commit 67090b9 (release note *Emerita-PVM release 2.2*), release 2.1 commit afce55d, release 2.0 commit d1e7263 and release 1.0 commit 4f552a7.
 
